@@ -1,0 +1,459 @@
+Lungfish-URA interface specification
+====================================
+
+Lungfish-URA takes upstream segments from the burst receivers on its west
+side, restores each service flow's segment order, parses the MAC frames out of
+the reassembled byte stream and hands the BPI+ decryption pipeline on its east
+side whole frames cut into clear beats and 8-byte (DES) or 16-byte (AES-128)
+CBC blocks. This document gives everything that can be seen at the ports and
+registers. The plan (Lungfish-URA design plan) explains how it is built.
+
+FLOWS is the number of flows tracked. It is 64 in this release, and every
+figure below that depends on it says so.
+
+Ports
+-----
+
+All east and west signals are synchronous to ``clk_core`` and all south APB
+signals to ``pclk``. Every output of the east and west sides comes straight
+from a register, and every input lands in a register.
+
+======================  ====  =====  ==================================================
+Port                    Dir   Width  Function
+======================  ====  =====  ==================================================
+``clk_core``            in    1      core clock, 75 MHz
+``rst_core_n``          in    1      core reset, active low, asynchronous assertion
+``seg_valid``           in    1      a word is offered
+``seg_ready``           out   1      the block takes the offered word
+``seg_sop``             in    1      first word of a segment
+``seg_eop``             in    1      last word of a segment
+``seg_data``            in    32     header or payload word
+``seg_chan``            in    4      upstream channel of the segment
+``seg_empty``           in    2      unused bytes of the last word
+``blk_valid``           out   1      a beat is sent in this cycle
+``blk_first``           out   1      first beat of a frame
+``blk_last``            out   1      last beat of a frame
+``blk_abort``           out   1      the frame ends here unfinished
+``blk_clear``           out   1      the beat carries clear bytes
+``blk_data``            out   128    beat bytes, byte 0 in bits 127:120
+``blk_flow``            out   6      flow index of the beat
+``blk_keyseq``          out   4      key sequence of the beat's frame
+``blk_bytes``           out   5      valid bytes in the beat, 0 to 16
+``blk_credit``          in    1      one beat buffer freed in the decryption pipeline
+``pclk``                in    1      APB clock, 50 MHz, asynchronous to ``clk_core``
+``presetn``             in    1      APB reset, active low, asynchronous assertion
+``apb_psel``            in    1      APB select
+``apb_penable``         in    1      APB enable
+``apb_pwrite``          in    1      APB write
+``apb_paddr``           in    12     APB byte address
+``apb_pwdata``          in    32     APB write data
+``apb_prdata``          out   32     APB read data
+``apb_pready``          out   1      APB ready
+``apb_pslverr``         out   1      APB error
+``irq``                 out   1      interrupt, active high, level
+``scan_en``             in    1      scan shift enable
+``test_mode``           in    1      scan test mode
+``scan_in``             in    8      scan chain inputs
+``scan_out``            out   8      scan chain outputs
+======================  ====  =====  ==================================================
+
+In functional operation ``scan_en`` and ``test_mode`` are held low.
+
+Segment input
+-------------
+
+A word is transferred in each ``clk_core`` cycle in which ``seg_valid`` and
+``seg_ready`` are both high. ``seg_ready`` comes from a register and may fall
+at any time. ``seg_sop``, ``seg_eop``, ``seg_chan`` and ``seg_empty`` belong to
+the word that is transferred with them.
+
+A segment is a header of two words followed by 1 to 16 payload words. The
+burst receivers hand over a whole segment between ``seg_sop`` and ``seg_eop``
+and never interleave two segments. ``seg_chan`` must stay the same for all the
+words of a segment.
+
+Header word 0 is the word with ``seg_sop``.
+
+=======  =================  =====================================================
+Bits     Field              Meaning
+=======  =================  =====================================================
+31       PFV                the pointer field is valid
+30       reserved           ignored
+29:16    pointer field      byte offset, from the first payload byte, of the first
+                            MAC frame header that starts in this segment
+15:6     reserved           ignored
+5:0      flow               flow index, 0 to FLOWS-1, resolved from the SID
+=======  =================  =====================================================
+
+Header word 1 follows it.
+
+=======  =================  =====================================================
+Bits     Field              Meaning
+=======  =================  =====================================================
+31:16    reserved           ignored
+15:13    SID cluster        carried in the header, not used by this block
+12:0     sequence           segment sequence number, modulo 8192
+=======  =================  =====================================================
+
+Payload bytes are in network order: byte 0 of a word is ``seg_data[31:24]``
+and byte 3 is ``seg_data[7:0]``. On the word with ``seg_eop``, ``seg_empty``
+gives the number of unused bytes at the end of the word (0 to 3), so a segment
+of n payload words carries 4n - ``seg_empty`` bytes, 1 to 64. ``seg_empty`` is
+ignored on other words.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+Each of these counts once in ``FRAMING_ERRORS``:
+
+* A word without ``seg_sop`` while no segment is open is discarded.
+* ``seg_sop`` inside an open segment is ignored and the word is taken as the
+  next word of the open segment.
+* A segment that ends on header word 0 or 1 is discarded before its sequence
+  number is judged.
+* Payload words after the 16th are discarded up to ``seg_eop``. The segment is
+  kept with its first 64 bytes.
+* ``seg_chan`` changes within a segment. The segment is kept.
+
+A flow index of FLOWS or more is counted in ``DROP_REFUSED`` and the segment is
+discarded.
+
+Reordering
+----------
+
+Each flow has an expected sequence number E, a window of the eight sequence
+numbers E+1 to E+8 in which a segment can be held, and a gap timer. Sequence
+numbers are compared modulo 8192 through the distance d = (S - E) mod 8192,
+where S is the arriving segment's number. The tracker judges a segment when
+header word 1 is taken, in this order:
+
+===========================================  =========================================================
+Case                                         Outcome
+===========================================  =========================================================
+flow disabled, or being flushed              discarded, ``DROP_REFUSED``
+flow not synchronized                        passed on; E becomes S + 1; the segment is marked as a
+                                             discontinuity
+d = 0                                        passed on, followed by the held segments S+1, S+2 and so
+                                             on up to the first missing one; E moves past them
+1 <= d <= 8, segment d already held          discarded, ``DROP_LATE``
+1 <= d <= 8, no hold context free            discarded, ``DROP_NO_CONTEXT``
+1 <= d <= 8, slot-hold limit reached         discarded, ``DROP_HOLD_LIMIT``
+1 <= d <= 8, otherwise                       held
+9 <= d <= 4095                               discarded, ``DROP_FAR``
+4096 <= d <= 8191 (behind, late, duplicate)  discarded, ``DROP_LATE``
+===========================================  =========================================================
+
+Every segment that is passed on or held counts in ``SEGMENTS_ACCEPTED``.
+
+A flow becomes synchronized with its first segment after it is enabled, after a
+core reset, or after a gap expiry that found nothing held.
+
+Everything that the tracker passes on, expected segments and released held
+segments alike, leaves in the order in which the tracker decided it. An
+expected segment never overtakes the held segments released before it.
+
+Gap timer
+~~~~~~~~~
+
+The gap timer of a flow is either stopped or running from a start time. It
+runs in ticks of ``GAP_TICK`` core cycles.
+
+* It starts when a segment is held or a segment is discarded as far ahead
+  (``DROP_FAR``), unless it is already running. A running timer is never
+  restarted by such a segment, so steady traffic after a long loss cannot keep
+  a flow waiting.
+* When the expected segment arrives, the timer restarts if segments are still
+  held after the release, and stops otherwise.
+* It expires when ``GAP_TIMEOUT`` ticks have passed. The expiry is seen no
+  earlier than ``GAP_TIMEOUT`` ticks and no later than ``GAP_TIMEOUT`` + 1
+  ticks plus 3 x FLOWS core cycles after the start. A flow whose segment is
+  being received, or whose held segment's descriptor is not written yet, does
+  not expire until that is done.
+
+On expiry, counted in ``GAP_EXPIRIES``:
+
+* With segments held, E skips to the first held segment, which is released
+  with the held segments that follow it without a gap. The first one released
+  is marked as a discontinuity. The timer restarts if segments are still held,
+  and stops otherwise.
+* With nothing held, the flow becomes unsynchronized and the timer stops.
+
+Slots and limits
+~~~~~~~~~~~~~~~~
+
+The payload buffer has 128 slots of 64 bytes. A held segment counts against
+the slot-hold limit (``HOLD_LIMIT``, 110 after reset) from the moment it is
+held until it enters the reader queue. Input stops (``seg_ready`` low) only at
+a segment boundary when no slot is free or the release sequencer is full, and
+a segment never stops inside its payload for a reason of the block's own.
+
+There are 32 hold contexts of eight entries each. A flow takes one with its
+first held segment and gives it back when it holds nothing and every release
+from it has been read.
+
+Disabling a flow
+~~~~~~~~~~~~~~~~
+
+When a flow's enable is cleared, the core flushes it. Held segments are
+discarded and their slots and context freed, a frame that is open is ended as
+an abort (see `Output beats`_), and the flow's reorder and frame state is
+cleared. Segments that were passed on before the flush still leave first. A
+segment of the flow that is being received when the enable falls is received
+to its end and then flushed. The flow reads as busy until the flush has
+finished, and enabling it again takes effect only then. The flow starts again
+unsynchronized, with no residual bytes and no open frame.
+
+MAC frames
+----------
+
+The payload bytes of a flow's segments, in sequence order, form a stream of MAC
+frames. A frame starts with a six-byte header:
+
+======  =========  ===========================================================
+Byte    Field      Meaning
+======  =========  ===========================================================
+0       FC         bit 0 is EHDR_ON; the other bits are passed on unchanged
+1       MAC_PARM   extended header length in bytes when EHDR_ON is set
+2, 3    LEN        bytes after the header, most significant byte first
+4, 5    HCS        passed on unchanged, not checked
+======  =========  ===========================================================
+
+The frame is 6 + LEN bytes long. With EHDR_ON set, the first MAC_PARM bytes
+after the header are the extended header. Its first element is a BPI+ element
+when the upper four bits of its first byte are 1 and MAC_PARM is at least 4:
+
+======  ==================================================================
+Byte    Meaning
+======  ==================================================================
+6       element type (bits 7:4, equal to 1) and element length (bits 3:0)
+7       key sequence (bits 7:4) and version (bits 3:0)
+8       E (bit 7), T (bit 6), SAID bits 13:8 (bits 5:0)
+9       SAID bits 7:0
+======  ==================================================================
+
+A frame is encrypted when it has a BPI+ element with E set. Its first
+6 + MAC_PARM + 12 bytes (header, extended header, destination and source
+address) are clear and the rest is ciphertext. A frame without a BPI+ element,
+or with E clear, is clear throughout. An encrypted frame whose SAID differs
+from the flow's SAID is discarded whole and counted in ``SAID_MISMATCHES``. A
+frame whose MAC_PARM exceeds LEN is passed on as a clear frame.
+
+Pointer field and synchronization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flow's frame parser hunts after the flow is enabled or flushed, and after a
+discontinuity. While it hunts, it discards bytes (``HUNT_BYTES``) up to the
+byte that a valid pointer field names, and starts a frame there. A pointer
+field of 64 or more, or beyond the segment's last byte, is counted in
+``POINTER_ERRORS`` and taken as absent.
+
+A segment marked as a discontinuity ends the flow's open frame as an abort and
+makes the parser hunt from that segment's own pointer field.
+
+While the parser is in step, a valid pointer field must name the byte at which
+the parser itself starts the next frame. If it names another byte, the open
+frame is ended as an abort, the mismatch is counted in ``POINTER_ERRORS``, and
+parsing restarts at the named byte.
+
+Output beats
+------------
+
+Each frame leaves as one or more beats of one flow, in stream order.
+
+* The clear bytes of a frame leave in clear beats (``blk_clear`` high) of 16
+  bytes, the last one shorter.
+* The ciphertext leaves in beats of one CBC block each: 8 bytes with DES and
+  16 bytes with AES-128, as the flow's block size says. A DES block is carried
+  in bytes 0 to 7 of the beat. The last beat of the ciphertext carries the
+  bytes left over (1 to block size), which the decryption pipeline handles as
+  the residual block.
+* A clear beat and a cipher beat never share bytes, and a beat never holds
+  bytes of two frames.
+* ``blk_bytes`` gives the valid bytes from byte 0 on. Bytes past them are zero.
+* ``blk_first`` marks the first beat of a frame and ``blk_last`` its last
+  beat. A one-beat frame has both.
+* A frame that ends unfinished (a discontinuity, a pointer mismatch, or a
+  flush) after its first beat has left is closed by an abort beat: ``blk_last``
+  and ``blk_abort`` high, ``blk_clear`` high and ``blk_bytes`` zero. Its
+  partial block is discarded. A frame that ends so before its first beat has
+  left sends nothing. Both count in ``FRAMES_ABORTED``.
+* ``blk_keyseq`` carries the frame's key sequence on every beat of an
+  encrypted frame. Clear frames carry the flow's current key sequence, or 0 if
+  it has none yet.
+
+Each completed frame counts in ``FRAMES_OUT`` and each beat in ``BEATS_OUT``.
+
+Key sequence
+~~~~~~~~~~~~
+
+Each flow has a current key sequence, which the first encrypted frame after the
+flow is enabled sets. An encrypted frame with another key sequence waits at
+the block's output, with every beat behind it, until no beat of its flow is
+left in the block's output queue or output register. Its key sequence then
+becomes the flow's current one. Each such wait counts in ``KEYSEQ_HOLDS``.
+Decryption therefore sees a flow's key change only at a frame boundary, after
+every frame under the old key has left.
+
+Credits
+~~~~~~~
+
+The block holds a credit count, 8 after a core reset. A beat is sent only with
+a credit, and each beat takes one. Each cycle with ``blk_credit`` high returns
+one credit, usable from the second cycle after it. The count never exceeds 8,
+so a credit returned beyond that is lost. The decryption pipeline's credit
+logic must be reset with ``rst_core_n``, so that both sides restart together.
+
+Rates and latency
+~~~~~~~~~~~~~~~~~
+
+The block takes one input word in every cycle while credits last, and sends
+one 16-byte block every four cycles on such a stream.
+
+A contention-free cipher block is one of a segment that was expected when it
+arrived, that found nothing ahead of it in the release sequencer or the reader
+queue, and that found room in the output queue and a credit. Its latency is
+counted from the input cycle of the word that completes the block to the cycle
+in which its beat has ``blk_valid`` high. It is 8 cycles, and at most 11.
+
+Registers
+---------
+
+The register file is an APB slave on ``pclk``. Addresses are byte addresses of
+32-bit registers, and bits 1:0 are ignored. A register access takes one wait
+state (``apb_pready`` high in the second cycle of the access phase). A counter
+read keeps ``apb_pready`` low until the core has answered, which takes about
+ten ``pclk`` cycles.
+
+==============  ===============  ======  ===========  ================================================
+Address         Name             Access  Reset value  Function
+==============  ===============  ======  ===========  ================================================
+0x000           ID               RO      0x55524101   block identifier and version
+0x004           GAP_TIMEOUT      RW      0x00000010   bits 6:0, gap timeout in ticks, 0 acts as 1
+0x008           GAP_TICK         RW      0x00000400   bits 15:0, core cycles per tick, below 4 acts
+                                                      as 4
+0x00C           HOLD_LIMIT       RW      0x0000006E   bits 6:0, slot-hold limit, above 110 acts as 110
+0x010           IRQ_STATUS       RW1C    0x00000000   bits 3:0, interrupt causes, write 1 to clear
+0x014           IRQ_ENABLE       RW      0x00000000   bits 3:0, interrupt enables
+0x400 + 4f      FLOW_CFG[f]      RW      0x00000000   flow f: SAID (13:0), AES (16), BUSY (30, RO),
+                                                      ENABLE (31)
+0x800 + 4i      COUNTER[i]       RO      0x00000000   event counter i, 32 bits, wraps
+==============  ===============  ======  ===========  ================================================
+
+Unused bits read as 0. An access to an unmapped address, or a write to a
+read-only register, gets ``apb_pslverr`` and changes nothing; a read then
+returns 0. FLOW_CFG exists for f = 0 to FLOWS-1.
+
+GAP_TIMEOUT, GAP_TICK and HOLD_LIMIT are read by the core without
+synchronization and must be changed only while every flow is disabled and not
+busy.
+
+Flow configuration
+~~~~~~~~~~~~~~~~~~
+
+AES selects 16-byte blocks when set and 8-byte (DES) blocks when clear. BUSY
+reads 1 while the core's view of the flow's enable differs from ENABLE, while
+the core holds the flow enabled, and while a flush is running.
+
+A write to FLOW_CFG that leaves SAID and AES unchanged always succeeds, so
+ENABLE can be set and cleared at any time. A write that changes SAID or AES
+while ENABLE or BUSY is set gets ``apb_pslverr`` and changes nothing. The core
+takes its own copy of SAID and AES when it sees ENABLE rise, and a later reset
+of ``pclk`` alone never changes that copy under a running frame.
+
+Counters
+~~~~~~~~
+
+====  =====================  =========================================================
+i     Name                   Counts
+====  =====================  =========================================================
+0     WORDS_IN               input words taken
+1     SEGMENTS_ACCEPTED      segments passed on or held
+2     DROP_REFUSED           segments of a disabled, flushing or unknown flow
+3     DROP_LATE              segments behind the window, or already held
+4     DROP_FAR               segments 9 to 4095 ahead
+5     DROP_NO_CONTEXT        segments to hold with no context free
+6     DROP_HOLD_LIMIT        segments to hold at the slot-hold limit
+7     FRAMING_ERRORS         framing errors of the segment input
+8     GAP_EXPIRIES           gap timer expiries
+9     POINTER_ERRORS         pointer fields out of range or out of step
+10    SAID_MISMATCHES        encrypted frames with another flow's SAID
+11    FRAMES_OUT             frames sent whole
+12    FRAMES_ABORTED         frames ended unfinished
+13    BEATS_OUT              beats sent
+14    KEYSEQ_HOLDS           key-sequence waits
+15    HUNT_BYTES             bytes discarded while hunting
+====  =====================  =========================================================
+
+A counter read returns the count as of the cycle in which the core takes the
+request, that is every event up to the cycle before. An event in that cycle
+shows in the next read. Counters are cleared by a core reset only.
+
+Interrupt
+~~~~~~~~~
+
+============  =====================================================================
+Bit           Cause
+============  =====================================================================
+0             GAP: a gap timer expired
+1             DROP: a segment was discarded for lack of a context or at the limit
+2             ERROR: a framing error, a pointer error or a SAID mismatch
+3             ABORT: a frame ended unfinished
+============  =====================================================================
+
+A cause sets its IRQ_STATUS bit a few ``pclk`` cycles after the event. ``irq``
+is high while any status bit with its enable set is high. When an event and a
+write that clears the same bit meet in one cycle, the bit stays set.
+
+Resets
+------
+
+``rst_core_n`` resets everything on ``clk_core``: the tracker and its
+contexts, the payload free map, the reader, the aligner, the key-sequence
+state, the output queue, the credit count and the counters. Memory contents
+are not reset and are never read before they are written. ``presetn`` resets
+the register file on ``pclk``. Both are asserted asynchronously and released
+through a two-stage synchronizer in their own domain.
+
+=============  ====================  ======================================================
+Reset          Minimum length        Why
+=============  ====================  ======================================================
+``rst_core_n``  3 ``clk_core`` cycles  the register file's synchronizers must see the core's
+                                     busy and enable fall (two ``pclk`` edges)
+``presetn``    3 ``pclk`` cycles     the core's synchronizers must see every enable fall, so
+                                     that every flow is flushed (four core edges)
+=============  ====================  ======================================================
+
+While ``rst_core_n`` is asserted, and until its synchronizer releases it,
+``seg_ready`` and ``blk_valid`` are low and ``blk_credit`` is ignored. A
+counter read that meets a core reset waits and returns the count after the
+reset. After ``rst_core_n`` alone, every flow that is enabled is taken up again
+unsynchronized and hunting, with the SAID and AES in its FLOW_CFG.
+
+While ``presetn`` is asserted, ``apb_pready``, ``apb_pslverr`` and ``irq`` are
+low. A reset of ``pclk`` alone clears every ENABLE, so the core flushes every
+flow, and returns every register to its reset value. Events during and before
+it are not reported, and neither reset alone raises ``irq``.
+
+Requests that meet
+------------------
+
+===============================================  ==============================================
+Requests                                         Outcome
+===============================================  ==============================================
+a header and a gap expiry on one flow            the header is judged on the flow's state as it
+                                                 is; an expiry in the same cycles is dropped
+                                                 and found again on the next visit
+a release and a new hold on one context entry    the new hold's descriptor is written after the
+                                                 release has read the old one, and is read only
+                                                 after it is written
+back-to-back segments of one flow                the second is judged on the state that the
+                                                 first left
+a write to SAID or AES while the flow is busy    ``apb_pslverr``, nothing changes
+a counter read during its increment              the increment shows in the next read
+an interrupt event and its clear in one cycle    the status bit stays set
+a credit return and a beat in one cycle          both count
+an enable change during a flush                  takes effect after the flush
+===============================================  ==============================================
+
+Outside these, requests of different flows are independent and their order at
+the output follows the order in which their segments were decided.

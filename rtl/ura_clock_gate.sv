@@ -1,0 +1,16 @@
+// Clock gate with scan enable
+module ura_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_enable,
+  output logic gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

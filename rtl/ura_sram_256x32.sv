@@ -1,0 +1,31 @@
+// 256x32 payload, descriptor and residual memory
+// Port 0 of the macro only writes and port 1 only reads, so a writer and a
+// reader never contend. Read data is valid in the cycle after the address.
+module ura_sram_256x32 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [3:0]  write_mask,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] unused_dout0;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~write_enable),
+    .web0   (1'b0),
+    .wmask0 (write_mask),
+    .addr0  (write_address),
+    .din0   (write_data),
+    .dout0  (unused_dout0),
+    .clk1   (clk),
+    .csb1   (~read_enable),
+    .addr1  (read_address),
+    .dout1  (read_data)
+  );
+
+endmodule
