@@ -1,0 +1,497 @@
+// Descriptor memory and in-order release sequencer of Lungfish-URA.
+// Every tracker decision, expiry or flush is one sequencer entry: an optional
+// direct segment, then the held entries of one hold context read from the
+// descriptor memory, then for a flush a FLUSH token. Items leave one per cycle
+// through a read stage and a small output FIFO to the reader, in entry order.
+// A release-pending mask per context keeps a new hold from overwriting an
+// entry whose release has not been read yet.
+module ura_descriptors
+  import ura_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // sequencer entries from the tracker
+  input  logic                 push_valid,
+  input  logic                 push_flush,
+  input  logic [FLOW_W-1:0]    push_flow,
+  input  logic                 push_direct,
+  input  logic [SLOT_W-1:0]    push_slot,
+  input  logic                 push_pfv,
+  input  logic [5:0]           push_pointer,
+  input  logic                 push_disc,
+  input  logic [CTX_W-1:0]     push_ctx,
+  input  logic [2:0]           push_start,
+  input  logic [WINDOW-1:0]    push_mask,
+
+  // held segment from the tracker
+  input  logic                 hold_valid,
+  input  logic [FLOW_W-1:0]    hold_flow,
+  input  logic [CTX_W-1:0]     hold_ctx,
+  input  logic [2:0]           hold_index,
+  input  logic [SEQ_W-4:0]     hold_seq_high,
+  input  logic                 hold_pfv,
+  input  logic [5:0]           hold_pointer,
+  input  logic [SLOT_W-1:0]    hold_slot,
+
+  // state for the tracker
+  output logic [CONTEXTS-1:0]  context_pending,
+  output logic                 hold_busy,
+  output logic [FLOW_W-1:0]    hold_busy_flow,
+  output logic                 entry_room,
+  output logic                 held_release,
+
+  // segment end from the intake
+  input  logic                 seg_end_valid,
+  input  logic [SLOT_W-1:0]    seg_end_slot,
+  input  logic [6:0]           seg_end_length,
+  input  logic                 seg_end_hold,
+
+  // to the intake
+  output logic                 seq_room,
+
+  // release stream to the reader
+  output logic                 rel_valid,
+  input  logic                 rel_ready,
+  output logic [1:0]           rel_kind,
+  output logic [FLOW_W-1:0]    rel_flow,
+  output logic [SLOT_W-1:0]    rel_slot,
+  output logic [6:0]           rel_length,
+  output logic                 rel_length_known,
+  output logic                 rel_pfv,
+  output logic [5:0]           rel_pointer,
+  output logic                 rel_disc
+);
+
+  localparam int ENTRY_DEPTH = 4;
+  localparam int ENTRY_W = $clog2(ENTRY_DEPTH);
+  localparam int OUT_DEPTH = 3;
+
+  localparam logic [1:0] KIND_DATA = 2'd0;
+  localparam logic [1:0] KIND_DISCARD = 2'd1;
+  localparam logic [1:0] KIND_FLUSH = 2'd2;
+
+  typedef struct packed {
+    logic              flush;
+    logic [FLOW_W-1:0] flow;
+    logic              direct;
+    logic [SLOT_W-1:0] slot;
+    logic              pfv;
+    logic [5:0]        pointer;
+    logic [6:0]        length;
+    logic              known;
+    logic              disc;
+    logic [CTX_W-1:0]  ctx;
+    logic [2:0]        position;
+    logic [WINDOW-1:0] mask;
+  } entry_t;
+
+  typedef struct packed {
+    logic [1:0]        kind;
+    logic [FLOW_W-1:0] flow;
+    logic [SLOT_W-1:0] slot;
+    logic [6:0]        length;
+    logic              known;
+    logic              pfv;
+    logic [5:0]        pointer;
+    logic              disc;
+    logic              held;
+  } item_t;
+
+  // descriptor word: slot, length (1 to 64), sequence[12:3], pointer flag and offset
+  function automatic logic [31:0] pack_descriptor(input logic [SLOT_W-1:0] slot,
+                                                  input logic [6:0] length,
+                                                  input logic [SEQ_W-4:0] seq_high,
+                                                  input logic pfv,
+                                                  input logic [5:0] pointer);
+    return {1'b0, slot, length, seq_high, pfv, pointer};
+  endfunction
+
+  function automatic logic direct_ends(input logic direct,
+                                       input logic known,
+                                       input logic [SLOT_W-1:0] slot,
+                                       input logic end_valid,
+                                       input logic end_hold,
+                                       input logic [SLOT_W-1:0] end_slot);
+    return direct && !known && end_valid && !end_hold && slot == end_slot;
+  endfunction
+
+  // release-pending mask per context
+  logic [WINDOW-1:0] pending [CONTEXTS];
+  logic              read_issue;
+  logic [CTX_W-1:0]  read_ctx;
+  logic [2:0]        read_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        pending[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int i = 0; i < WINDOW; i++) begin
+          if (push_valid && push_ctx == CTX_W'(c) && push_mask[i]) begin
+            pending[c][i] <= 1'b1;
+          end else if (read_issue && read_ctx == CTX_W'(c) && read_index == 3'(i)) begin
+            pending[c][i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      context_pending[c] = pending[c] != '0;
+    end
+  end
+
+  // held segment waiting for its segment end and for its entry to be read
+  logic              hold_active;
+  logic              hold_ended;
+  logic [FLOW_W-1:0] hold_record_flow;
+  logic [CTX_W-1:0]  hold_record_ctx;
+  logic [2:0]        hold_record_index;
+  logic [SEQ_W-4:0]  hold_record_seq_high;
+  logic              hold_record_pfv;
+  logic [5:0]        hold_record_pointer;
+  logic [SLOT_W-1:0] hold_record_slot;
+  logic [6:0]        hold_record_length;
+  logic              hold_entry_pending;
+  logic              hold_end_now;
+  logic              write_enable;
+  logic [7:0]        write_address;
+  logic [31:0]       write_data;
+
+  assign hold_entry_pending = pending[hold_record_ctx][hold_record_index];
+  assign hold_end_now = seg_end_valid && seg_end_hold;
+  assign write_enable = hold_active && (hold_ended || hold_end_now) && !hold_entry_pending;
+  assign write_address = {hold_record_ctx, hold_record_index};
+  assign write_data = pack_descriptor(hold_record_slot,
+                                      hold_ended ? hold_record_length : seg_end_length,
+                                      hold_record_seq_high, hold_record_pfv,
+                                      hold_record_pointer);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_active <= 1'b0;
+      hold_ended <= 1'b0;
+    end else if (hold_valid) begin
+      hold_active <= 1'b1;
+      hold_ended <= 1'b0;
+    end else if (write_enable) begin
+      hold_active <= 1'b0;
+      hold_ended <= 1'b0;
+    end else if (hold_active && hold_end_now) begin
+      hold_ended <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_record_flow <= '0;
+      hold_record_ctx <= '0;
+      hold_record_index <= '0;
+    end else if (hold_valid) begin
+      hold_record_flow <= hold_flow;
+      hold_record_ctx <= hold_ctx;
+      hold_record_index <= hold_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_valid) begin
+      hold_record_seq_high <= hold_seq_high;
+      hold_record_pfv <= hold_pfv;
+      hold_record_pointer <= hold_pointer;
+      hold_record_slot <= hold_slot;
+    end
+    if (hold_end_now) begin
+      hold_record_length <= seg_end_length;
+    end
+  end
+
+  assign hold_busy = hold_active;
+  assign hold_busy_flow = hold_record_flow;
+
+  // descriptor memory
+  // Bit 31 and the sequence bits of a read word are not used here, since the
+  // reader needs neither; they are kept in the word for checks of the memory.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  ura_sram_256x32 u_memory (
+    .clk           (clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_mask    (4'hf),
+    .write_data    (write_data),
+    .read_enable   (read_issue),
+    .read_address  ({read_ctx, read_index}),
+    .read_data     (read_data)
+  );
+
+  // entry FIFO
+  entry_t             entries [ENTRY_DEPTH];
+  logic [ENTRY_W-1:0] entry_read;
+  logic [ENTRY_W-1:0] entry_write;
+  logic [ENTRY_W:0]   entry_count;
+  entry_t             head;
+  entry_t             head_next;
+  logic               entry_push;
+  logic               entry_pop;
+  logic [ENTRY_W:0]   entry_count_next;
+
+  // output FIFO, head at index 0
+  item_t              out_items [OUT_DEPTH];
+  logic [1:0]         out_count;
+  logic               out_pop;
+  logic               bypass;
+
+  // read stage between the issue and the output FIFO
+  logic               stage_valid;
+  logic               stage_memory;
+  item_t              stage_item;
+  item_t              issue_item;
+  logic               issue;
+  logic               issue_memory;
+  logic               room;
+
+  // next held entry of the head, from its position on
+  logic [WINDOW-1:0]  rotated;
+  logic [2:0]         step;
+  logic [2:0]         next_index;
+
+  assign head = entries[entry_read];
+  assign rotated = (head.mask >> head.position) | (head.mask << (4'(WINDOW) - {1'b0, head.position}));
+
+  always_comb begin
+    step = '0;
+    for (int i = WINDOW - 1; i >= 0; i--) begin
+      if (rotated[i]) begin
+        step = 3'(i);
+      end
+    end
+  end
+
+  assign next_index = head.position + step;
+
+  // issue one item of the head entry when the output FIFO will have room
+  assign out_pop = rel_valid && rel_ready;
+  assign room = ({1'b0, out_count} + {2'b0, stage_valid}) < (3'(OUT_DEPTH) + {2'b0, out_pop});
+
+  always_comb begin
+    head_next = head;
+    issue = 1'b0;
+    issue_memory = 1'b0;
+    entry_pop = 1'b0;
+    issue_item = '0;
+    issue_item.flow = head.flow;
+    issue_item.disc = head.disc;
+    read_ctx = head.ctx;
+    read_index = next_index;
+    if (entry_count != '0 && room) begin
+      issue = 1'b1;
+      head_next.disc = 1'b0;
+      if (head.direct) begin
+        issue_item.kind = KIND_DATA;
+        issue_item.slot = head.slot;
+        issue_item.length = head.length;
+        issue_item.known = head.known;
+        issue_item.pfv = head.pfv;
+        issue_item.pointer = head.pointer;
+        head_next.direct = 1'b0;
+        entry_pop = head.mask == '0 && !head.flush;
+      end else if (head.mask != '0) begin
+        issue_memory = 1'b1;
+        issue_item.kind = head.flush ? KIND_DISCARD : KIND_DATA;
+        issue_item.held = 1'b1;
+        head_next.mask[next_index] = 1'b0;
+        head_next.position = next_index + 3'd1;
+        entry_pop = head_next.mask == '0 && !head.flush;
+      end else begin
+        issue_item.kind = KIND_FLUSH;
+        head_next.flush = 1'b0;
+        entry_pop = 1'b1;
+      end
+    end
+  end
+
+  assign read_issue = issue_memory;
+
+  // a direct segment goes straight to the output FIFO when nothing is ahead of it
+  assign bypass = push_valid && push_direct && entry_count == '0 && !stage_valid
+                  && out_count < 2'(OUT_DEPTH);
+  assign entry_push = push_valid && (push_flush || push_mask != '0 || (push_direct && !bypass));
+
+  assign entry_count_next = entry_count + (ENTRY_W + 1)'(entry_push)
+                            - (ENTRY_W + 1)'(entry_pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_read <= '0;
+      entry_write <= '0;
+      entry_count <= '0;
+      for (int i = 0; i < ENTRY_DEPTH; i++) begin
+        entries[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < ENTRY_DEPTH; i++) begin
+        if (direct_ends(entries[i].direct, entries[i].known, entries[i].slot,
+                        seg_end_valid, seg_end_hold, seg_end_slot)) begin
+          entries[i].length <= seg_end_length;
+          entries[i].known <= 1'b1;
+        end
+      end
+      if (issue && !entry_pop) begin
+        entries[entry_read] <= head_next;
+      end
+      if (entry_pop) begin
+        entries[entry_read].direct <= 1'b0;
+        entry_read <= entry_read + ENTRY_W'(1);
+      end
+      if (entry_push) begin
+        entries[entry_write].flush <= push_flush;
+        entries[entry_write].flow <= push_flow;
+        entries[entry_write].direct <= push_direct && !bypass;
+        entries[entry_write].slot <= push_slot;
+        entries[entry_write].pfv <= push_pfv;
+        entries[entry_write].pointer <= push_pointer;
+        entries[entry_write].length <= '0;
+        entries[entry_write].known <= 1'b0;
+        entries[entry_write].disc <= push_disc;
+        entries[entry_write].ctx <= push_ctx;
+        entries[entry_write].position <= push_start;
+        entries[entry_write].mask <= push_mask;
+        entry_write <= entry_write + ENTRY_W'(1);
+      end
+      entry_count <= entry_count_next;
+    end
+  end
+
+  // The scanner pushes only when one entry stays free for a header already
+  // admitted. The intake is held back one entry earlier still, so that it may
+  // sample seq_room a cycle before header word 0.
+  assign entry_room = entry_count < (ENTRY_W + 1)'(ENTRY_DEPTH - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_room <= 1'b1;
+    end else begin
+      seq_room <= entry_count_next <= (ENTRY_W + 1)'(ENTRY_DEPTH - 2)
+                  && !(hold_valid ? pending[hold_ctx][hold_index]
+                                  : (hold_active && !write_enable && hold_entry_pending));
+    end
+  end
+
+  // read stage: memory data arrives after the falling edge and goes into the
+  // output FIFO with no more than a field select in front
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_memory <= 1'b0;
+      stage_item <= '0;
+    end else begin
+      stage_valid <= issue;
+      stage_memory <= issue_memory;
+      if (issue) begin
+        stage_item <= issue_item;
+        if (direct_ends(issue_item.kind == KIND_DATA && !issue_item.held, issue_item.known,
+                        issue_item.slot, seg_end_valid, seg_end_hold, seg_end_slot)) begin
+          stage_item.length <= seg_end_length;
+          stage_item.known <= 1'b1;
+        end
+      end else if (direct_ends(stage_item.kind == KIND_DATA && !stage_item.held, stage_item.known,
+                               stage_item.slot, seg_end_valid, seg_end_hold, seg_end_slot)) begin
+        stage_item.length <= seg_end_length;
+        stage_item.known <= 1'b1;
+      end
+    end
+  end
+
+  item_t stage_out;
+
+  always_comb begin
+    stage_out = stage_item;
+    if (stage_memory) begin
+      stage_out.slot = read_data[30:24];
+      stage_out.length = read_data[23:17];
+      stage_out.known = 1'b1;
+      stage_out.pfv = read_data[6];
+      stage_out.pointer = read_data[5:0];
+    end else if (direct_ends(stage_item.kind == KIND_DATA && !stage_item.held, stage_item.known,
+                             stage_item.slot, seg_end_valid, seg_end_hold, seg_end_slot)) begin
+      stage_out.length = seg_end_length;
+      stage_out.known = 1'b1;
+    end
+  end
+
+  // output FIFO
+  item_t bypass_item;
+  logic  out_push;
+  item_t out_new;
+  logic [1:0] out_slot;
+
+  always_comb begin
+    bypass_item = '0;
+    bypass_item.kind = KIND_DATA;
+    bypass_item.flow = push_flow;
+    bypass_item.slot = push_slot;
+    bypass_item.pfv = push_pfv;
+    bypass_item.pointer = push_pointer;
+    bypass_item.disc = push_disc;
+  end
+
+  assign out_push = stage_valid || bypass;
+  assign out_new = stage_valid ? stage_out : bypass_item;
+  assign out_slot = out_count - 2'(out_pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_count <= '0;
+      for (int i = 0; i < OUT_DEPTH; i++) begin
+        out_items[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < OUT_DEPTH; i++) begin
+        if (out_pop && i + 1 < OUT_DEPTH) begin
+          out_items[i] <= out_items[i + 1];
+          if (direct_ends(out_items[i + 1].kind == KIND_DATA && !out_items[i + 1].held,
+                          out_items[i + 1].known, out_items[i + 1].slot,
+                          seg_end_valid, seg_end_hold, seg_end_slot)) begin
+            out_items[i].length <= seg_end_length;
+            out_items[i].known <= 1'b1;
+          end
+        end else if (direct_ends(out_items[i].kind == KIND_DATA && !out_items[i].held,
+                                 out_items[i].known, out_items[i].slot,
+                                 seg_end_valid, seg_end_hold, seg_end_slot)) begin
+          out_items[i].length <= seg_end_length;
+          out_items[i].known <= 1'b1;
+        end
+      end
+      if (out_push) begin
+        out_items[out_slot] <= out_new;
+      end
+      out_count <= out_count + 2'(out_push) - 2'(out_pop);
+    end
+  end
+
+  // release stream; a direct segment that ends in this cycle has its length
+  logic head_ends;
+
+  assign head_ends = direct_ends(out_items[0].kind == KIND_DATA && !out_items[0].held,
+                                 out_items[0].known, out_items[0].slot,
+                                 seg_end_valid, seg_end_hold, seg_end_slot);
+  assign rel_valid = out_count != '0;
+  assign rel_kind = out_items[0].kind;
+  assign rel_flow = out_items[0].flow;
+  assign rel_slot = out_items[0].slot;
+  assign rel_length = head_ends ? seg_end_length : out_items[0].length;
+  assign rel_length_known = out_items[0].known || head_ends;
+  assign rel_pfv = out_items[0].pfv;
+  assign rel_pointer = out_items[0].pointer;
+  assign rel_disc = out_items[0].disc;
+  assign held_release = out_pop && out_items[0].held;
+
+endmodule
