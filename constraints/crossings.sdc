@@ -1,0 +1,16 @@
+# Crossings between clk_core and pclk
+# Every crossing goes through a two-flop synchronizer, is data held stable
+# behind one (SAID and block size copies, the counter word), or is a setting
+# that changes only while every flow is idle (GAP_TIMEOUT, GAP_TICK,
+# HOLD_LIMIT). The bound keeps such data within one period of the receiving
+# clock, so it has settled before a synchronized qualifier lets it be used.
+
+# Held data and synchronizer inputs from the register file settle within one clk_core period.
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core] 13.333
+# The synchronizers resolve the pclk-to-clk_core crossings, so hold is not checked there.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+
+# The counter word and the status synchronizer inputs settle within one pclk period.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk] 20.0
+# The synchronizers resolve the clk_core-to-pclk crossings, so hold is not checked there.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]

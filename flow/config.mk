@@ -1,0 +1,23 @@
+# Settings of the layout flow, by stage
+
+DESIGN_NAME = lungfish_ura
+PLATFORM = sky130hd
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+
+# constraints of the two modes
+SDC_FUNC = constraints/lungfish_ura_func.sdc
+SDC_SHIFT = constraints/lungfish_ura_shift.sdc
+
+# floorplan: the outline and macro places are in flow/floorplan.tcl and flow/macros.tcl
+CORE_UTILIZATION = 45
+MACRO_CHANNEL_UM = 60
+MACRO_HALO_UM = 2
+
+# scan
+SCAN_CHAINS = 8
+SCAN_BALANCE_PCT = 10
+
+# routing layers
+SIGNAL_LAYERS = met1-met4
+CLOCK_LAYERS = met3-met4
+SUPPLY_LAYERS = met1 met4 met5
