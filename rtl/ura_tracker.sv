@@ -136,7 +136,10 @@ module ura_tracker
   endfunction
 
   // gap timer tick
-  logic [15:0]       tick_prescale;
+  // The prescaler counts up and compares with the period, so that a new
+  // GAP_TICK takes effect within the tick in progress. A down-counter loaded at
+  // reset would first run out the default 1024 cycles.
+  logic [15:0]       tick_phase;
   logic [TIME_W-1:0] tick_count;
   logic [15:0]       tick_period;
 
@@ -144,13 +147,13 @@ module ura_tracker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tick_prescale <= '0;
+      tick_phase <= 16'd1;
       tick_count <= '0;
-    end else if (tick_prescale == '0) begin
-      tick_prescale <= tick_period - 16'd1;
+    end else if (tick_phase >= tick_period) begin
+      tick_phase <= 16'd1;
       tick_count <= tick_count + TIME_W'(1);
     end else begin
-      tick_prescale <= tick_prescale - 16'd1;
+      tick_phase <= tick_phase + 16'd1;
     end
   end
 
