@@ -242,9 +242,15 @@ module ura_regfile
   end
 
   // interrupt status and output
+  // We load irq from the next status and enable, so that it changes in the same cycle as the
+  // bits it reports and still leaves the block from a flop.
   logic [IRQ_CAUSES-1:0] irq_clear;
+  logic [IRQ_CAUSES-1:0] irq_status_next;
+  logic [IRQ_CAUSES-1:0] irq_enable_next;
 
   assign irq_clear = (write_ok & sel_irq_status) ? wdata_q[IRQ_CAUSES-1:0] : '0;
+  assign irq_status_next = (irq_status & ~irq_clear) | irq_set;
+  assign irq_enable_next = (write_ok & sel_irq_enable) ? wdata_q[IRQ_CAUSES-1:0] : irq_enable;
 
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
@@ -252,11 +258,9 @@ module ura_regfile
       irq_enable <= '0;
       irq <= 1'b0;
     end else begin
-      irq_status <= (irq_status & ~irq_clear) | irq_set;
-      if (write_ok & sel_irq_enable) begin
-        irq_enable <= wdata_q[IRQ_CAUSES-1:0];
-      end
-      irq <= |(irq_status & irq_enable);
+      irq_status <= irq_status_next;
+      irq_enable <= irq_enable_next;
+      irq <= |(irq_status_next & irq_enable_next);
     end
   end
 
