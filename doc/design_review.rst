@@ -1,0 +1,211 @@
+Lungfish-URA design review
+==========================
+
+The plan was reviewed against the requirements alone, by readers who worked
+concrete cases through it: ordinary operation, limits and errors, and timing
+budgets. Every finding below was shown with its failing case, and the plan was
+changed to the fix. Bench cases are named as run and case (``reorder`` run,
+``r1_five_held`` case); a run is started with ``+test=NAME`` and a single case
+with ``+case=NAME``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 25 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A flow expects 40 and holds 41 to 45. Segment 40 (one word) goes to the
+       reader at once while the descriptors of 41 to 45 are read one a cycle.
+       Segment 46, decided three cycles later, enters the reader queue before
+       43 to 45.
+     - One in-order release sequencer carries expected segments and releases
+       alike.
+     - Murphi pipeline model; ``reorder``: ``r1_five_held``, ``r1_eight_held``
+   * - R2
+     - serious
+     - A context returns to the pool when its bitmap empties, while entries of
+       its release are still unread. Another flow takes it and overwrites an
+       entry, so a segment leaves with the wrong slot and slots are lost or
+       freed twice.
+     - Release-pending mask per context; the context is freed only when bitmap
+       and mask are empty; a hold onto a pending entry waits for its read.
+     - Murphi message and pipeline models; ``reorder``: ``r2_context_reuse``;
+       the bench's slot accounting check in every run
+   * - R3
+     - serious
+     - Back-to-back segments of one flow with 15 bytes left in an AES block:
+       save and restore through the residual memory put ``blk_valid`` at cycle
+       12, over the limit of 11.
+     - Current flow's state in registers, two-entry save buffer, restore from
+       them when the flow matches.
+     - ``workload`` (back-to-back segments with partial blocks,
+       ``block_latency_max_cycles``); ``reorder``: ``back_to_back``
+   * - R4
+     - serious
+     - Per-flow beat counts behind one-row clock gates lose an update when one
+       flow's beat enters the output queue as another's leaves, and the next
+       key change waits forever.
+     - No per-flow counts: the frame's flow is compared with the output queue
+       and register. Gap timers are start times visited by a scanner.
+     - ``frames``: ``r4_key_changes``; ``reorder``: ``r4_expiries_together``
+   * - R5
+     - serious
+     - The header of the expected segment has read its row when the gap timer
+       expires; the write-back of the stale copy restores the old state and a
+       held segment is released twice.
+     - Expiries use the header's row port through the scanner, and the
+       scanner's write-back is cancelled when a header reads in that cycle.
+     - Murphi pipeline model; ``gap``: ``c5_header_meets_expiry``
+   * - R6
+     - serious
+     - ``presetn`` alone resets the block-size bit under a running AES frame; a
+       disable followed at once by a block-size write slips past a busy status
+       that lags by the synchronizers.
+     - Core copy of SAID and block size loaded when the synchronized enable
+       rises; PSLVERR while ENABLE or BUSY is set, and BUSY also while the
+       core's view of the enable differs.
+     - ``apb_reset``: ``apb_reset_mid_traffic``; ``flush``:
+       ``r6_disable_mid_traffic``, ``c3_flush_open_frame``
+   * - R7
+     - serious
+     - Banks flush with the east edge leave ``csb1`` and ``addr1[3:1]`` on the
+       core boundary, where no wire can reach them.
+     - A channel of at least 60 um on every macro face with a used pin; the
+       banks stand 60 um inside the east edge.
+     - Floorplan check in CI; global route of the placed floorplan
+   * - R8
+     - serious
+     - Nine or more lost segments leave every later one too far ahead, nothing
+       held and no timer running, so the flow is dead for 8,183 segments. A
+       core reset alone with flows enabled leaves the same state.
+     - Synchronized bit per flow; far-ahead segments start the gap timer; an
+       expiry with nothing held unsynchronizes the flow.
+     - Murphi message model; ``gap``: ``c2_far_loss_resync``;
+       ``core_reset``: ``core_reset_mid_traffic``
+   * - R9
+     - minor
+     - 112 held and 16 in the reader queue fill all 128 slots, so the expected
+       segment finds none and input stops.
+     - A segment counts as held until it enters the reader queue; default limit
+       110.
+     - ``limits``: ``r9_hold_limit``, ``hold_limit_register``
+   * - R10
+     - minor
+     - One-word segments of alternating flows need four residual writes and
+       reads each, capping input at 750 words per 1,000 cycles.
+     - Byte count in flops, only changed words written, save buffer bypass.
+     - ``short`` (``short_segment_words_per_kcycle``)
+   * - R11
+     - minor
+     - A counter read through the handshake takes at least 67 ns, which one
+       APB wait state does not cover.
+     - ``apb_pready`` stays low until the acknowledge for counter addresses.
+     - ``counters``: ``r11_reads_in_traffic``
+   * - R12
+     - minor
+     - The descriptor needs 33 bits.
+     - Store sequence bits 12:3 only; the address gives the rest.
+     - ``reorder``: ``r12_wrap_and_pointers``
+   * - R13
+     - minor
+     - The unit estimates did not add up.
+     - Corrected table, replaced by the first synthesis.
+     - First synthesis cell count by unit (runs/)
+   * - R14
+     - minor
+     - The farthest ``dout1`` is about 1.47 mm from the bank mux, 1.1 ns at
+       ss; no hd cell meets the macros' 40 ps input slew limit.
+     - Budget updated; a driver at each macro pin and the pins listed with the
+       reason.
+     - Placed timing of the payload read path at ss (runs/); electrical check
+   * - R15
+     - minor
+     - The worst latency over a run with reordering counts blocks waiting
+       behind released backlogs.
+     - The figure counts contention-free blocks only, as the interface
+       specification defines them.
+     - ``workload`` (``block_latency_max_cycles``)
+   * - R16
+     - minor
+     - After ``rst_core_n`` alone, credits for beats sent before the reset
+       come back and overfill the count.
+     - The decryption pipeline's credit logic shares ``rst_core_n``; the count
+       saturates at 8.
+     - ``core_reset``: ``core_reset_mid_traffic``; ``limits``: ``credits``
+   * - R17
+     - minor
+     - Toggle-based interrupt crossings raise a false event after either reset
+       alone.
+     - Four-phase handshakes per cause; IRQ_ENABLE resets to 0.
+     - ``core_reset``: ``core_reset_irq_crossing``; ``apb_reset``:
+       ``apb_reset_irq_crossing``
+
+Second review
+-------------
+
+A second reading of the plan found six more cases. Each held for the plan as
+it stood, and each changed the plan and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 25 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - A segment of an AES frame is lost after the frame's first beat has
+       left. After the gap expiry the aligner merges the next segment's bytes
+       into the old partial block, and decryption sees a frame with bytes
+       missing or a new first beat without a last one.
+     - The first segment after a skip is marked as a discontinuity. The
+       aligner ends the open frame with an abort beat (``blk_abort``) and hunts
+       for the next pointer.
+     - ``reorder``: ``c1_loss_in_frame``
+   * - S2
+     - serious
+     - After nine or more lost segments, steady far-ahead traffic restarts the
+       gap timer with every segment, so it never expires.
+     - A timer-running bit per row. Only a stopped timer starts; it stops on
+       expiry or when the expected segment leaves nothing held.
+     - ``gap``: ``c2_far_loss_resync``
+   * - S3
+     - serious
+     - A flow disabled in mid-frame either stays busy forever or, enabled
+       again, releases its old held segment and old residual bytes into the new
+       stream.
+     - The flush frees held slots and the context, aborts the open frame,
+       clears the flow's state, and holds BUSY until it has finished.
+     - ``flush``: ``c3_flush_open_frame``, ``enable_during_flush``
+   * - S4
+     - serious
+     - A gap expiry releases a held segment whose descriptor is not written
+       yet, because the segment is still arriving.
+     - The scanner does not expire a flow whose segment is being received or
+       whose held descriptor is not written.
+     - ``gap``: ``c4_held_during_expiry``
+   * - S5
+     - serious
+     - The scanner's write-back and a header's read of the same row in
+       adjacent cycles update the row from two copies.
+     - The scanner's write-back is cancelled when a header reads in that
+       cycle, and repeats on the next visit.
+     - Murphi pipeline model; ``gap``: ``c5_header_meets_expiry``
+   * - S6
+     - serious
+     - A core reset alone clears a toggle acknowledge, which either completes
+       a counter read with a bad word or hangs the APB bus, depending on the
+       number of earlier reads.
+     - Four-phase level handshake with a held data word.
+     - ``counters``: ``c6_core_reset_in_counter_read``
