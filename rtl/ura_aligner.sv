@@ -103,7 +103,6 @@ module ura_aligner
   logic                   hold_last;
   logic                   hold_pfv;
   logic [5:0]             hold_pointer;
-  logic [6:0]             hold_seg_bytes;
   logic                   hold_disc;
 
   // item at the parse stage
@@ -117,7 +116,6 @@ module ura_aligner
   logic                   item_last;
   logic                   item_pfv;
   logic [5:0]             item_pointer;
-  logic [6:0]             item_seg_bytes;
   logic                   item_disc;
   logic                   item_flush;
 
@@ -129,6 +127,14 @@ module ura_aligner
   logic [13:0]            work_said;
   logic                   work_aes;
   logic [1:0]             work_mode;
+
+  // parse state
+  logic                   incoming;
+  frame_t                 active;
+  logic [FLOW_W-1:0]      active_flow;
+  logic [3:0]             active_base;
+  logic [13:0]            active_said;
+  logic                   active_aes;
 
   // segment registers
   logic                   pointer_pending;
@@ -209,7 +215,9 @@ module ura_aligner
   // swap control
   logic                   swap_null;
   logic                   swap_real;
-  frame_t                 load_state;
+  logic                   swap_step;
+  logic                   segment_done;
+  logic                   continue_same;
 
   // flush
   logic                   flush_phase;
@@ -239,14 +247,11 @@ module ura_aligner
   logic [7:0]             word_byte [4];
   logic [2:0]             start_offset;
   logic [2:0]             span;
-  logic                   pointer_in_range;
   logic                   pending_in;
   logic [5:0]             pointer;
   logic [5:0]             word_base;
-  logic                   range_error;
-  logic                   boundary_mismatch;
   logic                   start_match;
-  logic                   pointer_here_first;
+  logic                   pointer_later;
   logic                   pending;
   logic                   hunt;
   logic                   pointer_here;
@@ -271,7 +276,6 @@ module ura_aligner
   logic                   wrap_split;
   logic [2:0]             split_at;
   logic                   match_at_end;
-  logic                   end_mismatch;
   logic                   end_stop;
   logic                   clear_stop;
   logic                   new_frame;
@@ -327,6 +331,7 @@ module ura_aligner
   logic                   emit_data;
   logic                   emit_abort;
   logic [4:0]             emit_bytes;
+  logic                   pointer_missed;
   logic                   pointer_error;
   logic                   aborted;
   logic [2:0]             hunt_bytes;
@@ -363,6 +368,7 @@ module ura_aligner
   logic                   merge_load_saved;
   logic                   merge_load_entry;
   logic [127:0]           block;
+  logic [127:0]           block_now;
   logic [127:0]           block_after;
   logic [127:0]           block_load;
   logic [127:0]           block_late;
@@ -381,7 +387,6 @@ module ura_aligner
   assign item_last = hold_valid ? hold_last : rdw_last;
   assign item_pfv = hold_valid ? hold_pfv : rdw_pfv;
   assign item_pointer = hold_valid ? hold_pointer : rdw_pointer;
-  assign item_seg_bytes = hold_valid ? hold_seg_bytes : rdw_seg_bytes;
   assign item_disc = hold_valid ? hold_disc : rdw_disc;
   assign item_flush = item_valid && item_kind;
   assign al_ready = !hold_valid;
@@ -391,10 +396,11 @@ module ura_aligner
   // Room is judged on the registered free count less the beat that the merge
   // stage pushes now, so a word may go ahead whether or not it ends a beat.
   assign room = beat_free > {1'b0, merge_beat};
-  assign data_ready = item_first ? (work_mode == MODE_ASSIGNED && work_flow == item_flow) : (work_mode == MODE_BUSY);
+  assign data_ready = item_first ? ((work_mode == MODE_ASSIGNED && work_flow == item_flow) || swap_step) : (work_mode == MODE_BUSY);
   assign step = item_valid && !item_kind && data_ready && room && !late_busy;
-  assign start_cycle = step && item_first && (item_disc || boundary_mismatch);
+  assign start_cycle = step && item_first && item_disc;
   assign item_done = (step && !start_cycle && finish == item_bytes) || flush_apply;
+  assign segment_done = step && !start_cycle && item_last && finish == item_bytes;
   assign desync = item_valid && !item_kind && item_first && work_mode == MODE_ASSIGNED && work_flow != item_flow;
   assign fallback = item_valid && !item_kind && item_first && work_mode == MODE_FREE && next_count == 4'd0 && !seg_start_valid;
 
@@ -423,7 +429,7 @@ module ura_aligner
 
   assign head_valid = next_count != 4'd0;
   assign head_flow = next_flow[0];
-  assign next_pop = swap_real || swap_null;
+  assign next_pop = swap_real || swap_null || continue_same;
   assign next_push = (seg_start_valid || fallback) && (next_count != 4'(NEXT_DEPTH) || next_pop);
   assign next_push_flow = seg_start_valid ? seg_start_flow : item_flow;
 
@@ -537,7 +543,7 @@ module ura_aligner
 
   always_ff @(posedge clk) begin
     if (restore_start) begin
-      restore_state <= row_frames[desired_flow];
+      restore_state <= desired_saved != 2'b00 ? saved_state[desired_saved == 2'b11 ? saved_newest : desired_saved[1]] : row_frames[desired_flow];
       restore_said <= flow_said[desired_flow];
       restore_aes <= flow_aes[desired_flow];
     end
@@ -630,7 +636,20 @@ module ura_aligner
 
   assign swap_null = work_mode == MODE_FREE && head_valid && work_valid && head_flow == work_flow && !item_flush;
   assign swap_real = work_mode == MODE_FREE && head_valid && !(work_valid && head_flow == work_flow) && restore_ready && restore_flow == head_flow && victim_ok && !item_flush && !late_valid && !read_late;
-  assign load_state = restore_from_saved ? saved_state[restore_saved_index] : restore_state;
+
+  // The first word of the incoming flow is parsed in the swap cycle when every
+  // residual read has been issued, so a change of flow costs no cycle. A
+  // segment of the same flow is taken on at its predecessor's last word.
+  assign swap_step = swap_real && !late_after_swap && item_first && item_flow == head_flow;
+  assign continue_same = segment_done && !swap_real && head_valid && head_flow == work_flow;
+
+  // parse state, that of the incoming flow while no segment is open
+  assign incoming = work_mode == MODE_FREE;
+  assign active = incoming ? restore_state : work;
+  assign active_flow = incoming ? restore_flow : work_flow;
+  assign active_base = incoming ? restore_state.fill : work_base;
+  assign active_said = incoming ? restore_said : work_said;
+  assign active_aes = incoming ? restore_aes : work_aes;
 
   // flush token: read the flow's row, then abort its frame and clear it
 
@@ -674,9 +693,8 @@ module ura_aligner
     span = item_bytes - start_offset;
 
     // segment information, from the word itself on the first word
-    pointer_in_range = {1'b0, item_pointer} < item_seg_bytes;
     if (item_first) begin
-      pending_in = item_pfv && pointer_in_range;
+      pending_in = item_pfv;
       pointer = item_pointer;
       word_base = '0;
     end else begin
@@ -684,39 +702,34 @@ module ura_aligner
       pointer = pointer_offset;
       word_base = word_offset;
     end
-    range_error = item_first && item_pfv && !pointer_in_range;
-
-    // A segment that starts on a frame boundary must point at its byte 0. If
-    // it points further, its first word spends a cycle turning to the hunt, so
-    // that the hunting state below always comes from a register.
-    boundary_mismatch = !work.hunting && work.position == 4'd0 && item_pfv && pointer_in_range && item_pointer != 6'd0;
     pending = pending_in;
-    hunt = work.hunting;
+    hunt = active.hunting;
 
-    // the first word holds byte P only if P < 4, which the segment always covers
-    // unless it is shorter than P
-    pointer_here_first = item_pfv && item_pointer[5:2] == 4'd0 && item_pointer[1:0] >= item_start && (item_seg_bytes[6:2] != 5'd0 || item_pointer[1:0] < item_seg_bytes[1:0]);
-    pointer_here = item_first ? pointer_here_first : pointer_pending && pointer_offset[5:2] == word_offset[5:2] && pointer_offset[1:0] >= item_start;
+    // A segment still arriving gives its length only with its last word, so
+    // the pointer stays pending until the word that holds its byte. One that
+    // is still pending after the last word lay past the segment's end.
     pointer_at = {1'b0, pointer[1:0]};
-    start_match = !hunt && work.position == 4'd0 && pointer_here && pointer_at == start_offset;
+    pointer_here = pending && pointer[5:2] == word_base[5:2] && pointer_at >= start_offset && pointer_at < item_bytes;
+    start_match = !hunt && active.position == 4'd0 && pointer_here && pointer_at == start_offset;
+    pointer_later = !hunt && pointer_here && (active.position != 4'd0 || pointer_at != start_offset);
 
     // Frame end. A frame of LEN 0 or 1 can end in the word that completes LEN,
     // so we take LEN from the word itself at positions 2 and 3.
     end_valid = 1'b0;
     end_len = 3'd4;
-    length_now = {work.frame_left[7:0], word_byte[item_start]};
-    raw_left = 5'(work.frame_left[3:0]) + 5'd6 - 5'(work.position);
+    length_now = {active.frame_left[7:0], word_byte[item_start]};
+    raw_left = 5'(active.frame_left[3:0]) + 5'd6 - 5'(active.position);
     if (!hunt) begin
-      if (work.position >= 4'd4 && work.length_raw) begin
-        end_valid = work.frame_left[16:4] == 13'd0 && raw_left <= 5'(span);
+      if (active.position >= 4'd4 && active.length_raw) begin
+        end_valid = active.frame_left[16:4] == 13'd0 && raw_left <= 5'(span);
         end_len = raw_left[2:0];
-      end else if (work.position >= 4'd4) begin
-        end_valid = work.frame_left <= 17'(span);
-        end_len = work.frame_left[2:0];
-      end else if (work.position == 4'd3) begin
+      end else if (active.position >= 4'd4) begin
+        end_valid = active.frame_left <= 17'(span);
+        end_len = active.frame_left[2:0];
+      end else if (active.position == 4'd3) begin
         end_valid = span >= 3'd3 && length_now <= 16'(span - 3'd3);
         end_len = 3'd3 + length_now[2:0];
-      end else if (work.position == 4'd2) begin
+      end else if (active.position == 4'd2) begin
         end_valid = item_start == 2'd0 && item_bytes == 3'd4 && word_byte[0] == 8'd0 && word_byte[1] == 8'd0;
         end_len = 3'd4;
       end
@@ -724,11 +737,11 @@ module ura_aligner
     end_at = start_offset + end_len;
 
     // end of the clear part
-    clear_valid = !hunt && work.encrypted && !work.discard && work.clear_left != 9'd0 && work.clear_left <= 9'(span);
-    clear_at = start_offset + work.clear_left[2:0];
+    clear_valid = !hunt && active.encrypted && !active.discard && active.clear_left != 9'd0 && active.clear_left <= 9'(span);
+    clear_at = start_offset + active.clear_left[2:0];
 
     // first cut
-    pointer_first = !hunt && work.position != 4'd0 && pointer_here && (!end_valid || pointer_at < end_at) && (!clear_valid || pointer_at < clear_at);
+    pointer_first = pointer_later && (!end_valid || pointer_at < end_at) && (!clear_valid || pointer_at < clear_at);
     end_first = end_valid && !pointer_first && (!clear_valid || end_at <= clear_at);
     clear_first = clear_valid && !pointer_first && !end_first;
     hunt_start = hunt && pointer_here;
@@ -744,28 +757,29 @@ module ura_aligner
     end
 
     // bytes before the cut and the beat they go to
-    cipher_now = work.encrypted && work.clear_left == 9'd0;
-    beat_size = (cipher_now && !work_aes) ? 5'd8 : 5'd16;
-    keep = !hunt && !work.discard;
+    cipher_now = active.encrypted && active.clear_left == 9'd0;
+    beat_size = (cipher_now && !active_aes) ? 5'd8 : 5'd16;
+    keep = !hunt && !active.discard;
     before_cut = cut - start_offset;
 
     // A beat that fills up before a cut is sent alone and the rest of the word
     // waits a cycle, so that no cycle sends two beats. Each kind of cut is
     // judged on its own distance, mostly from registers, to keep this shallow.
-    split_len = beat_size - 5'(work.fill);
-    wrap_end = 5'(work.fill) + 5'(end_len) > beat_size;
-    wrap_clear = 5'(work.fill) + 5'(work.clear_left[2:0]) > beat_size;
-    wrap_pointer = 5'(work.fill) + 5'(pointer_at - start_offset) >= beat_size;
+    split_len = beat_size - 5'(active.fill);
+    wrap_end = 5'(active.fill) + 5'(end_len) > beat_size;
+    wrap_clear = 5'(active.fill) + 5'(active.clear_left[2:0]) > beat_size;
+    wrap_pointer = 5'(active.fill) + 5'(pointer_at - start_offset) >= beat_size;
     wrap_split = keep && ((end_first && wrap_end) || (clear_first && wrap_clear) || (pointer_first && wrap_pointer));
     split_at = start_offset + 3'(split_len);
 
-    // bytes after the cut
-    // a frame that ends with the word may meet a pointer to the next word
+    // Bytes after the cut. A frame that ends short of the pointer is followed
+    // by a frame of the parser's own, which the pointer aborts when it is
+    // reached. If the pointer lies in the same word, that frame starts in the
+    // next cycle, because a word has only one cut.
     match_at_end = pending && pointer == word_base + 6'(end_at);
-    end_mismatch = end_first && pending && !match_at_end;
-    end_stop = end_mismatch && pointer_here;
+    end_stop = end_first && pointer_here && pointer_at != end_at;
     clear_stop = clear_first && ((end_valid && end_at > clear_at) || (pointer_here && pointer_at >= clear_at));
-    new_frame = !wrap_split && (hunt_start || pointer_first || (end_first && !end_mismatch));
+    new_frame = !wrap_split && (hunt_start || pointer_first || (end_first && !end_stop));
     cipher_rest = !wrap_split && clear_first && !clear_stop;
     after_cut = item_bytes - cut;
     if (wrap_split) begin
@@ -804,7 +818,7 @@ module ura_aligner
     said_low_byte = '0;
     for (int lane = 0; lane < 4; lane++) begin
       logic [4:0] index;
-      index = 5'(work.position) + 5'(lane) - 5'(item_start);
+      index = 5'(active.position) + 5'(lane) - 5'(item_start);
       if (!hunt && 3'(lane) >= start_offset && 3'(lane) < item_bytes && (index < 5'd6 || 3'(lane) < header_stop)) begin
         case (index)
           5'd0: begin
@@ -847,56 +861,56 @@ module ura_aligner
     end
 
     // BPI+ element, key sequence and SAID check
-    mac_parm = got_mac_parm ? mac_parm_byte : work.clear_left[7:0];
-    length = {got_length_high ? length_high_byte : work.frame_left[7:0], length_low_byte};
-    bpi_now = work.bpi && (!got_control || extended_header) && (!got_mac_parm || mac_parm_byte >= 8'd4) && (!got_length_low || {8'd0, mac_parm} <= length) && (!got_element || element_type == 4'h1);
-    encrypted_now = got_said_high ? bpi_now && encrypt_bit : work.encrypted;
-    said_high_now = got_said_high ? said_high == work_said[13:8] : work.said_high_match;
-    discard_now = got_said_low && encrypted_now && !(said_high_now && said_low_byte == work_said[7:0]) && !work.discard;
-    keyseq_now = got_keyseq ? keyseq_field : work.keyseq;
+    mac_parm = got_mac_parm ? mac_parm_byte : active.clear_left[7:0];
+    length = {got_length_high ? length_high_byte : active.frame_left[7:0], length_low_byte};
+    bpi_now = active.bpi && (!got_control || extended_header) && (!got_mac_parm || mac_parm_byte >= 8'd4) && (!got_length_low || {8'd0, mac_parm} <= length) && (!got_element || element_type == 4'h1);
+    encrypted_now = got_said_high ? bpi_now && encrypt_bit : active.encrypted;
+    said_high_now = got_said_high ? said_high == active_said[13:8] : active.said_high_match;
+    discard_now = got_said_low && encrypted_now && !(said_high_now && said_low_byte == active_said[7:0]) && !active.discard;
+    keyseq_now = got_keyseq ? keyseq_field : active.keyseq;
 
     // Counters of the open frame. The frame keeps the whole word unless it
     // splits or stops at its clear end, and we count both ways at once.
-    position_all = 5'(work.position) + 5'(word_left);
+    position_all = 5'(active.position) + 5'(word_left);
     length_offset = 17'd6 - 17'(position_all);
     if (got_length_low) begin
       frame_left_all = 17'(length);
-    end else if (work.position >= 4'd4 && work.length_raw) begin
-      frame_left_all = 17'(work.frame_left[15:0]) + length_offset;
-    end else if (work.position >= 4'd4) begin
-      frame_left_all = work.frame_left - 17'(word_left);
+    end else if (active.position >= 4'd4 && active.length_raw) begin
+      frame_left_all = 17'(active.frame_left[15:0]) + length_offset;
+    end else if (active.position >= 4'd4) begin
+      frame_left_all = active.frame_left - 17'(word_left);
     end else if (got_length_high) begin
       frame_left_all = 17'(length_high_byte);
     end else begin
-      frame_left_all = work.frame_left;
+      frame_left_all = active.frame_left;
     end
     if (got_said_high) begin
       clear_left_all = 9'd18 + 9'(mac_parm) - 9'(position_all);
     end else if (got_mac_parm) begin
       clear_left_all = 9'(mac_parm_byte);
-    end else if (work.encrypted) begin
-      clear_left_all = work.clear_left > 9'(word_left) ? work.clear_left - 9'(word_left) : 9'd0;
+    end else if (active.encrypted) begin
+      clear_left_all = active.clear_left > 9'(word_left) ? active.clear_left - 9'(word_left) : 9'd0;
     end else begin
-      clear_left_all = work.clear_left;
+      clear_left_all = active.clear_left;
     end
     // a split word keeps size - fill bytes, and one stopped at its clear end
     // keeps clear_left bytes
     if (wrap_split) begin
-      frame_left_now = work.frame_left - 17'(split_len);
+      frame_left_now = active.frame_left - 17'(split_len);
     end else if (clear_stop) begin
-      frame_left_now = work.frame_left - 17'(work.clear_left[2:0]);
+      frame_left_now = active.frame_left - 17'(active.clear_left[2:0]);
     end else begin
       frame_left_now = frame_left_all;
     end
     if (clear_first) begin
       clear_left_now = 9'd0;
-    end else if (wrap_split && work.encrypted && !cipher_now) begin
-      clear_left_now = work.clear_left - 9'(split_len);
+    end else if (wrap_split && active.encrypted && !cipher_now) begin
+      clear_left_now = active.clear_left - 9'(split_len);
     end else begin
       clear_left_now = clear_left_all;
     end
 
-    advanced = work;
+    advanced = active;
     advanced.position = position_all > 5'd10 ? 4'd10 : position_all[3:0];
     advanced.frame_left = frame_left_now;
     advanced.length_raw = got_length_low;
@@ -904,7 +918,7 @@ module ura_aligner
     advanced.bpi = bpi_now;
     advanced.encrypted = encrypted_now;
     advanced.said_high_match = said_high_now;
-    advanced.discard = work.discard || discard_now;
+    advanced.discard = active.discard || discard_now;
     advanced.keyseq = keyseq_now;
 
     // The frame that starts at the cut, built for each byte it can start at
@@ -935,17 +949,17 @@ module ura_aligner
     fresh = fresh_cut[2] ? FRAME_START : fresh_option[fresh_cut[1:0]];
 
     // beats
-    total_all = 5'(work.fill) + 5'(word_left);
+    total_all = 5'(active.fill) + 5'(word_left);
     emit_full = keep && !frame_event && total_all >= beat_size && !discard_now;
     emit_flush = keep && !wrap_split && (end_first || clear_first) && !discard_now;
     emit_data = emit_full || wrap_split || emit_flush;
-    emit_abort = !wrap_split && pointer_first && work.started && !work.discard;
+    emit_abort = !wrap_split && pointer_first && active.started && !active.discard;
     if (!emit_flush) begin
       emit_bytes = beat_size;
     end else if (end_first) begin
-      emit_bytes = 5'(work.fill) + 5'(end_len);
+      emit_bytes = 5'(active.fill) + 5'(end_len);
     end else begin
-      emit_bytes = 5'(work.fill) + 5'(work.clear_left[2:0]);
+      emit_bytes = 5'(active.fill) + 5'(active.clear_left[2:0]);
     end
 
     // next state
@@ -958,19 +972,19 @@ module ura_aligner
     end else if (new_frame) begin
       parsed = fresh;
     end else if (end_first) begin
-      parsed = FRAME_HUNT;
+      parsed = FRAME_START;
     end else if (clear_first) begin
       parsed.fill = cipher_rest ? 4'(after_cut) : 4'd0;
-      parsed.started = work.started || emit_flush;
+      parsed.started = active.started || emit_flush;
     end else if (!keep || discard_now) begin
       parsed.fill = '0;
     end else begin
       parsed.fill = total_all >= beat_size ? 4'(total_all - beat_size) : 4'(total_all);
-      parsed.started = work.started || emit_full;
+      parsed.started = active.started || emit_full;
     end
 
     // Bytes below base are already in the residual memory or about to be.
-    base_next = (keep && !frame_event && !emit_full && !discard_now) ? work_base : 4'd0;
+    base_next = (keep && !frame_event && !emit_full && !discard_now) ? active_base : 4'd0;
 
     if (!wrap_split && (hunt_start || start_match || pointer_first || (end_first && match_at_end))) begin
       pending_next = 1'b0;
@@ -979,12 +993,11 @@ module ura_aligner
     end
 
     // events
-    pointer_error = range_error || (!wrap_split && (end_mismatch || pointer_first));
-    aborted = !wrap_split && pointer_first && !work.discard && !discard_now;
+    pointer_missed = item_last && finish == item_bytes && pending_next;
+    pointer_error = (!wrap_split && pointer_first) || pointer_missed;
+    aborted = !wrap_split && pointer_first && !active.discard && !discard_now;
     if (hunt) begin
       hunt_bytes = hunt_start ? pointer_at - start_offset : item_bytes - start_offset;
-    end else if (!wrap_split && end_mismatch && !end_stop) begin
-      hunt_bytes = item_bytes - end_at;
     end else begin
       hunt_bytes = '0;
     end
@@ -1000,14 +1013,14 @@ module ura_aligner
       block_bytes = item_bytes - start_offset;
     end
 
-    rotation = work.fill - 4'(item_start);
+    rotation = active.fill - 4'(item_start);
     if (beat_size == 5'd8) begin
       rotation[3] = 1'b0;
     end
 
     // discontinuity: abort the open frame and hunt
-    disc_aborted = !work.hunting && work.position != 4'd0 && !work.discard;
-    disc_abort_beat = disc_aborted && work.started;
+    disc_aborted = !active.hunting && active.position != 4'd0 && !active.discard;
+    disc_abort_beat = disc_aborted && active.started;
   end
 
   ura_byte_rotator u_rotator (
@@ -1033,12 +1046,14 @@ module ura_aligner
       word_offset <= '0;
     end else begin
       if (swap_real) begin
-        work <= load_state;
         work_valid <= 1'b1;
         work_flow <= restore_flow;
-        work_base <= load_state.fill;
         work_said <= restore_said;
         work_aes <= restore_aes;
+      end
+      if (swap_real && !step) begin
+        work <= restore_state;
+        work_base <= restore_state.fill;
         work_mode <= MODE_ASSIGNED;
       end else if (swap_null) begin
         work_mode <= MODE_ASSIGNED;
@@ -1059,7 +1074,13 @@ module ura_aligner
         pointer_pending <= pending_next;
         pointer_offset <= pointer;
         word_offset <= finish == item_bytes ? word_base + 6'd4 : word_base;
-        work_mode <= (item_last && finish == item_bytes) ? MODE_FREE : MODE_BUSY;
+        if (continue_same) begin
+          work_mode <= MODE_ASSIGNED;
+        end else if (segment_done) begin
+          work_mode <= MODE_FREE;
+        end else begin
+          work_mode <= MODE_BUSY;
+        end
       end
     end
   end
@@ -1081,7 +1102,6 @@ module ura_aligner
       hold_last <= rdw_last;
       hold_pfv <= rdw_pfv;
       hold_pointer <= rdw_pointer;
-      hold_seg_bytes <= rdw_seg_bytes;
     end
     if (step) begin
       hold_start <= start_cycle ? 2'd0 : finish[1:0];
@@ -1115,7 +1135,7 @@ module ura_aligner
   always_ff @(posedge clk) begin
     merge_rotated <= rotated;
     merge_word <= item_data;
-    merge_fill <= work.fill;
+    merge_fill <= active.fill;
     merge_half <= beat_size == 5'd8;
     merge_block_bytes <= block_bytes;
     merge_after_start <= cut[1:0];
@@ -1136,18 +1156,18 @@ module ura_aligner
       merge_key_reset <= 1'b1;
     end else if (start_cycle || (step && !emit_data)) begin
       merge_send <= 1'b1;
-      merge_flow <= work_flow;
+      merge_flow <= active_flow;
       merge_first <= 1'b0;
       merge_last <= 1'b1;
       merge_abort <= 1'b1;
       merge_clear <= 1'b1;
-      merge_encrypted <= work.encrypted;
-      merge_keyseq <= work.keyseq;
+      merge_encrypted <= active.encrypted;
+      merge_keyseq <= active.keyseq;
       merge_key_reset <= 1'b0;
     end else begin
       merge_send <= 1'b1;
-      merge_flow <= work_flow;
-      merge_first <= !work.started;
+      merge_flow <= active_flow;
+      merge_first <= !active.started;
       merge_last <= emit_flush && end_first;
       merge_abort <= 1'b0;
       merge_clear <= !cipher_now;
@@ -1166,6 +1186,23 @@ module ura_aligner
     size = merge_half ? 5'd8 : 5'd16;
     filled = 5'(merge_fill) + 5'(merge_block_bytes);
     wrapped = filled > size ? filled - size : 5'd0;
+
+    // residual of the flow swapped in
+    if (merge_load_saved) begin
+      block_load = saved_block[merge_load_entry];
+    end else begin
+      for (int index = 0; index < 4; index++) begin
+        if (read_pending && read_index == 2'(index)) begin
+          block_load[127-32*index -: 32] = read_data;
+        end else begin
+          block_load[127-32*index -: 32] = restore_word[index];
+        end
+      end
+    end
+
+    // A first word parsed in its swap cycle merges with the residual as it loads.
+    block_now = merge_load ? block_load : block;
+
     for (int position = 0; position < 16; position++) begin
       logic [7:0] old_byte;
       logic [7:0] new_byte;
@@ -1173,7 +1210,7 @@ module ura_aligner
       logic [1:0] rest_lane;
       logic       late_hit;
       late_hit = late_arrival && 2'(position >> 2) == read_index && 4'(position) < late_fill;
-      old_byte = late_hit ? read_data[31-8*(position%4) -: 8] : block[127-8*position -: 8];
+      old_byte = late_hit ? read_data[31-8*(position%4) -: 8] : block_now[127-8*position -: 8];
       block_late[127-8*position -: 8] = old_byte;
       new_byte = merge_rotated[127-8*position -: 8];
       rest_lane = merge_after_start + 2'(position);
@@ -1197,28 +1234,15 @@ module ura_aligner
         block_after[127-8*position -: 8] = old_byte;
       end
     end
-
-    // residual of the flow swapped in
-    if (merge_load_saved) begin
-      block_load = saved_block[merge_load_entry];
-    end else begin
-      for (int index = 0; index < 4; index++) begin
-        if (read_pending && read_index == 2'(index)) begin
-          block_load[127-32*index -: 32] = read_data;
-        end else begin
-          block_load[127-32*index -: 32] = restore_word[index];
-        end
-      end
-    end
   end
 
   assign late_arrival = read_pending && read_late;
 
   always_ff @(posedge clk) begin
-    if (merge_load) begin
-      block <= block_load;
-    end else if (merge_data) begin
+    if (merge_data) begin
       block <= block_after;
+    end else if (merge_load) begin
+      block <= block_load;
     end else if (late_arrival) begin
       block <= block_late;
     end
@@ -1253,12 +1277,12 @@ module ura_aligner
       flush_done <= flush_apply;
       flush_done_flow <= item_flow;
       if (start_cycle) begin
-        count_pointer_error <= range_error || !item_disc;
+        count_pointer_error <= 1'b0;
         count_said_mismatch <= 1'b0;
-        count_frames_aborted <= item_disc && disc_aborted;
+        count_frames_aborted <= disc_aborted;
         count_hunt_bytes <= '0;
-        irq_error <= range_error || !item_disc;
-        irq_abort <= item_disc && disc_aborted;
+        irq_error <= 1'b0;
+        irq_abort <= disc_aborted;
       end else if (step) begin
         count_pointer_error <= pointer_error;
         count_said_mismatch <= discard_now;
