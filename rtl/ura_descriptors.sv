@@ -375,11 +375,23 @@ module ura_descriptors
   // sample seq_room a cycle before header word 0.
   assign entry_room = entry_count < (ENTRY_W + 1)'(ENTRY_DEPTH - 1);
 
+  // The entry of a one-word segment lands in the cycle in which the intake
+  // samples seq_room for the next header word 0, which then reaches the header
+  // stage two cycles after that entry. In that one cycle the last free entry is
+  // offered to it, so that input does not stop inside the segment.
+  logic direct_pushed;
+  logic last_entry_offered;
+
+  assign last_entry_offered = direct_pushed && !entry_push
+                              && entry_count_next == (ENTRY_W + 1)'(ENTRY_DEPTH - 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      direct_pushed <= 1'b0;
       seq_room <= 1'b1;
     end else begin
-      seq_room <= entry_count_next <= (ENTRY_W + 1)'(ENTRY_DEPTH - 2)
+      direct_pushed <= entry_push && push_direct;
+      seq_room <= (entry_count_next <= (ENTRY_W + 1)'(ENTRY_DEPTH - 2) || last_entry_offered)
                   && !(hold_valid ? pending[hold_ctx][hold_index]
                                   : (hold_active && !write_enable && hold_entry_pending));
     end
