@@ -104,7 +104,7 @@ ignored on other words.
 Framing errors
 ~~~~~~~~~~~~~~
 
-Each of these counts once in ``FRAMING_ERRORS``:
+Each of these counts in ``FRAMING_ERRORS``, at most once for a word:
 
 * A word without ``seg_sop`` while no segment is open is discarded.
 * ``seg_sop`` inside an open segment is ignored and the word is taken as the
@@ -115,8 +115,12 @@ Each of these counts once in ``FRAMING_ERRORS``:
   kept with its first 64 bytes.
 * ``seg_chan`` changes within a segment. The segment is kept.
 
-A flow index of FLOWS or more is counted in ``DROP_REFUSED`` and the segment is
-discarded.
+A channel change and an overlong segment count once for the segment. A
+segment that ends on a header word counts as a framing error only, and is
+not judged by the tracker.
+
+A flow index of FLOWS or more is counted in ``DROP_REFUSED`` once both header
+words have arrived, and the segment is discarded.
 
 Reordering
 ----------
@@ -168,7 +172,8 @@ runs in ticks of ``GAP_TICK`` core cycles.
   earlier than ``GAP_TIMEOUT`` ticks and no later than ``GAP_TIMEOUT`` + 1
   ticks plus 3 x FLOWS core cycles after the start. A flow whose segment is
   being received, or whose held segment's descriptor is not written yet, does
-  not expire until that is done.
+  not expire until that is done, and each scanner visit that finds it so adds
+  up to 3 x FLOWS cycles to the bound.
 
 On expiry, counted in ``GAP_EXPIRIES``:
 
@@ -245,7 +250,8 @@ A flow's frame parser hunts after the flow is enabled or flushed, and after a
 discontinuity. While it hunts, it discards bytes (``HUNT_BYTES``) up to the
 byte that a valid pointer field names, and starts a frame there. A pointer
 field of 64 or more, or beyond the segment's last byte, is counted in
-``POINTER_ERRORS`` and taken as absent.
+``POINTER_ERRORS`` and taken as absent. A pointer field of 64 or more is
+counted only for a segment that is passed on or held.
 
 A segment marked as a discontinuity ends the flow's open frame as an abort and
 makes the parser hunt from that segment's own pointer field.
@@ -276,9 +282,11 @@ Each frame leaves as one or more beats of one flow, in stream order.
   flush) after its first beat has left is closed by an abort beat: ``blk_last``
   and ``blk_abort`` high, ``blk_clear`` high and ``blk_bytes`` zero. Its
   partial block is discarded. A frame that ends so before its first beat has
-  left sends nothing. Both count in ``FRAMES_ABORTED``.
+  left sends nothing. Both count in ``FRAMES_ABORTED``. A frame that is
+  already being discarded for a SAID mismatch sends nothing when it is cut,
+  and is not counted again.
 * ``blk_keyseq`` carries the frame's key sequence on every beat of an
-  encrypted frame. Clear frames carry the flow's current key sequence, or 0 if
+  encrypted frame, the abort beat included. Clear frames carry the flow's current key sequence, or 0 if
   it has none yet.
 
 Each completed frame counts in ``FRAMES_OUT`` and each beat in ``BEATS_OUT``.
@@ -287,7 +295,7 @@ Key sequence
 ~~~~~~~~~~~~
 
 Each flow has a current key sequence, which the first encrypted frame after the
-flow is enabled sets. An encrypted frame with another key sequence waits at
+flow is enabled, or after a flush, sets. A flush clears it. An encrypted frame with another key sequence waits at
 the block's output, with every beat behind it, until no beat of its flow is
 left in the block's output queue or output register. Its key sequence then
 becomes the flow's current one. Each such wait counts in ``KEYSEQ_HOLDS``.
@@ -299,8 +307,10 @@ Credits
 
 The block holds a credit count, 8 after a core reset. A beat is sent only with
 a credit, and each beat takes one. Each cycle with ``blk_credit`` high returns
-one credit, usable from the second cycle after it. The count never exceeds 8,
-so a credit returned beyond that is lost. The decryption pipeline's credit
+one credit, usable from the second cycle after it. The count never exceeds 8:
+in the cycle the counter acts it becomes the smaller of 8 and the count plus
+the credits returned less the beats sent, so a credit returned beyond that is
+lost. The decryption pipeline's credit
 logic must be reset with ``rst_core_n``, so that both sides restart together.
 
 Rates and latency
@@ -352,7 +362,8 @@ Flow configuration
 
 AES selects 16-byte blocks when set and 8-byte (DES) blocks when clear. BUSY
 reads 1 while the core's view of the flow's enable differs from ENABLE, while
-the core holds the flow enabled, and while a flush is running.
+the core holds the flow enabled, and while a flush is running. It also reads 1
+for every flow in the first two ``pclk`` cycles after ``presetn`` is released.
 
 A write to FLOW_CFG that leaves SAID and AES unchanged always succeeds, so
 ENABLE can be set and cleared at any time. A write that changes SAID or AES
@@ -425,8 +436,8 @@ Reset          Minimum length        Why
 
 While ``rst_core_n`` is asserted, and until its synchronizer releases it,
 ``seg_ready`` and ``blk_valid`` are low and ``blk_credit`` is ignored. A
-counter read that meets a core reset waits and returns the count after the
-reset. After ``rst_core_n`` alone, every flow that is enabled is taken up again
+counter read that meets a core reset never hangs and returns a whole count,
+taken either just before the reset or after it. After ``rst_core_n`` alone, every flow that is enabled is taken up again
 unsynchronized and hunting, with the SAID and AES in its FLOW_CFG.
 
 While ``presetn`` is asserted, ``apb_pready``, ``apb_pslverr`` and ``irq`` are
@@ -455,5 +466,8 @@ a credit return and a beat in one cycle          both count
 an enable change during a flush                  takes effect after the flush
 ===============================================  ==============================================
 
-Outside these, requests of different flows are independent and their order at
+The tracker's rules behind the first two rows, and the order of its row
+port, release sequencer and descriptor memory, were model-checked; the rules
+and the cases that the models found are in the Lungfish-URA reorder protocol
+models document. Outside these, requests of different flows are independent and their order at
 the output follows the order in which their segments were decided.

@@ -1,5 +1,5 @@
-Reorder protocol models
-=======================
+Lungfish-URA reorder protocol models
+====================================
 
 We checked the reorder protocol with two Murphi models before writing the
 tracker RTL. ``reorder_messages.m`` takes one message at a time: headers of any
