@@ -1,5 +1,9 @@
 # Commands of the synthesis, layout and equivalence tools (tools/README.rst)
 
 SYNTHESIS = gatesyn tools/synth.tcl
-LAYOUT = laypnr -exit -no_splash -threads 4
+LAYOUT_THREADS = 4
+LAYOUT = laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 EQUIVALENCE = tools/equivalence.sh
+
+# options of the layout tool's own, which the layout scripts take from here
+export LAYOUT_HOOKS = tools/layout.tcl
