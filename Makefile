@@ -21,14 +21,25 @@ FLOORPLAN_DB = $(BUILD)/floorplan/floorplan.odb
 PLACE_DB = $(BUILD)/place/place.odb
 PLACED_DEF = $(BUILD)/place/placed.def
 PLACED_NETLIST = $(BUILD)/place/placed.v
+CTS_DB = $(BUILD)/cts/cts.odb
+ROUTE_DB = $(BUILD)/route/route.odb
+FINAL = $(BUILD)/final/$(DESIGN_NAME)
+FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
+FINAL_GDS = $(FINAL).gds
 
-.PHONY: setup synth floorplan place timing-place ci-flow FORCE
+.PHONY: setup synth floorplan place timing-place ci-flow ci function bench model \
+  cts route final gds clock-report scan-shift reset-check signoff FORCE
 
 setup: $(KIT_VIEWS)
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 timing-place: $(BUILD)/timing/summary.txt
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_VIEWS)
+gds: $(FINAL_GDS)
+clock-report: $(BUILD)/checks/clocks.ok
 ci-flow: $(BUILD)/timing/summary.txt $(BUILD)/checks/func.ok $(BUILD)/checks/shift.ok $(BUILD)/checks/floorplan.ok \
   $(BUILD)/checks/equivalence.ok $(BUILD)/checks/early.ok
 
@@ -108,7 +119,104 @@ $(BUILD)/signatures/early.sha: $(PLACED_DEF) $(CONSTRAINTS) design.json $(wildca
 	$(sign)
 $(BUILD)/checks/early.ok: $(BUILD)/signatures/early.sha
 	@mkdir -p $(@D)
-	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out $(BUILD)/early
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --early $(PLACED_DEF) --out $(BUILD)/early
 	@touch $@
+
+# The stages from the clock tree on run on more threads; CI stops before them.
+$(CTS_DB) $(ROUTE_DB) $(FINAL_VIEWS) $(BUILD)/checks/clocks.ok: LAYOUT_THREADS = 8
+
+# clock trees, memory branches, pclk root delay, repair after the tree
+$(BUILD)/signatures/cts.sha: $(PLACE_DB) flow/config.mk flow/kit.tcl flow/cts.tcl $(CONSTRAINTS) FORCE
+	$(sign)
+$(CTS_DB): $(BUILD)/signatures/cts.sha
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) PLACE_DB=$(PLACE_DB) $(LAYOUT) flow/cts.tcl)
+	@grep '^cts ' $(@D)/log.txt
+
+# global routing, antennas and detailed routing
+$(BUILD)/signatures/route.sha: $(CTS_DB) flow/config.mk flow/kit.tcl flow/route.tcl $(CONSTRAINTS) FORCE
+	$(sign)
+$(ROUTE_DB): $(BUILD)/signatures/route.sha
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) CTS_DB=$(CTS_DB) $(LAYOUT) flow/route.tcl)
+	@grep '^global route \|Number of violations\|Found .* violations' $(@D)/log.txt | tail -8
+
+# fill, layer check, final views, parasitics of each corner and their timing
+$(BUILD)/signatures/final.sha: $(ROUTE_DB) flow/kit.tcl flow/final.tcl $(CONSTRAINTS) FORCE
+	$(sign)
+$(FINAL_VIEWS) &: $(BUILD)/signatures/final.sha
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) ROUTE_DB=$(ROUTE_DB) $(LAYOUT) flow/final.tcl)
+	@cat $(@D)/timing.txt
+
+# GDS from the final DEF, the cells' layouts and the memory's
+GDS_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(KIT_DIR)/sram/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(KIT_DIR)/sram/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+$(BUILD)/signatures/gds.sha: $(FINAL).def scripts/merge_gds.py $(KIT_VIEWS) FORCE
+	$(sign)
+$(FINAL_GDS): $(BUILD)/signatures/gds.sha
+	$(call run_stage,$(@D)/gds.log,python3 scripts/merge_gds.py $(FINAL).def $@ \
+	  --tech $(PLATFORM_DIR)/$(PLATFORM).lyt --lef $(GDS_LEFS) --cells $(GDS_CELLS))
+	@cat $(@D)/gds.log
+
+# clock trees of the final layout in each mode at each corner
+$(BUILD)/signatures/clocks.sha: $(FINAL_VIEWS) scripts/clock_report.tcl $(CONSTRAINTS) FORCE
+	$(sign)
+$(BUILD)/checks/clocks.ok: $(BUILD)/signatures/clocks.sha
+	@mkdir -p $(@D)
+	@rm -f $@
+	@status=0; for mode in func shift; do for corner in $(CORNERS); do \
+	  DB=$(FINAL).odb MODE=$$mode CORNER=$$corner SPEF=$(FINAL)_$$corner.spef \
+	    REPORT=$(@D)/clocks_$${mode}_$$corner.txt $(LAYOUT) scripts/clock_report.tcl \
+	    > $(@D)/clocks_$${mode}_$$corner.log 2>&1 || { tail -5 $(@D)/clocks_$${mode}_$$corner.log; status=1; }; \
+	  grep -h 'flops and latches\|clock pins' $(@D)/clocks_$${mode}_$$corner.txt | sed "s/^/$$mode $$corner:/"; \
+	done; done; exit $$status
+	@touch $@
+
+# The scan shift simulation and the four-state reset check have targets of
+# their own; until their commands are set, a sign-off run fails at them.
+SCAN_SHIFT_CHECK =
+RESET_CHECK =
+scan-shift:
+	@test -n "$(SCAN_SHIFT_CHECK)" || { echo "scan shift simulation: no command set"; exit 1; }
+	$(SCAN_SHIFT_CHECK)
+reset-check:
+	@test -n "$(RESET_CHECK)" || { echo "four-state reset check: no command set"; exit 1; }
+	$(RESET_CHECK)
+
+# Whole sign-off: the flow from synthesis to GDS, the sign-off command, then
+# the project's own checks. Every part runs, and any failure fails the target.
+OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/floorplan.ok scan-shift reset-check
+signoff: $(FINAL_GDS)
+	@status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
+	done; exit $$status
+
+# landing checks: the function checks of the sign-off command, then the flow
+ci: function ci-flow
+
+function:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out build/signoff-function
+
+# every bench run in the simulator, for work on the RTL
+BENCH_DIR = build/bench
+BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+bench:
+	@mkdir -p $(BENCH_DIR)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  --cc --main --exe --Mdir $(BENCH_DIR)/obj --prefix Vbench -o bench --top-module lungfish_ura_tb \
+	  --x-initial unique --x-assign unique --output-split-cfuncs 1000 $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
+	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(BENCH_DIR)/build.log 2>&1
+	@status=0; for run in $(BENCH_RUNS); do \
+	  $(BENCH_DIR)/obj/bench +test=$$run +period_ns=13.333 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  echo "$$run: $$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -n 1)"; \
+	  grep -q '^BENCH PASS' $(BENCH_DIR)/$$run.log || status=1; \
+	done; exit $$status
+
+# Murphi models of the reorder protocol, outside CI
+model:
+	$(MAKE) -C model BUILD=$(CURDIR)/build/model
 
 FORCE:

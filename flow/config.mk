@@ -17,6 +17,9 @@ MACRO_HALO_UM = 2
 SCAN_CHAINS = 8
 SCAN_BALANCE_PCT = 10
 
+# corners of the final parasitics and the clock report
+CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
 # routing layers
 SIGNAL_LAYERS = met1-met4
 CLOCK_LAYERS = met3-met4

@@ -1,8 +1,11 @@
-# Libraries, layers and wire values at the slow corner
+# Libraries, layers, wire values and timing scenes
 
 set platform_dir $::env(PLATFORM_DIR)
 set kit_dir $::env(KIT_DIR)
 set sram sky130_sram_1kbyte_1rw1r_32x256_8
+
+# options that only the layout tool takes
+source $::env(LAYOUT_HOOKS)
 
 proc read_layers {} {
   global platform_dir kit_dir sram
@@ -24,6 +27,66 @@ proc read_timing_views {} {
   source $platform_dir/setRC.tcl
   set_wire_rc -signal -layers {met2 met3}
   set_wire_rc -clock -layers {met3 met4}
+}
+
+# Scenes of the stages from the clock tree on: each mode at the slow and the
+# fast corner. The memories have a typical view only, so it serves both
+# corners, with the constraints' 10% derate on it. Shift mode is timed too,
+# because there both clocks come from one tester clock, so paths between
+# them have hold checks that the functional mode does not see.
+set modes {func shift}
+set corners {ss_100C_1v60 ff_n40C_1v95}
+set corner_rc {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom}
+
+proc read_scenes {} {
+  global platform_dir kit_dir sram modes corners
+  foreach corner $corners {
+    read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+  }
+  read_liberty $kit_dir/sram/lib/${sram}_TT_1p8V_25C.lib
+  set_dont_use {
+    sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+  }
+  source $platform_dir/setRC.tcl
+  set_wire_rc -signal -layers {met2 met3}
+  set_wire_rc -clock -layers {met3 met4}
+  foreach mode $modes {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [list sky130_fd_sc_hd__$corner ${sram}_TT_1p8V_25C_lib]
+    }
+    read_constraints constraints/lungfish_ura_$mode.sdc
+  }
+  set_mode [lindex $modes 0]
+}
+
+# Port budgets count from the mean clock arrival once the tree is built, so
+# every mode's constraints are read again after it.
+proc read_constraints_again {} {
+  global modes
+  set ::clock_tree_built 1
+  foreach mode $modes {
+    set_mode $mode
+    read_constraints constraints/lungfish_ura_$mode.sdc
+  }
+  set_mode [lindex $modes 0]
+}
+
+proc report_scenes {stage} {
+  global modes corners
+  foreach mode $modes {
+    foreach corner $corners {
+      set scene ${mode}_$corner
+      puts [format "%s %s: setup %.3f ns, hold %.3f ns" $stage $scene \
+        [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+    }
+  }
+}
+
+proc rc_rules {corner} {
+  global corner_rc
+  return $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $corner_rc $corner].calibre
 }
 
 # Reads a mode's constraints and stops at any warning, so that a name that

@@ -1,11 +1,15 @@
 include = "signoff/lungfish_ura.limits.toml"
 design = "design.json"
 
+# The build folder of the flow; make passes its own BUILD with -D build=...
+[vars]
+build = "build/flow"
+
 # The layout stages after placement write the final views.
 [files]
-synth = "build/flow/synth/lungfish_ura.v"
-def = "build/flow/final/lungfish_ura.def"
-gds = "build/flow/final/lungfish_ura.gds"
+synth = "$build/synth/lungfish_ura.v"
+def = "$build/final/lungfish_ura.def"
+gds = "$build/final/lungfish_ura.gds"
 
 # Port budgets beyond the specification's: scan ports in the functional mode,
 # every port while shifting, and the drivers and loads of all ports.
@@ -46,7 +50,7 @@ sdc = ["constraints/lungfish_ura_shift.sdc"]
 # kit's LEF lacks.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/kit/sram/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/kit/sram/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]

@@ -1,0 +1,243 @@
+# Clock tree stage
+source flow/kit.tcl
+set out_dir $::env(FLOW_OUT)
+
+read_db $::env(PLACE_DB)
+read_scenes
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+
+# Port buffers
+# Every switching port gets a buffer of its own beside the pin, so the
+# outside sees one known load and drive.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# Repair of slew and load
+# scan_en and test_mode are constant in both modes, so the timer gives their
+# nets no slew and repairs pass them by, yet sign-off holds them to the
+# limits. The case analysis is taken off for one repair of slew and load,
+# which then covers their nets like any other, and read again after it.
+# Nets over 1 mm get repeaters too: a 1.4 mm scan hop across the middle
+# memories met its slew on the estimate and missed it by 60 ps once routed.
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode [lindex $modes 0]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
+foreach mode $modes {
+  set_mode $mode
+  read_constraints constraints/lungfish_ura_$mode.sdc
+}
+set_mode [lindex $modes 0]
+detailed_placement
+
+# Memory clock pins
+# With the memories in it, the tree builder put them up to 170 ps from the
+# flops' mean arrival, at both ends, and made the whole tree 0.8 ns deeper.
+# The twenty clock pins are therefore taken off clk_core here and hung on
+# the flops' tree once it is built (memory branches below).
+set memory_pins {}
+foreach memory [macro_instances] {
+  foreach name {clk0 clk1} {
+    set pin [$memory findITerm $name]
+    if {[[$pin getNet] getName] ne "clk_core"} {
+      error "cts: [$memory getName]/$name is not on clk_core"
+    }
+    $pin disconnect
+    lappend memory_pins $pin
+  }
+}
+
+# Clock trees
+# clk_core reaches 10,249 flops and 192 clock gates over the whole core, and
+# pclk 1,020 flops and latches of the register file in the south-west.
+# The builder's own clusters gave 15 to 19 levels and 4.0 ns of insertion
+# at ss. Leaf clusters of up to 30 sinks within 100 um gave 11 to 15 levels
+# and 3.7 ns, and 40 sinks within 120 um gained nothing more.
+set_cts_config -sink_clustering_size 30 -sink_clustering_max_diameter 100
+
+# The slew aim at ss is 170 ps. An aim of 200 ps gave up to 150 ps at the
+# typical corner once routed, right at its limit, and 170 ps leaves room for
+# what routing adds. Skew is bounded at 150 ps (1.1% of the clk_core
+# period), well inside the 2% that port registers may lie from the mean.
+# The upper half of the levels, which carry the long runs over the
+# memories, get the builder's rule of wider spacing against coupling. The
+# leaf nets keep the default rule, to spare tracks in the channels.
+clock_tree_synthesis -apply_ndr half {*}[clock_tree_limits 0.15 0.17]
+
+# Memory branches
+# Half of the memory clock pins face the outer channels, up to 1 mm from
+# the nearest flop. Each pin therefore gets a branch of two cells: a tap
+# beside the tree cell that drives the nearest flops' leaf cell, on that
+# cell's input net, and a driver at the pin. From the tapped net both the
+# flops and the memory are two cells down, and the long wire between tap and
+# driver is a clock net above the leaves, routed on met3 and met4. Only the
+# ungated clk_core tree is tapped, because a gate's output edge is weak. The
+# tree holds inverters too, so the tap is an inverter where the tapped net
+# carries the inverted clock.
+proc tree_output {cell} {
+  if {![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$cell getMaster] getName] -> kind]} { return "" }
+  set output [$cell findITerm [expr {[string match *inv $kind] ? "Y" : "X"}]]
+  list [$output getNet] [string match *inv $kind]
+}
+proc drives_flops {net} {
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK" &&
+        [string match sky130_fd_sc_hd__sdf* [[[$load getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# walk the ungated tree: each net's parity and the cell and net above it
+set leaves {}
+set root [[$block findBTerm clk_core] getNet]
+set above [dict create [$root getName] {}]
+set nets [list [list $root 0]]
+while {[llength $nets]} {
+  set nets [lassign $nets entry]
+  lassign $entry net inverted
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set cell [$load getInst]
+    set output [tree_output $cell]
+    if {$output eq ""} continue
+    lassign $output next flips
+    dict set above [$next getName] [list $cell $net [expr {$inverted ^ $flips}]]
+    if {[drives_flops $next]} { lappend leaves [list {*}[$cell getLocation] $net] }
+    lappend nets [list $next [expr {$inverted ^ $flips}]]
+  }
+}
+
+set memory_branches {}
+set index 0
+foreach pin $memory_pins {
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  foreach entry $leaves {
+    lassign $entry leaf_x leaf_y net
+    if {![llength [dict get $above [$net getName]]]} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "cts: no tree net to tap for [[$pin getInst] getName]" }
+  lassign [dict get $above [$best getName]] feeder tapped
+  set inverted [lindex [dict get $above [$tapped getName]] 2]
+  if {$inverted eq ""} { set inverted 0 }
+  set tap_kind [expr {$inverted ? "clkinv" : "clkbuf"}]
+
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__${tap_kind}_8] clk_memory_tap_$index]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] clk_memory_driver_$index]
+  set branch [odb::dbNet_create $block clk_memory_branch_$index]
+  set leaf [odb::dbNet_create $block clk_memory_$index]
+  $branch setSigType CLOCK
+  $leaf setSigType CLOCK
+  [$tap findITerm A] connect $tapped
+  [$tap findITerm [expr {$inverted ? "Y" : "X"}]] connect $branch
+  [$driver findITerm A] connect $branch
+  [$driver findITerm X] connect $leaf
+  $pin connect $leaf
+  $tap setLocation {*}[$feeder getLocation]
+  $tap setPlacementStatus PLACED
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  lappend memory_branches [list $tap $tap_kind $driver "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# sizes of each branch for the arrival nearest the flops' mean at ss
+proc mean_flop_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster] isBlock]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+set mean [mean_flop_arrival clk_core]
+foreach entry $memory_branches {
+  lassign $entry tap tap_kind driver pin_name
+  set tap_cell [get_cells [$tap getName]]
+  set driver_cell [get_cells [$driver getName]]
+  set pin [get_pins $pin_name]
+  set best ""
+  foreach tap_size {4 8 16} {
+    replace_cell $tap_cell sky130_fd_sc_hd__${tap_kind}_$tap_size
+    foreach driver_size {2 4 8} {
+      replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_$driver_size
+      set gap [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best [list $tap_size $driver_size]
+        set best_gap $gap
+      }
+    }
+  }
+  lassign $best tap_size driver_size
+  replace_cell $tap_cell sky130_fd_sc_hd__${tap_kind}_$tap_size
+  replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_$driver_size
+  set_dont_touch [list $tap_cell $driver_cell]
+}
+
+# pclk root delay
+# While shifting, the tester drives both clocks from one source, so every
+# functional path between pclk and clk_core has a hold check in that mode.
+# The pclk tree is about 0.8 ns shorter than the clk_core tree at ss, which
+# cost some 800 hold buffers on those paths. Clock buffers are put in series
+# at the pclk root until its flops' mean arrival reaches clk_core's.
+set feed [[$block findBTerm pclk] getNet]
+set port_x [expr {([[[$block findBTerm pclk] getBBox] xMin] + [[[$block findBTerm pclk] getBBox] xMax]) / 2}]
+set port_y [[[$block findBTerm pclk] getBBox] yMax]
+set target [mean_flop_arrival clk_core]
+set delays 0
+while {[mean_flop_arrival pclk] < $target - 0.08} {
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] clk_pclk_delay_$delays]
+  set delayed [odb::dbNet_create $block clk_pclk_delayed_$delays]
+  $delayed setSigType CLOCK
+  foreach load [$feed getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $delayed
+    }
+  }
+  [$delay findITerm A] connect $feed
+  [$delay findITerm X] connect $delayed
+  $delay setLocation $port_x [expr {$port_y + 5000}]
+  $delay setPlacementStatus PLACED
+  set feed $delayed
+  detailed_placement
+  estimate_parasitics -placement
+  incr delays
+  if {$delays > 12} { error "cts: pclk needs over 12 root buffers" }
+}
+set_dont_touch [get_cells clk_pclk_delay_*]
+puts [format "cts: %d buffers at the pclk root; flops' mean arrival at ss %.3f ns for pclk, %.3f for clk_core" \
+  $delays [mean_flop_arrival pclk] $target]
+report_cts -out_file $out_dir/cts.rpt
+
+# Repair after the tree
+# Routed wires came out up to 10% slower than the estimates, so the repair
+# of slew and load keeps a fifth of each limit in hand.
+read_constraints_again
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_scenes cts
+
+write_db $out_dir/cts.odb
