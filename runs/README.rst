@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slacks are in ns
+at ss, 1.60 V, 100 C (setup) and ff, 1.95 V, -40 C (hold); area is the core.
+A record of each run that decided something sits beside this table.
+
+==========================  =======  ================  ======  =====  =====  ========  =====  ==========
+Run                         Commit   Stage reached     WNS     TNS    Hold   Overflow  DRC    Core mm2
+==========================  =======  ================  ======  =====  =====  ========  =====  ==========
+first synthesis, FLOWS 64   c5ecdab  synthesis         -15.8   n/a    n/a    n/a       n/a    n/a
+placement, FLOWS 64         8441697  global placement  +0.795  0.000  +0.174 0 (trial) n/a    5.806
+placement, trial 48         f086fc6  global placement  +1.374  0.000  +0.152 n/a       n/a    5.580
+routed, trial 48            416a32b  detailed route    +2.056  0.000  +0.048 0         0      5.580
+==========================  =======  ================  ======  =====  =====  ========  =====  ==========
+
+The synthesis slack is before any repair, with a 64-way row-write fan-out
+left unbuffered, and is not a timing figure of the design (see
+first_synthesis.rst). Hold at placement is at the slow corner with ideal
+clocks.
+
+Records:
+
+* first_synthesis.rst: cells by unit and the choice of FLOWS.
+* routed_trial_48.rst: the first routed layout and its timing sign-off items.
