@@ -70,7 +70,8 @@
       "+test=counters",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=findings"
     ]
   },
   "spec": "doc/interface.rst",

@@ -121,7 +121,7 @@ var
   far_seen: array [flow_t] of boolean;
   disables_left: disable_budget_t;
 
--- helpers
+-- functions
 
 function seq_add(s: seq_t; n: 0..2*SEQS): seq_t;
 begin

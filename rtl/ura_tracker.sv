@@ -185,7 +185,7 @@ module ura_tracker
     assign rows[f] = row_value;
   end
 
-  // row read port, shared by headers and the scanner
+  // row read port, used by headers and the scanner
   logic [FLOW_W-1:0] scan_index;
   logic [FLOW_W-1:0] read_index;
   row_t              read_row;
