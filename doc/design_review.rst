@@ -28,7 +28,8 @@ First review
        43 to 45.
      - One in-order release sequencer carries expected segments and releases
        alike.
-     - Murphi pipeline model; ``reorder``: ``r1_five_held``, ``r1_eight_held``
+     - Murphi pipeline model and its cases in the ``findings`` run;
+       ``reorder``: ``r1_five_held``, ``r1_eight_held``
    * - R2
      - serious
      - A context returns to the pool when its bitmap empties, while entries of
@@ -63,7 +64,8 @@ First review
        held segment is released twice.
      - Expiries use the header's row port through the scanner, and the
        scanner's write-back is cancelled when a header reads in that cycle.
-     - Murphi pipeline model; ``gap``: ``c5_header_meets_expiry``
+     - Murphi pipeline model and its cases in the ``findings`` run;
+       ``gap``: ``c5_header_meets_expiry``
    * - R6
      - serious
      - ``presetn`` alone resets the block-size bit under a running AES frame; a
