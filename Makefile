@@ -4,6 +4,7 @@ include flow/config.mk
 include tools/tools.mk
 
 BUILD = build/flow
+PYTHON_EXE ?= python3
 KIT_DIR = $(BUILD)/kit
 ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -41,7 +42,7 @@ final: $(FINAL_VIEWS)
 gds: $(FINAL_GDS)
 clock-report: $(BUILD)/checks/clocks.ok
 ci-flow: $(BUILD)/timing/summary.txt $(BUILD)/checks/func.ok $(BUILD)/checks/shift.ok $(BUILD)/checks/floorplan.ok \
-  $(BUILD)/checks/equivalence.ok $(BUILD)/checks/early.ok
+  $(BUILD)/checks/equivalence.ok $(BUILD)/checks/early.ok $(BUILD)/checks/withdrawn_netlist.ok
 
 # Each stage depends on a signature of its inputs' content, which is rewritten
 # only when the content changes, so a touched but unchanged file rebuilds nothing.
@@ -114,6 +115,16 @@ $(BUILD)/checks/equivalence.ok: $(BUILD)/signatures/equivalence.sha
 	$(call run_stage,$(@D)/equivalence.log,$(EQUIVALENCE) $(BUILD)/equivalence $(PLACED_NETLIST) $(BUILD)/synth/stages $(KIT_DIR) $(RTL_FILES))
 	@touch $@
 
+# the withdrawn 512x32 memory appears in no netlist and no GDS
+$(BUILD)/checks/withdrawn_netlist.ok: $(NETLIST) $(PLACED_NETLIST) scripts/check_withdrawn_macro.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(NETLIST) $(PLACED_NETLIST)
+	@touch $@
+$(BUILD)/checks/withdrawn_final.ok: $(FINAL).v $(FINAL_GDS) scripts/check_withdrawn_macro.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(FINAL).v $(FINAL_GDS)
+	@touch $@
+
 # early sign-off: constraints and taps on the placed design
 $(BUILD)/signatures/early.sha: $(PLACED_DEF) $(CONSTRAINTS) design.json $(wildcard signoff/*.toml) FORCE
 	$(sign)
@@ -184,7 +195,7 @@ reset-check:
 
 # Whole sign-off: the flow from synthesis to GDS, the sign-off command, then
 # the project's own checks. Every part runs, and any failure fails the target.
-OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/floorplan.ok scan-shift reset-check
+OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/floorplan.ok $(BUILD)/checks/withdrawn_final.ok scan-shift reset-check
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) || status=1; \

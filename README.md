@@ -44,7 +44,7 @@ runs/).
 | DRC, LVS, antennas, power | clean | not run | | open |
 | Mutants | 85% of 30, 70% of 20 control | 76.7% (23 of 30), 80% (16 of 20) | `make function` | open: 7 survivors, in signoff/pending |
 | Coverage | 90% lines and branches | not run | | open (joins CI at RTL freeze) |
-| Withdrawn 512x32 macro | absent from netlist and GDS | absent from the kit copy the flow reads | `flow/setup_kit.sh` | met for the netlist; GDS check not written |
+| Withdrawn 512x32 macro | absent from netlist and GDS | absent from the synthesized and placed netlists, and from the GDS of trial 48 | `scripts/check_withdrawn_macro.py` (in `make ci` and `make signoff`) | met |
 | Sign-off | SIGNOFF PASS | not signed off | | open |
 
 
