@@ -71,7 +71,10 @@ def main():
     if withdrawn:
         sys.exit(f"merge_gds: the withdrawn memory is in the layout: {withdrawn[:3]}")
 
-    layout.write(args.gds_file)
+    # no time stamps, so that the same layout gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.gds_file, save)
     print(f"merge_gds: {args.gds_file}, {len(masters)} masters, top cell {top.name}")
 
 
