@@ -7,36 +7,49 @@ the tree, routing, fill, final views, GDS). The sign-off command's timing
 groups were then run on it alone (``--only slack,electrical,clocks``), four
 times, each after a change of the layout.
 
-====  ==========================================================
-Run   Failing items
-====  ==========================================================
-1     clock pin slew 150.15 ps at tt (3 of 11,269 pins, limit
-      150); one scan data pin (SCD) at 0.82 ns against the 0.75 ns
-      limit; 44 ports that meet logic without a buffer
-2     11 pins over the slew limit after antenna repair, the worst
-      2.47 ns at an antenna diode's net
-3     one SCD pin at 0.76 ns
-4     none
-====  ==========================================================
+====  ======================================  =====  =====  ==========================================
+Run   Change                                  Setup  Hold   Failing items
+====  ======================================  =====  =====  ==========================================
+1     tree slew aim 200 ps, no port buffers   1.956  0.023  clock pin slew 150.15 ps at tt (limit 150);
+                                                            a scan data pin at 0.82 ns (limit 0.75);
+                                                            44 ports meeting logic without a buffer
+2     slew aim 170 ps, port buffers           2.261  0.005  the test_mode net at 2.47 ns (repair left
+                                                            constant nets without a slew limit)
+3     case analysis off during repair,        1.916  0.038  a scan data pin at 0.76 ns
+      repair on the global routes
+4     repeaters on nets over 1 mm             2.077  0.089  none; 798 hold buffers at global route
+5     hold repair only on ends that miss      2.084  0.043  none
+====  ======================================  =====  =====  ==========================================
 
-The layout changes between runs are in the stage scripts as committed
-(flow/cts.tcl, flow/route.tcl, flow/final.tcl at commit 5d064bd).
+Setup is the worst slack at ss, 1.60 V, 100 C and hold at ff, 1.95 V, -40 C,
+in ns, as the sign-off command measured them. Overflow, router violations and
+antenna faults were 0 after every run.
 
-Run 4 passed slack (45 items), electrical (19) and clocks (16). The final
-report of the flow gave, per scene:
+On run 5 the sign-off command passed every check of its timing and layout
+groups (placement, grid, antenna, macros, parasitics, electrical, corners,
+slack, power, ir, constrained, clocks, exceptions, sdc, routing: 15 checks),
+and, in a run of their own on the same DEF and GDS, drc and lvs. Figures of
+that run:
 
-=====================  =========  ========
-Scene                  Setup ns   Hold ns
-=====================  =========  ========
-func, ss_100C_1v60     +2.056     +0.432
-func, ff_n40C_1v95     +3.610     +0.069
-shift, ss_100C_1v60    +13.091    +0.411
-shift, ff_n40C_1v95    +13.225    +0.048
-=====================  =========  ========
+======================================  ==================
+Figure                                  Value
+======================================  ==================
+insertion delay at ss, clk_core / pclk  2.666 / 2.672 ns
+clock skew                              0.316 ns
+port-register skew                      0.190 ns (limit 0.5)
+clock pin slew at tt                    125 ps (limit 150)
+utilization                             45.9%
+cells, cell area                        49,387, 0.592 mm2
+wire length                             2.785 m
+power (workload run)                    121 mW, of which macros 79 mW
+static IR drop                          0.04%
+======================================  ==================
 
-Detailed routing ended with no violations, and antenna repair cleared the
-432 antenna faults of the first global route. Not run on this layout: the
-layout, decks and function groups, power and IR drop, and the project's own
-scan shift simulation and four-state reset check. The layout is of FLOWS = 48,
-which the committed package does not set yet, so these figures describe a
-trial and not the committed design.
+The IR drop was taken with the grid fed over all its top straps, the command's
+default, which reads low; real feed points are not given yet. Not run on this
+layout: the function and logic groups, and the project's own scan shift
+simulation and four-state reset check. An equivalence run of the FLOWS = 48
+placed netlist against its RTL ended undecided after 14 minutes, where the
+FLOWS = 64 netlist is proved in 14 seconds. The layout is of FLOWS = 48, which
+the committed package does not set yet, so these figures describe a trial and
+not the committed design.

@@ -16,9 +16,10 @@ the eight payload banks in two rows facing the central channel, the
 descriptor memory (west) and the residual memory (east) in it, and the cells
 of each unit in their own colour.
 
-The block is not signed off. The trial netlist, bench, models and the flow
-through global placement are in place; the routed layout has been through the
-timing checks of the sign-off command only. What is open is listed below and
+The block is not signed off. The netlist, bench, models and the flow through
+GDS are in place. A routed trial with FLOWS = 48 passed the sign-off command's
+timing, layout, DRC and LVS groups; the function and logic groups and the
+project's own scan and reset checks have not been run on a routed layout. What is open is listed below and
 in `signoff/pending`.
 
 ## Targets and results
@@ -33,15 +34,15 @@ runs/).
 | Contention-free block latency | at most 11 cycles | 9 | bench `workload` | met |
 | Short-segment rate (R10) | 1,000 words per 1,000 cycles | 1,000 | bench `short` | met |
 | Cells | about 36,000 (FLOWS 40 to 64) | 40,708 at FLOWS 64; 36,019 at FLOWS 48 | runs/first_synthesis.rst | open: FLOWS 48 chosen, not yet applied (the bench's model fixes 64 flows) |
-| Setup at ss, 1.60 V, 100 C, global placement | within 5% of the period (-0.67 ns) | +0.80 ns (FLOWS 64); +1.37 ns (trial 48) | `make timing-place` | met |
-| Payload read path at placement (R14) | positive slack | +2.50 ns (FLOWS 64) | `make timing-place` | met (typical-only macro view: estimate) |
-| Setup and hold, routed, every mode and corner | no negative slack | setup +2.06 ns ss, hold +0.05 ns ff (trial 48) | `signoff --only slack,electrical,clocks` | met on trial 48; not run at FLOWS 64 |
+| Setup at ss, 1.60 V, 100 C, global placement | within 5% of the period (-0.67 ns) | +0.27 ns (FLOWS 64, CI run at b0ae3b7); +1.37 ns (trial 48) | `make timing-place` | met |
+| Payload read path at placement (R14) | positive slack | +2.06 ns (FLOWS 64, CI run) | `make timing-place` | met (typical-only macro view: estimate) |
+| Setup and hold, routed, every mode and corner | no negative slack | setup +2.08 ns ss, hold +0.04 ns ff (trial 48) | `signoff --only timing,layout` | met on trial 48; not run at FLOWS 64 |
 | Slew, capacitance, fanout, clock slew | Liberty and SDC limits | all pass (trial 48) | same | met on trial 48 |
 | Utilization and aspect | 45%, aspect at most 1.3 | 45.0%, 1.16 (FLOWS 64); 45.4%, 1.21 (trial 48) | `make ci-flow` | met |
 | Scan chains | 8, balanced within 10% | 8 chains of 1,664 to 1,665 flops (0.1%) | `make ci-flow` | met |
-| Routing layers | signals met1 to met4, grid met4/met5 | router limited to met4; detailed route 0 violations (trial 48) | `make route` | met on trial 48 |
-| Static IR drop | within 3% per rail | not run | | open |
-| DRC, LVS, antennas, power | clean | not run | | open |
+| Routing layers | signals met1 to met4, grid met4/met5 | nothing but the grid above met4; 0 router violations (trial 48) | `make final`, sign-off routing check | met on trial 48 |
+| Static IR drop | within 3% per rail | 0.04% with the default feed over all top straps (trial 48) | `signoff --only layout` | open: real feed points not given |
+| DRC, LVS, antennas, power | clean | drc, lvs, antenna pass; 121 mW (trial 48) | `signoff --only drc,lvs` and `--only layout` | met on trial 48 |
 | Mutants | 85% of 30, 70% of 20 control | 76.7% (23 of 30), 80% (16 of 20) | `make function` | open: 7 survivors, in signoff/pending |
 | Coverage | 90% lines and branches | not run | | open (joins CI at RTL freeze) |
 | Withdrawn 512x32 macro | absent from netlist and GDS | absent from the synthesized and placed netlists, and from the GDS of trial 48 | `scripts/check_withdrawn_macro.py` (in `make ci` and `make signoff`) | met |
@@ -86,3 +87,16 @@ the project's sign-off), a synthesis tool, a place-and-route tool that takes
 OpenROAD's commands, a simulator, an equivalence checker, OpenROAD, Verilator,
 Yosys, KLayout and rumur. The tools, their versions and which one runs each
 step are listed in [tools/README.rst](tools/README.rst).
+
+## Open items
+
+- FLOWS: the first synthesis chose 48 (36,019 cells against the planned
+  36,000); the package still sets 64 because the bench's reference model fixes
+  64 flows and the equivalence of the FLOWS = 48 placed netlist was undecided
+  in one run of 14 minutes.
+- Mutants: 23 of 30 caught (bar 85%), in signoff/pending.
+- Whole sign-off of a routed layout of the committed package, the scan shift
+  simulation, the four-state reset check (the `signoff` target fails at these
+  two hooks until they exist), coverage, and the outline at RTL freeze.
+- The locked planned size is 72,000 cells, twice the specification's 36,000;
+  it is kept as locked.
