@@ -317,7 +317,7 @@ var hold_now: boolean;
 var c: ctx_t;
 var accept: boolean;
 var pop: boolean;
-var issue: boolean;
+var launch: boolean;
 var it: item_t;
 var ii: item_t;
 var index: index_t;
@@ -471,9 +471,9 @@ begin
     end;
   end;
 
-  ---------------------------------------------------------------- sequencer issue
+  ---------------------------------------------------------------- sequencer launch
   pop := out_count > 0 & rel_ready;
-  issue := false;
+  launch := false;
   if entry_count > 0 & (out_count - (pop ? 1 : 0) + (stage_valid ? 1 : 0) < OUT_DEPTH) then
     ie := entry[0];
     undefine ii;
@@ -488,7 +488,7 @@ begin
       ie.disc := false;
       undefine ie.slot;
       undefine ie.seq;
-      issue := true;
+      launch := true;
     elsif !mask_empty(ie.mask) then
       if ie.kind = RELEASE then
         index := ie.next % WINDOW;
@@ -518,14 +518,14 @@ begin
       ii.disc := ie.disc;
       ie.disc := false;
       ie.mask[index] := false;
-      issue := true;
+      launch := true;
     elsif ie.kind = FLUSH then
       ii.kind := FLUSH_TOKEN;
       undefine ii.slot;
       undefine ii.seq;
       ii.disc := false;
       ie.kind := RELEASE;
-      issue := true;
+      launch := true;
     end;
   end;
 
@@ -616,9 +616,9 @@ begin
     out_count := out_count + 1;
   end;
 
-  -- issue stage into the memory read stage
-  stage_valid := issue;
-  if issue then
+  -- launch stage into the memory read stage
+  stage_valid := launch;
+  if launch then
     stage_item := ii;
     if ii.kind = FLUSH_TOKEN then undefine stage_item.slot; undefine stage_item.seq; end;
     if !ie.direct & mask_empty(ie.mask) & ie.kind = RELEASE then

@@ -185,7 +185,7 @@ module ura_aligner
   frame_t                 restore_state;
   logic [13:0]            restore_said;
   logic                   restore_aes;
-  logic [2:0]             restore_issued;
+  logic [2:0]             restore_started;
   logic [2:0]             restore_needed;
   logic [3:0][31:0]       restore_word;
   logic                   restore_ready;
@@ -469,14 +469,14 @@ module ura_aligner
 
   assign restore_start = desired_valid && (!work_valid || desired_flow != work_flow) && !(restore_valid && restore_flow == desired_flow) && !swap_real && !item_flush && !late_valid;
   assign restore_needed = 3'((5'(restore_state.fill) + 5'd3) >> 2);
-  assign restore_more = restore_valid && !restore_from_saved && restore_issued < restore_needed;
+  assign restore_more = restore_valid && !restore_from_saved && restore_started < restore_needed;
   assign restore_ready = restore_valid;
 
   // Residual words still to be read when the flow is swapped in are read after
   // the swap and merged into the block as they arrive. A word of the segment
-  // waits only while more than one such read is still to be issued, so the
+  // waits only while more than one such read is still to be started, so the
   // last one arrives by the time that word reaches the merge stage.
-  assign late_after_swap = !restore_from_saved && restore_issued + 3'(restore_more) < restore_needed;
+  assign late_after_swap = !restore_from_saved && restore_started + 3'(restore_more) < restore_needed;
   assign late_busy = late_valid && late_index + 3'd1 < late_needed;
 
   always_comb begin
@@ -490,7 +490,7 @@ module ura_aligner
       read_flow = desired_flow;
     end else begin
       read_enable = restore_more;
-      read_index_now = restore_issued[1:0];
+      read_index_now = restore_started[1:0];
       read_flow = restore_flow;
     end
   end
@@ -503,7 +503,7 @@ module ura_aligner
       late_fill <= '0;
     end else if (swap_real) begin
       late_valid <= late_after_swap;
-      late_index <= restore_issued + 3'(restore_more);
+      late_index <= restore_started + 3'(restore_more);
       late_needed <= restore_needed;
       late_fill <= restore_state.fill;
     end else if (late_valid) begin
@@ -518,7 +518,7 @@ module ura_aligner
       restore_flow <= '0;
       restore_from_saved <= 1'b0;
       restore_saved_index <= 1'b0;
-      restore_issued <= '0;
+      restore_started <= '0;
       read_pending <= 1'b0;
       read_index <= '0;
       read_late <= 1'b0;
@@ -531,9 +531,9 @@ module ura_aligner
         restore_flow <= desired_flow;
         restore_from_saved <= desired_saved != 2'b00;
         restore_saved_index <= desired_saved == 2'b11 ? saved_newest : desired_saved[1];
-        restore_issued <= desired_saved == 2'b00 ? 3'd1 : 3'd0;
+        restore_started <= desired_saved == 2'b00 ? 3'd1 : 3'd0;
       end else if (restore_more) begin
-        restore_issued <= restore_issued + 3'd1;
+        restore_started <= restore_started + 3'd1;
       end
       if (swap_real || (flush_apply && restore_flow == item_flow)) begin
         restore_valid <= 1'b0;
@@ -638,7 +638,7 @@ module ura_aligner
   assign swap_real = work_mode == MODE_FREE && head_valid && !(work_valid && head_flow == work_flow) && restore_ready && restore_flow == head_flow && victim_ok && !item_flush && !late_valid && !read_late;
 
   // The first word of the incoming flow is parsed in the swap cycle when every
-  // residual read has been issued, so a change of flow costs no cycle. A
+  // residual read has been started, so a change of flow costs no cycle. A
   // segment of the same flow is taken on at its predecessor's last word.
   assign swap_step = swap_real && !late_after_swap && item_first && item_flow == head_flow;
   assign continue_same = segment_done && !swap_real && head_valid && head_flow == work_flow;

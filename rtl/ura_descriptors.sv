@@ -118,7 +118,7 @@ module ura_descriptors
 
   // release-pending mask per context
   logic [WINDOW-1:0] pending [CONTEXTS];
-  logic              read_issue;
+  logic              read_launch;
   logic [CTX_W-1:0]  read_ctx;
   logic [2:0]        read_index;
 
@@ -132,7 +132,7 @@ module ura_descriptors
         for (int i = 0; i < WINDOW; i++) begin
           if (push_valid && push_ctx == CTX_W'(c) && push_mask[i]) begin
             pending[c][i] <= 1'b1;
-          end else if (read_issue && read_ctx == CTX_W'(c) && read_index == 3'(i)) begin
+          end else if (read_launch && read_ctx == CTX_W'(c) && read_index == 3'(i)) begin
             pending[c][i] <= 1'b0;
           end
         end
@@ -227,7 +227,7 @@ module ura_descriptors
     .write_address (write_address),
     .write_mask    (4'hf),
     .write_data    (write_data),
-    .read_enable   (read_issue),
+    .read_enable   (read_launch),
     .read_address  ({read_ctx, read_index}),
     .read_data     (read_data)
   );
@@ -249,13 +249,13 @@ module ura_descriptors
   logic               out_pop;
   logic               bypass;
 
-  // read stage between the issue and the output FIFO
+  // read stage between the launch and the output FIFO
   logic               stage_valid;
   logic               stage_memory;
   item_t              stage_item;
-  item_t              issue_item;
-  logic               issue;
-  logic               issue_memory;
+  item_t              launch_item;
+  logic               launch;
+  logic               launch_memory;
   logic               room;
 
   // next held entry of the head, from its position on
@@ -277,48 +277,48 @@ module ura_descriptors
 
   assign next_index = head.position + step;
 
-  // issue one item of the head entry when the output FIFO will have room
+  // launch one item of the head entry when the output FIFO will have room
   assign out_pop = rel_valid && rel_ready;
   assign room = ({1'b0, out_count} + {2'b0, stage_valid}) < (3'(OUT_DEPTH) + {2'b0, out_pop});
 
   always_comb begin
     head_next = head;
-    issue = 1'b0;
-    issue_memory = 1'b0;
+    launch = 1'b0;
+    launch_memory = 1'b0;
     entry_pop = 1'b0;
-    issue_item = '0;
-    issue_item.flow = head.flow;
-    issue_item.disc = head.disc;
+    launch_item = '0;
+    launch_item.flow = head.flow;
+    launch_item.disc = head.disc;
     read_ctx = head.ctx;
     read_index = next_index;
     if (entry_count != '0 && room) begin
-      issue = 1'b1;
+      launch = 1'b1;
       head_next.disc = 1'b0;
       if (head.direct) begin
-        issue_item.kind = KIND_DATA;
-        issue_item.slot = head.slot;
-        issue_item.length = head.length;
-        issue_item.known = head.known;
-        issue_item.pfv = head.pfv;
-        issue_item.pointer = head.pointer;
+        launch_item.kind = KIND_DATA;
+        launch_item.slot = head.slot;
+        launch_item.length = head.length;
+        launch_item.known = head.known;
+        launch_item.pfv = head.pfv;
+        launch_item.pointer = head.pointer;
         head_next.direct = 1'b0;
         entry_pop = head.mask == '0 && !head.flush;
       end else if (head.mask != '0) begin
-        issue_memory = 1'b1;
-        issue_item.kind = head.flush ? KIND_DISCARD : KIND_DATA;
-        issue_item.held = 1'b1;
+        launch_memory = 1'b1;
+        launch_item.kind = head.flush ? KIND_DISCARD : KIND_DATA;
+        launch_item.held = 1'b1;
         head_next.mask[next_index] = 1'b0;
         head_next.position = next_index + 3'd1;
         entry_pop = head_next.mask == '0 && !head.flush;
       end else begin
-        issue_item.kind = KIND_FLUSH;
+        launch_item.kind = KIND_FLUSH;
         head_next.flush = 1'b0;
         entry_pop = 1'b1;
       end
     end
   end
 
-  assign read_issue = issue_memory;
+  assign read_launch = launch_memory;
 
   // a direct segment goes straight to the output FIFO when nothing is ahead of it
   assign bypass = push_valid && push_direct && entry_count == '0 && !stage_valid
@@ -344,7 +344,7 @@ module ura_descriptors
           entries[i].known <= 1'b1;
         end
       end
-      if (issue && !entry_pop) begin
+      if (launch && !entry_pop) begin
         entries[entry_read] <= head_next;
       end
       if (entry_pop) begin
@@ -405,12 +405,12 @@ module ura_descriptors
       stage_memory <= 1'b0;
       stage_item <= '0;
     end else begin
-      stage_valid <= issue;
-      stage_memory <= issue_memory;
-      if (issue) begin
-        stage_item <= issue_item;
-        if (direct_ends(issue_item.kind == KIND_DATA && !issue_item.held, issue_item.known,
-                        issue_item.slot, seg_end_valid, seg_end_hold, seg_end_slot)) begin
+      stage_valid <= launch;
+      stage_memory <= launch_memory;
+      if (launch) begin
+        stage_item <= launch_item;
+        if (direct_ends(launch_item.kind == KIND_DATA && !launch_item.held, launch_item.known,
+                        launch_item.slot, seg_end_valid, seg_end_hold, seg_end_slot)) begin
           stage_item.length <= seg_end_length;
           stage_item.known <= 1'b1;
         end

@@ -105,7 +105,7 @@ module ura_payload
 
   // bank select and tag, registered with the read address
   logic [BANKS-1:0] read_select;
-  logic [TAG_W-1:0] issued_tag;
+  logic [TAG_W-1:0] launched_tag;
   logic [31:0]      bank_mux;
 
   always_ff @(posedge clk) begin
@@ -116,11 +116,11 @@ module ura_payload
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issued_tag <= '0;
+      launched_tag <= '0;
       read_tag <= '0;
     end else begin
-      issued_tag <= bank_read_tag;
-      read_tag <= issued_tag;
+      launched_tag <= bank_read_tag;
+      read_tag <= launched_tag;
     end
   end
 

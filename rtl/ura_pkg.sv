@@ -1,4 +1,4 @@
-// Lungfish-URA shared sizes and types
+// Lungfish-URA common sizes and types
 package ura_pkg;
 
   // bonded flows tracked (accepted 40 to 64)

@@ -4,7 +4,7 @@
 // segment has its words read one per cycle, and while it is still arriving each
 // read waits until the intake has that word in its write stage. Discard entries
 // only free their slot, and flush entries send one token. Returned words pass a
-// four-word buffer, bypassed when empty, whose space is reserved at issue so
+// four-word buffer, bypassed when empty, whose space is reserved at launch so
 // that backpressure never loses a word.
 module ura_reader
   import ura_pkg::*;
@@ -108,7 +108,7 @@ module ura_reader
   segment_t    current;
   logic [3:0]  current_word;
 
-  // words issued and not yet taken by the aligner
+  // words launched and not yet taken by the aligner
   logic [2:0]  occupancy;
 
   // output buffer
@@ -138,11 +138,11 @@ module ura_reader
   logic         is_flush;
   logic         is_last;
   logic         credit;
-  logic         issue_data;
-  logic         issue_flush;
+  logic         launch_data;
+  logic         launch_flush;
   logic         discard_done;
   logic         current_finish;
-  word_tag_t    issued;
+  word_tag_t    launched;
   output_word_t returned;
   output_word_t head;
   logic         held_any;
@@ -211,10 +211,10 @@ module ura_reader
   end
   assign credit = !occupancy[2];
 
-  assign issue_data = current_valid && is_data && readable && credit;
-  assign issue_flush = current_valid && is_flush && credit;
+  assign launch_data = current_valid && is_data && readable && credit;
+  assign launch_flush = current_valid && is_flush && credit;
   assign discard_done = current_valid && is_discard && !writing;
-  assign current_finish = (issue_data && is_last) || issue_flush || discard_done;
+  assign current_finish = (launch_data && is_last) || launch_flush || discard_done;
 
   // next entry, straight from the release stream when the queue is empty
   assign current_free = !current_valid || current_finish;
@@ -224,21 +224,21 @@ module ura_reader
   assign release_take = rel_valid && rel_ready;
   assign push = release_take && !load_from_release;
 
-  // tag of the word or token issued in this cycle
+  // tag of the word or token launched in this cycle
   always_comb begin
-    issued.valid = issue_data || issue_flush;
-    issued.flush = is_flush;
-    issued.first = is_data && current_word == 4'd0;
-    issued.last = is_data && is_last;
-    issued.bytes = 3'd4;
+    launched.valid = launch_data || launch_flush;
+    launched.flush = is_flush;
+    launched.first = is_data && current_word == 4'd0;
+    launched.last = is_data && is_last;
+    launched.bytes = 3'd4;
     if (is_last && segment_length[1:0] != 2'd0) begin
-      issued.bytes = {1'b0, segment_length[1:0]};
+      launched.bytes = {1'b0, segment_length[1:0]};
     end
-    issued.pfv = current.pfv;
-    issued.disc = current.disc;
-    issued.pointer = current.pointer;
-    issued.seg_bytes = segment_length;
-    issued.flow = current.flow;
+    launched.pfv = current.pfv;
+    launched.disc = current.disc;
+    launched.pointer = current.pointer;
+    launched.seg_bytes = segment_length;
+    launched.flow = current.flow;
   end
 
   // reader queue
@@ -290,7 +290,7 @@ module ura_reader
       if (current_finish) begin
         current_valid <= 1'b0;
       end
-      if (issue_data) begin
+      if (launch_data) begin
         current_word <= current_word + 4'd1;
       end
       if (!current.known && live_match && live_done) begin
@@ -312,11 +312,11 @@ module ura_reader
       seg_start_valid <= 1'b0;
       seg_start_flow <= '0;
     end else begin
-      bank_read <= issue_data;
+      bank_read <= launch_data;
       bank_read_slot <= current.slot;
       bank_read_word <= current_word;
-      bank_read_tag <= issued;
-      free_release <= (issue_data && is_last) || discard_done;
+      bank_read_tag <= launched;
+      free_release <= (launch_data && is_last) || discard_done;
       free_release_slot <= current.slot;
       seg_start_valid <= load && next_segment.kind == KIND_DATA;
       seg_start_flow <= next_segment.flow;
@@ -340,7 +340,7 @@ module ura_reader
       occupancy <= '0;
     end else begin
       held_count <= held_count + OUTPUT_W'(hold_in) - OUTPUT_W'(held_pop);
-      occupancy <= occupancy + 3'(issued.valid) - 3'(handoff);
+      occupancy <= occupancy + 3'(launched.valid) - 3'(handoff);
     end
   end
 
