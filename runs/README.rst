@@ -11,6 +11,7 @@ Run                         Commit   Stage reached     WNS     TNS    Hold   Ove
 first synthesis, FLOWS 64   c5ecdab  synthesis         -15.8   n/a    n/a    n/a       n/a    n/a
 placement, FLOWS 64         8441697  global placement  +0.795  0.000  +0.174 0 (trial) n/a    5.806
 placement, FLOWS 64 (CI)    b0ae3b7  global placement  +0.274  0.000  +0.163 n/a       n/a    5.806
+placement, FLOWS 64 (CI)    e87450b  global placement  +0.537  0.000  +0.161 n/a       n/a    5.806
 placement, trial 48         f086fc6  global placement  +1.374  0.000  +0.152 n/a       n/a    5.580
 routed, trial 48, run 1     416a32b  GDS               +1.956  0.000  +0.023 0         0      5.580
 routed, trial 48, run 5     416a32b  GDS               +2.084  0.000  +0.043 0         0      5.580

@@ -24,7 +24,8 @@ in `signoff/pending`.
 
 ## Targets and results
 
-Figures at commit 416a32b (RTL) unless a row says otherwise. "Trial 48" is a
+Bench, mutant and placement figures are from the clean-checkout CI run at
+commit e87450b; the RTL's function has not changed since 416a32b. "Trial 48" is a
 layout of the same RTL with FLOWS set to 48 in a copy of the package (see
 runs/).
 
@@ -34,8 +35,8 @@ runs/).
 | Contention-free block latency | at most 11 cycles | 9 | bench `workload` | met |
 | Short-segment rate (R10) | 1,000 words per 1,000 cycles | 1,000 | bench `short` | met |
 | Cells | about 36,000 (FLOWS 40 to 64) | 40,708 at FLOWS 64; 36,019 at FLOWS 48 | runs/first_synthesis.rst | open: FLOWS 48 chosen, not yet applied (the bench's model fixes 64 flows) |
-| Setup at ss, 1.60 V, 100 C, global placement | within 5% of the period (-0.67 ns) | +0.27 ns (FLOWS 64, CI run at b0ae3b7); +1.37 ns (trial 48) | `make timing-place` | met |
-| Payload read path at placement (R14) | positive slack | +2.06 ns (FLOWS 64, CI run) | `make timing-place` | met (typical-only macro view: estimate) |
+| Setup at ss, 1.60 V, 100 C, global placement | within 5% of the period (-0.67 ns) | +0.54 ns (FLOWS 64, CI run at e87450b); +1.37 ns (trial 48) | `make timing-place` | met |
+| Payload read path at placement (R14) | positive slack | +2.18 ns (FLOWS 64, CI run at e87450b) | `make timing-place` | met (typical-only macro view: estimate) |
 | Setup and hold, routed, every mode and corner | no negative slack | setup +2.08 ns ss, hold +0.04 ns ff (trial 48) | `signoff --only timing,layout` | met on trial 48; not run at FLOWS 64 |
 | Slew, capacitance, fanout, clock slew | Liberty and SDC limits | all pass (trial 48) | same | met on trial 48 |
 | Utilization and aspect | 45%, aspect at most 1.3 | 45.0%, 1.16 (FLOWS 64); 45.4%, 1.21 (trial 48) | `make ci-flow` | met |
