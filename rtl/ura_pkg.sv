@@ -2,7 +2,7 @@
 package ura_pkg;
 
   // bonded flows tracked (accepted 40 to 64)
-  parameter int FLOWS = 64;
+  parameter int FLOWS = 48;
   parameter int FLOW_W = 6;
 
   // reorder window and hold contexts
