@@ -63,6 +63,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are put in after the floorplan"
 
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from pclk flops to clk_core flops; it opens on the low phase so that the shift holds across the two clock trees"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+  "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+  "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "registers are word aligned, so the byte address bits are not decoded; no register has a writable bit 17 to 30 (FLOW_CFG's BUSY at bit 30 is read-only)"
+
 # resets
 [[crossing]]
 scheme = "reset"
