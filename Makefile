@@ -183,9 +183,10 @@ $(BUILD)/checks/clocks.ok: $(BUILD)/signatures/clocks.sha
 	@touch $@
 
 # The scan shift simulation and the four-state reset check have targets of
-# their own; until their commands are set, a sign-off run fails at them.
-SCAN_SHIFT_CHECK =
-RESET_CHECK =
+# their own, with commands from tools/; without a command a sign-off run fails
+# at them.
+SCAN_SHIFT_CHECK ?=
+RESET_CHECK ?=
 scan-shift:
 	@test -n "$(SCAN_SHIFT_CHECK)" || { echo "scan shift simulation: no command set"; exit 1; }
 	$(SCAN_SHIFT_CHECK)
