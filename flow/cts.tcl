@@ -114,7 +114,11 @@ while {[llength $nets]} {
   }
 }
 
+# Each tree net takes at most one tap. Six taps of the middle memories on
+# one net once slowed its small driver to 1.08 ns of slew at ss, and with it
+# the flops below that driver.
 set memory_branches {}
+set tapped_nets {}
 set index 0
 foreach pin $memory_pins {
   lassign [$pin getAvgXY] found x y
@@ -122,6 +126,8 @@ foreach pin $memory_pins {
   foreach entry $leaves {
     lassign $entry leaf_x leaf_y net
     if {![llength [dict get $above [$net getName]]]} continue
+    set candidate [lindex [dict get $above [$net getName]] 1]
+    if {[lsearch -exact $tapped_nets [$candidate getName]] >= 0} continue
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -130,6 +136,7 @@ foreach pin $memory_pins {
   }
   if {$best eq ""} { error "cts: no tree net to tap for [[$pin getInst] getName]" }
   lassign [dict get $above [$best getName]] feeder tapped
+  lappend tapped_nets [$tapped getName]
   set inverted [lindex [dict get $above [$tapped getName]] 2]
   if {$inverted eq ""} { set inverted 0 }
   set tap_kind [expr {$inverted ? "clkinv" : "clkbuf"}]

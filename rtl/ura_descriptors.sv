@@ -117,7 +117,7 @@ module ura_descriptors
   endfunction
 
   // release-pending mask per context
-  logic [WINDOW-1:0] pending [CONTEXTS];
+  logic [CONTEXTS-1:0][WINDOW-1:0] pending;
   logic              read_launch;
   logic [CTX_W-1:0]  read_ctx;
   logic [2:0]        read_index;
@@ -233,7 +233,7 @@ module ura_descriptors
   );
 
   // entry FIFO
-  entry_t             entries [ENTRY_DEPTH];
+  entry_t [ENTRY_DEPTH-1:0] entries;
   logic [ENTRY_W-1:0] entry_read;
   logic [ENTRY_W-1:0] entry_write;
   logic [ENTRY_W:0]   entry_count;
