@@ -541,11 +541,19 @@ module ura_aligner
     end
   end
 
+  frame_t      desired_row;
+  logic [13:0] desired_said;
+  logic        desired_aes;
+
+  assign desired_row = flow_known(desired_flow) ? row_frames[desired_flow] : '0;
+  assign desired_said = flow_known(desired_flow) ? flow_said[desired_flow] : '0;
+  assign desired_aes = flow_known(desired_flow) && flow_aes[desired_flow];
+
   always_ff @(posedge clk) begin
     if (restore_start) begin
-      restore_state <= desired_saved != 2'b00 ? saved_state[desired_saved == 2'b11 ? saved_newest : desired_saved[1]] : row_frames[desired_flow];
-      restore_said <= flow_said[desired_flow];
-      restore_aes <= flow_aes[desired_flow];
+      restore_state <= desired_saved != 2'b00 ? saved_state[desired_saved == 2'b11 ? saved_newest : desired_saved[1]] : desired_row;
+      restore_said <= desired_said;
+      restore_aes <= desired_aes;
     end
     if (read_pending) begin
       restore_word[read_index] <= read_data;
@@ -673,13 +681,17 @@ module ura_aligner
     end
   end
 
+  frame_t flush_row;
+
+  assign flush_row = flow_known(item_flow) ? row_frames[item_flow] : '0;
+
   always_ff @(posedge clk) begin
     if (item_flush && !flush_phase) begin
-      flush_row_open <= !row_frames[item_flow].hunting && row_frames[item_flow].position != 4'd0;
-      flush_row_discard <= row_frames[item_flow].discard;
-      flush_row_started <= row_frames[item_flow].started;
-      flush_row_encrypted <= row_frames[item_flow].encrypted;
-      flush_row_keyseq <= row_frames[item_flow].keyseq;
+      flush_row_open <= !flush_row.hunting && flush_row.position != 4'd0;
+      flush_row_discard <= flush_row.discard;
+      flush_row_started <= flush_row.started;
+      flush_row_encrypted <= flush_row.encrypted;
+      flush_row_keyseq <= flush_row.keyseq;
     end
   end
 

@@ -132,7 +132,7 @@ module ura_keyseq
   end
 
   // key of an arriving beat, taking a change made in the same cycle
-  assign arriving = (key_write && head.flow == beat_flow) ? key_next : keys[beat_flow];
+  assign arriving = (key_write && head.flow == beat_flow) ? key_next : flow_known(beat_flow) ? keys[beat_flow] : '0;
 
   // key-change check
   assign current = head.current;

@@ -5,6 +5,13 @@ package ura_pkg;
   parameter int FLOWS = 48;
   parameter int FLOW_W = 6;
 
+  // A flow index past the last flow is refused at the intake and never
+  // reaches the per-flow state. Reads of that state are still guarded with
+  // this, so that the logic gives zeros rather than X for such an index.
+  function automatic logic flow_known(input logic [FLOW_W-1:0] flow);
+    return int'(flow) < FLOWS;
+  endfunction
+
   // reorder window and hold contexts
   parameter int SEQ_W = 13;
   parameter int WINDOW = 8;

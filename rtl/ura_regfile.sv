@@ -140,12 +140,11 @@ module ura_regfile
 
   assign flow_busy = cfg_enable | busy_sync | {FLOWS{~apb_settled}};
 
-  assign flow_change = (wdata_q[13:0] != cfg_said[flow_index])
-                     | (wdata_q[16] != cfg_aes[flow_index]);
+  assign flow_change = sel_flow && ((wdata_q[13:0] != cfg_said[flow_index]) || (wdata_q[16] != cfg_aes[flow_index]));
 
   assign slave_error = ~mapped
                      | (write_q & (sel_id | sel_counter))
-                     | (write_q & sel_flow & flow_change & flow_busy[flow_index]);
+                     | (write_q & flow_change & flow_busy[flow_index]);
 
   assign access = apb_psel & apb_penable & ~apb_pready;
   assign counter_read = sel_counter & ~write_q;

@@ -191,7 +191,7 @@ module ura_tracker
   row_t              read_row;
 
   assign read_index = hdr0_valid ? hdr0_flow : scan_index;
-  assign read_row = rows[read_index];
+  assign read_row = flow_known(read_index) ? rows[read_index] : '0;
 
   // header copy, taken with header word 0
   logic              rx_active;
@@ -281,7 +281,7 @@ module ura_tracker
   logic              header_write;
 
   assign distance = hdr1_seq - hdr_row.expected;
-  assign refused = !flow_enable[hdr1_flow] || flush_busy[hdr1_flow];
+  assign refused = !flow_known(hdr1_flow) || !flow_enable[hdr1_flow] || flush_busy[hdr1_flow];
   assign judged = hdr1_valid && !hdr1_discard && !refused;
   assign in_window = distance != '0 && distance <= SEQ_W'(WINDOW);
   assign late = distance[SEQ_W-1];
@@ -349,8 +349,8 @@ module ura_tracker
   assign timeout = (cfg_gap_timeout == '0) ? TIME_W'(1) : TIME_W'(cfg_gap_timeout);
   assign blocked = (rx_active && rx_flow == scan_flow)
                    || (hold_busy && hold_busy_flow == scan_flow);
-  assign scan_enabled = flow_enable[scan_flow] && !flush_busy[scan_flow];
-  assign flushing = flush_busy[scan_flow] && !flush_queued[scan_flow];
+  assign scan_enabled = flow_known(scan_flow) && flow_enable[scan_flow] && !flush_busy[scan_flow];
+  assign flushing = flow_known(scan_flow) && flush_busy[scan_flow] && !flush_queued[scan_flow];
   assign do_flush = scan_valid && flushing && !blocked && entry_room;
   assign do_expire = scan_valid && !flushing && scan_enabled && scan_row.sync && scan_row.timer
                      && age > timeout && !blocked
