@@ -50,10 +50,12 @@ golden_x: free
 coarse_cells: true
 clock: ['clk_core', 'pclk']
 control_rule: off
-constants: {scan_en: 0}
+constants: {scan_en: 0, test_mode: 0}
+reset: {rst_core_n: 0, presetn: 0}
+reset_cycles: 4
 hints: ['stages']
 threads: 4
-budget_wall_s: 1800
+budget_wall_s: 900
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
