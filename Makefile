@@ -208,7 +208,7 @@ signoff: $(FINAL_GDS)
 ci: function ci-flow
 
 function:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out build/signoff-function
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # every bench run in the simulator, for work on the RTL
 BENCH_DIR = build/bench

@@ -129,3 +129,14 @@ reason = "the index is held while the request is high and the word while the ack
 scheme = "synchroniser"
 from = ["u_regfile.irq_request*", "u_regfile.irq_ack*", "u_regfile.apb_settle*"]
 reason = "interrupt causes cross as request and acknowledge through two-flop synchronizers; the settle flag tells the core side that the pclk side is out of reset"
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "ura_tracker"
+text = ["assign hold_limit = (cfg_hold_limit > 7'(HOLD_LIMIT_DEFAULT))"]
+reason = "the register file drives cfg_hold_limit with the limit that acts, already brought down to 110, so no value above 110 reaches the tracker"
+
+[[coverage.exclude]]
+module = "ura_aligner"
+text = ["if (desync) begin"]
+reason = "the reader announces each data segment on seg_start_valid in the order its words follow, and at most six announced segments (the loaded one, four words in flight and the hold register) are ahead of the parse stage, so the queue of eight never loses a flow and a first word always belongs to the flow assigned"
