@@ -15,24 +15,10 @@ buffer_ports -inputs -outputs
 detailed_placement
 
 # Repair of slew and load
-# scan_en and test_mode are constant in both modes, so the timer gives their
-# nets no slew and repairs pass them by, yet sign-off holds them to the
-# limits. The case analysis is taken off for one repair of slew and load,
-# which then covers their nets like any other, and read again after it.
 # Nets over 1 mm get repeaters too: a 1.4 mm scan hop across the middle
 # memories met its slew on the estimate and missed it by 60 ps once routed.
-foreach mode $modes {
-  set_mode $mode
-  unset_case_analysis [get_ports {scan_en test_mode}]
-}
-set_mode [lindex $modes 0]
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
-foreach mode $modes {
-  set_mode $mode
-  read_constraints constraints/lungfish_ura_$mode.sdc
-}
-set_mode [lindex $modes 0]
+repair_design_with_test_nets -slew_margin 20 -cap_margin 20 -max_wire_length 1000
 detailed_placement
 
 # Memory clock pins

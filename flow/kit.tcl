@@ -73,6 +73,25 @@ proc read_constraints_again {} {
   set_mode [lindex $modes 0]
 }
 
+# scan_en and test_mode are constant in both modes, so the timer gives their
+# nets no slew and repairs pass them by, yet sign-off holds them to the
+# limits. This repair takes the case analysis off, so that it covers their
+# nets like any other, and reads the constraints again after it.
+proc repair_design_with_test_nets {args} {
+  global modes
+  foreach mode $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_mode [lindex $modes 0]
+  repair_design {*}$args
+  foreach mode $modes {
+    set_mode $mode
+    read_constraints constraints/lungfish_ura_$mode.sdc
+  }
+  set_mode [lindex $modes 0]
+}
+
 proc report_scenes {stage} {
   global modes corners
   foreach mode $modes {

@@ -25,11 +25,13 @@ report_scenes "global route"
 
 # Repair on the global routes
 # Long nets came out slower once routed than the placement estimate said,
-# so slew and load are repaired again on the routes, with a margin. Hold
-# keeps 50 ps for the extracted wires, and only the ends under that are
-# padded: padding every end near it took 800 buffers for 20 ends.
+# so slew and load are repaired again on the routes, with a margin, the
+# scan enable's tree too: routed, one of its branches reached 3.3 ns of slew
+# at ss behind a clkbuf_1. Hold keeps 50 ps for the extracted wires, and
+# only the ends under that are padded: padding every end near it took 800
+# buffers for 20 ends.
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
+repair_design_with_test_nets -slew_margin 15 -cap_margin 15
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 {*}[hold_repair_scope]
 detailed_placement
 global_route -end_incremental
