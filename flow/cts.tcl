@@ -100,11 +100,12 @@ while {[llength $nets]} {
   }
 }
 
-# Each tree net takes at most one tap. Six taps of the middle memories on
+# A tap already on a tree net counts as 500 um more distance, so the taps
+# spread over the nets near each memory. Six taps of the middle memories on
 # one net once slowed its small driver to 1.08 ns of slew at ss, and with it
 # the flops below that driver.
 set memory_branches {}
-set tapped_nets {}
+set taps_on [dict create]
 set index 0
 foreach pin $memory_pins {
   lassign [$pin getAvgXY] found x y
@@ -112,9 +113,9 @@ foreach pin $memory_pins {
   foreach entry $leaves {
     lassign $entry leaf_x leaf_y net
     if {![llength [dict get $above [$net getName]]]} continue
-    set candidate [lindex [dict get $above [$net getName]] 1]
-    if {[lsearch -exact $tapped_nets [$candidate getName]] >= 0} continue
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    set candidate [[lindex [dict get $above [$net getName]] 1] getName]
+    set taps [expr {[dict exists $taps_on $candidate] ? [dict get $taps_on $candidate] : 0}]
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y) + $taps * 500000}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -122,7 +123,7 @@ foreach pin $memory_pins {
   }
   if {$best eq ""} { error "cts: no tree net to tap for [[$pin getInst] getName]" }
   lassign [dict get $above [$best getName]] feeder tapped
-  lappend tapped_nets [$tapped getName]
+  dict incr taps_on [$tapped getName]
   set inverted [lindex [dict get $above [$tapped getName]] 2]
   if {$inverted eq ""} { set inverted 0 }
   set tap_kind [expr {$inverted ? "clkinv" : "clkbuf"}]
