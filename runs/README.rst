@@ -15,14 +15,19 @@ placement, FLOWS 64 (CI)    e87450b  global placement  +0.537  0.000  +0.161 n/a
 placement, trial 48         f086fc6  global placement  +1.374  0.000  +0.152 n/a       n/a    5.580
 routed, trial 48, run 1     416a32b  GDS               +1.956  0.000  +0.023 0         0      5.580
 routed, trial 48, run 5     416a32b  GDS               +2.084  0.000  +0.043 0         0      5.580
+routed, FLOWS 48, sign-off  caa5ec3  GDS               +1.532  0.000  +0.038 1         0      5.580
+routed, FLOWS 48            dba0e69  GDS               +1.506  0.000  +0.041 1         n/a    5.580
 ==========================  =======  ================  ======  =====  =====  ========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out
 left unbuffered, and is not a timing figure of the design (see
 first_synthesis.rst). Hold at placement is at the slow corner with ideal
-clocks.
+clocks. Routed slacks are the sign-off command's; overflow is the global
+router's after its repair, in gcell edges, before detailed routing.
 
 Records:
 
 * first_synthesis.rst: cells by unit and the choice of FLOWS.
 * routed_trial_48.rst: the first routed layout and its timing sign-off items.
+* first_signoff_48.rst: the first sign-off of the committed package, its
+  failures by class and their fixes.
