@@ -196,10 +196,11 @@ reset-check:
 
 # Whole sign-off: the flow from synthesis to GDS, the sign-off command, then
 # the project's own checks. Every part runs, and any failure fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/floorplan.ok $(BUILD)/checks/withdrawn_final.ok scan-shift reset-check
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; exit $$status
