@@ -445,6 +445,11 @@ low. A reset of ``pclk`` alone clears every ENABLE, so the core flushes every
 flow, and returns every register to its reset value. Events during and before
 it are not reported, and neither reset alone raises ``irq``.
 
+Everything above holds with ``test_mode`` low. While ``test_mode`` is high,
+both synchronizers hold their resets inactive, so that scan controls every
+flop. A low ``rst_core_n`` or ``presetn`` then resets nothing, and the block
+carries on with its state after ``test_mode`` falls again.
+
 Requests that meet
 ------------------
 
