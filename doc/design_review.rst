@@ -82,7 +82,8 @@ First review
        core boundary, where no wire can reach them.
      - A channel of at least 60 um on every macro face with a used pin; the
        banks stand 60 um inside the east edge.
-     - Floorplan check in CI; global route of the placed floorplan
+     - Floorplan check in CI; routing, DRC and LVS of the sign-off command on
+       the routed layout (runs/first_signoff_48.rst)
    * - R8
      - serious
      - Nine or more lost segments leave every later one too far ahead, nothing
@@ -127,7 +128,8 @@ First review
        ss; no hd cell meets the macros' 40 ps input slew limit.
      - Budget updated; a driver at each macro pin and the pins listed with the
        reason.
-     - Placed timing of the payload read path at ss (runs/); electrical check
+     - Placed timing of the payload read path at ss (runs/); slack and
+       electrical checks of the sign-off command on the routed layout
    * - R15
      - minor
      - The worst latency over a run with reordering counts blocks waiting
