@@ -196,6 +196,12 @@ There are 32 hold contexts of eight entries each. A flow takes one with its
 first held segment and gives it back when it holds nothing and every release
 from it has been read.
 
+A held segment takes the entry given by its sequence number modulo 8. If an
+earlier release from that entry has not been read yet, the new hold waits for
+that read, and input stops at the next segment boundary until then. A segment
+of one payload word whose entry has such a release waiting also stops the input
+for one cycle after it, even when it is not held.
+
 Disabling a flow
 ~~~~~~~~~~~~~~~~
 

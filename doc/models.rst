@@ -90,9 +90,11 @@ removing it and running the model again (see Counterexamples).
 
 #. The scanner pushes an entry only when one entry stays free. The pipeline
    model then shows that admitting a header whenever one entry is free is
-   enough, for an intake that samples ``seq_room`` no earlier than the cycle
-   before header word 0. The RTL lowers ``seq_room`` one entry earlier still,
-   as a margin.
+   enough, for an intake that samples its room no earlier than the cycle
+   before header word 0. The RTL takes header word 0 on ``header_room`` (one
+   entry free, no hold write waiting). The port decides two cycles earlier, on
+   ``seq_room``, which asks for two free entries, because the entry of the
+   segment ahead or a scanner push may land in between.
 
 #. Releases after a skip carry ``rel_disc`` on their first segment, and so does
    the first segment after (re)synchronization.

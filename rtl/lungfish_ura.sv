@@ -77,6 +77,8 @@ module lungfish_ura (
   logic              dec_accept;
   logic              dec_hold;
   logic              seq_room;
+  logic              header_room;
+  logic              hold_would_wait;
   logic [SLOT_W-1:0] free_slot;
   logic              free_slot_valid;
   logic              free_slot_spare;
@@ -124,6 +126,8 @@ module lungfish_ura (
     .dec_accept          (dec_accept),
     .dec_hold            (dec_hold),
     .seq_room            (seq_room),
+    .header_room         (header_room),
+    .hold_would_wait     (hold_would_wait),
     .free_slot           (free_slot),
     .free_slot_valid     (free_slot_valid),
     .free_slot_spare     (free_slot_spare),
@@ -342,6 +346,8 @@ module lungfish_ura (
     .seg_end_length   (seg_end_length),
     .seg_end_hold     (seg_end_hold),
     .seq_room         (seq_room),
+    .header_room      (header_room),
+    .hold_would_wait  (hold_would_wait),
     .rel_valid        (rel_valid),
     .rel_ready        (rel_ready),
     .rel_kind         (rel_kind),

@@ -914,10 +914,12 @@ module ura_aligner
     end else begin
       frame_left_now = frame_left_all;
     end
-    if (clear_first) begin
-      clear_left_now = 9'd0;
-    end else if (wrap_split && active.encrypted && !cipher_now) begin
+    // A beat that fills before the clear end leaves the rest of the clear
+    // part to the next cycle, so the split is tested before the clear cut.
+    if (wrap_split && active.encrypted && !cipher_now) begin
       clear_left_now = active.clear_left - 9'(split_len);
+    end else if (clear_first) begin
+      clear_left_now = 9'd0;
     end else begin
       clear_left_now = clear_left_all;
     end

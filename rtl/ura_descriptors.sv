@@ -49,6 +49,8 @@ module ura_descriptors
 
   // to the intake
   output logic                 seq_room,
+  output logic                 header_room,
+  output logic                 hold_would_wait,
 
   // release stream to the reader
   output logic                 rel_valid,
@@ -370,32 +372,32 @@ module ura_descriptors
     end
   end
 
-  // The scanner pushes only when one entry stays free for a header already
-  // admitted. The intake is held back one entry earlier still, so that it may
-  // sample seq_room a cycle before header word 0.
+  // The scanner pushes only when one entry stays free, for a header word 0
+  // that the intake has already let in at the port. The port decides two
+  // cycles before that word is taken, and the entry of the segment ahead or a
+  // scanner push may land in between, so seq_room asks for two free entries
+  // and header_room, sampled as the word is taken, for one.
   assign entry_room = entry_count < (ENTRY_W + 1)'(ENTRY_DEPTH - 1);
 
-  // The entry of a one-word segment lands in the cycle in which the intake
-  // samples seq_room for the next header word 0, which then reaches the header
-  // stage two cycles after that entry. In that one cycle the last free entry is
-  // offered to it, so that input does not stop inside the segment.
-  logic direct_pushed;
-  logic last_entry_offered;
+  logic hold_waits;
 
-  assign last_entry_offered = direct_pushed && !entry_push
-                              && entry_count_next == (ENTRY_W + 1)'(ENTRY_DEPTH - 1);
+  assign hold_waits = hold_valid ? pending[hold_ctx][hold_index]
+                                 : (hold_active && !write_enable && hold_entry_pending);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      direct_pushed <= 1'b0;
       seq_room <= 1'b1;
+      header_room <= 1'b1;
     end else begin
-      direct_pushed <= entry_push && push_direct;
-      seq_room <= (entry_count_next <= (ENTRY_W + 1)'(ENTRY_DEPTH - 2) || last_entry_offered)
-                  && !(hold_valid ? pending[hold_ctx][hold_index]
-                                  : (hold_active && !write_enable && hold_entry_pending));
+      seq_room <= (entry_count_next <= (ENTRY_W + 1)'(ENTRY_DEPTH - 2)) && !hold_waits;
+      header_room <= (entry_count_next <= (ENTRY_W + 1)'(ENTRY_DEPTH - 1)) && !hold_waits;
     end
   end
+
+  // A hold judged now would wait for its descriptor write. This is looked up
+  // at every header word 1, before the judgement, so that the port can stop
+  // ahead of the next segment without a path from the tracker's compare.
+  assign hold_would_wait = pending[hold_ctx][hold_index];
 
   // read stage: memory data arrives after the falling edge and goes into the
   // output FIFO with no more than a field select in front

@@ -37,6 +37,8 @@ module ura_intake
   input  logic              dec_accept,
   input  logic              dec_hold,
   input  logic              seq_room,
+  input  logic              header_room,
+  input  logic              hold_would_wait,
 
   // slot allocation
   input  logic [SLOT_W-1:0] free_slot,
@@ -139,12 +141,9 @@ module ura_intake
   logic       header_pending;
   logic       next_segment_room;
   logic [4:0] word_index_next;
-  logic [1:0] header1_delayed;
-  logic       seq_room_last;
-  logic       last_entry_offer;
 
   assign port_take = seg_valid && seg_ready;
-  assign room = free_slot_valid && seq_room;
+  assign room = free_slot_valid && header_room;
 
   // input register advance
   always_comb begin
@@ -203,18 +202,16 @@ module ura_intake
   assign port_open_next = port_take ? ((port_open || seg_sop) && !seg_eop) : port_open;
 
   // While a header waits for its slot, the next segment needs a second one.
-  // A seq_room that rises two cycles after header word 1 may be the last
-  // sequencer entry, offered to a header already under way, so the next
-  // segment waits a cycle for it.
+  // A hold judged at header word 1 that has to wait for its descriptor write
+  // shows in seq_room only a cycle later, too late for a segment that follows
+  // at once, so the next segment waits whenever such a hold is possible.
   assign header_pending = state == HEADER || state == DECISION || skid_valid || (in_valid && state == IDLE && in_sop);
-  assign last_entry_offer = seq_room && !seq_room_last && header1_delayed[1];
-  assign next_segment_room = seq_room && !last_entry_offer && (header_pending ? free_slot_spare : free_slot_valid);
+  assign next_segment_room = seq_room && !(header1_taken && !open_refused && hold_would_wait)
+                             && (header_pending ? free_slot_spare : free_slot_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seg_ready <= 1'b0;
-      header1_delayed <= '0;
-      seq_room_last <= 1'b1;
       port_open <= 1'b0;
       in_valid <= 1'b0;
       in_sop <= 1'b0;
@@ -224,8 +221,6 @@ module ura_intake
       skid_eop <= 1'b0;
     end else begin
       seg_ready <= !skid_valid_next && (port_open_next || next_segment_room);
-      header1_delayed <= {header1_delayed[0], header1_taken};
-      seq_room_last <= seq_room;
       port_open <= port_open_next;
       skid_valid <= skid_valid_next;
       if (!skid_valid) begin
