@@ -11,3 +11,7 @@ export LAYOUT_HOOKS = tools/layout.tcl
 # scan shift simulation and four-state reset check of the final netlist
 SCAN_SHIFT_CHECK = tools/scan_shift.sh $(BUILD)/checks/scan_shift $(FINAL).v $(BUILD)/place/chains.txt $(SCAN_CHAINS) $(SCAN_BALANCE_PCT)
 RESET_CHECK = tools/reset_check.sh $(BUILD)/checks/reset_check $(FINAL).v
+
+# every bench run in the four-state simulator
+bench-sim:
+	tools/bench.sh build/bench-sim
