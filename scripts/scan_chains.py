@@ -11,7 +11,7 @@ import sys
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][\w]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 KEYWORDS = {"wire", "reg", "logic", "signed", "supply0", "supply1", "tri"}
 NON_INVERTING = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*|probe_p)_\d+$")
-INVERTING = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
+INVERTING = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 
 
