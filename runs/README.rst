@@ -17,6 +17,7 @@ routed, trial 48, run 1     416a32b  GDS               +1.956  0.000  +0.023 0  
 routed, trial 48, run 5     416a32b  GDS               +2.084  0.000  +0.043 0         0      5.580
 routed, FLOWS 48, sign-off  caa5ec3  GDS               +1.532  0.000  +0.038 1         0      5.580
 routed, FLOWS 48            dba0e69  GDS               +1.506  0.000  +0.041 1         n/a    5.580
+sign-off, RTL freeze        b058b43  GDS               +1.575  0.000  +0.061 1         0      5.580
 ==========================  =======  ================  ======  =====  =====  ========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out
@@ -31,3 +32,8 @@ Records:
 * routed_trial_48.rst: the first routed layout and its timing sign-off items.
 * first_signoff_48.rst: the first sign-off of the committed package, its
   failures by class and their fixes.
+* rtl_freeze.rst: the RTL freeze, the last RTL changes and their reasons, and
+  the outline.
+* signoff_b058b43.rst: the sign-off of the frozen RTL, by class.
+* signoff.csv: the sign-off figures that the record check holds later runs
+  to, written by ``make signoff SIGNOFF_ARGS=--record`` at b058b43.

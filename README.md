@@ -5,50 +5,57 @@ CMTS MAC chip. It takes the segments of 16 bonded DOCSIS 3.0 upstream channels
 from the burst receivers (west), restores each service flow's segment order,
 and hands the BPI+ decryption pipeline (east) whole frames as clear beats and
 8-byte DES or 16-byte AES-128 CBC blocks. It is one flat sky130hd block,
-`lungfish_ura`, at 75 MHz, with ten `sky130_sram_1kbyte_1rw1r_32x256_8`
-macros: eight payload banks, the descriptor memory and the residual memory.
-The 512x32 macro of the earlier plan is withdrawn from the kit and is not used.
+`lungfish_ura`, at 75 MHz, tracking 48 flows, with ten
+`sky130_sram_1kbyte_1rw1r_32x256_8` macros: eight payload banks, the
+descriptor memory and the residual memory. The 512x32 macro of the earlier
+plan is withdrawn from the kit and is not used.
 
-![Placement: macros in grey, cells coloured by unit](doc/figures/placement.png)
+![Routed layout: macros in grey, cells coloured by unit](doc/figures/placement.png)
 
-Placement of the trial at FLOWS = 48 (drawn by `scripts/layout_picture.py`):
-the eight payload banks in two rows facing the central channel, the
-descriptor memory (west) and the residual memory (east) in it, and the cells
-of each unit in their own colour.
+Cells of the routed layout at b058b43 by unit (drawn by
+`scripts/layout_picture.py`): tracker green, intake red, descriptors blue,
+payload orange, reader purple, aligner cyan, key sequencer magenta, east lime,
+register file brown, counters teal. The eight payload banks stand in two rows
+facing the central channel, with the descriptor memory (west) and the
+residual memory (east) in it.
 
-The block is not signed off. The netlist, bench, models and the flow through
-GDS are in place. A routed trial with FLOWS = 48 passed the sign-off command's
-timing, layout, DRC and LVS groups; the function and logic groups and the
-project's own scan and reset checks have not been run on a routed layout. What is open is listed below and
-in `signoff/pending`.
+The block is signed off at its targets: `make signoff` on a clean clone of
+the frozen RTL (b058b43) rebuilt it to GDS, and the sign-off command gave
+SIGNOFF PASS over both modes at ss, tt and ff. The project's own checks
+passed on that layout too, the scan shift check once its chain trace had
+been taught the clock tree's `bufinv` cells (7a2214a). What stays open is
+listed at the end and in `signoff/pending`.
 
 ## Targets and results
 
-Bench, mutant and placement figures are from the clean-checkout CI run at
-commit e87450b; the RTL's function has not changed since 416a32b. "Trial 48" is a
-layout of the same RTL with FLOWS set to 48 in a copy of the package (see
-runs/).
+Figures come from `make signoff` on a clean clone at commit b058b43 (the RTL
+freeze; later commits change only documents, tests and tool scripts), and
+from the CI run of `.ci/run` on a clean clone at b519105. The sign-off
+command's report lines are kept in runs/signoff_b058b43.rst.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Input rate, sustained workload | at least 1,000 words per 1,000 cycles | 1,000 | bench `workload` | met |
 | Contention-free block latency | at most 11 cycles | 9 | bench `workload` | met |
 | Short-segment rate (R10) | 1,000 words per 1,000 cycles | 1,000 | bench `short` | met |
-| Cells | about 36,000 (FLOWS 40 to 64) | 40,708 at FLOWS 64; 36,019 at FLOWS 48 | runs/first_synthesis.rst | open: FLOWS 48 chosen, not yet applied (the bench's model fixes 64 flows) |
-| Setup at ss, 1.60 V, 100 C, global placement | within 5% of the period (-0.67 ns) | +0.54 ns (FLOWS 64, CI run at e87450b); +1.37 ns (trial 48) | `make timing-place` | met |
-| Payload read path at placement (R14) | positive slack | +2.18 ns (FLOWS 64, CI run at e87450b) | `make timing-place` | met (typical-only macro view: estimate) |
-| Setup and hold, routed, every mode and corner | no negative slack | setup +2.08 ns ss, hold +0.04 ns ff (trial 48) | `signoff --only timing,layout` | met on trial 48; not run at FLOWS 64 |
-| Slew, capacitance, fanout, clock slew | Liberty and SDC limits | all pass (trial 48) | same | met on trial 48 |
-| Utilization and aspect | 45%, aspect at most 1.3 | 45.0%, 1.16 (FLOWS 64); 45.4%, 1.21 (trial 48) | `make ci-flow` | met |
-| Scan chains | 8, balanced within 10% | 8 chains of 1,664 to 1,665 flops (0.1%) | `make ci-flow` | met |
-| Routing layers | signals met1 to met4, grid met4/met5 | nothing but the grid above met4; 0 router violations (trial 48) | `make final`, sign-off routing check | met on trial 48 |
-| Static IR drop | within 3% per rail | 0.04% with the default feed over all top straps (trial 48) | `signoff --only layout` | open: real feed points not given |
-| DRC, LVS, antennas, power | clean | drc, lvs, antenna pass; 121 mW (trial 48) | `signoff --only drc,lvs` and `--only layout` | met on trial 48 |
-| Mutants | 85% of 30, 70% of 20 control | 76.7% (23 of 30), 80% (16 of 20) | `make function` | open: 7 survivors, in signoff/pending |
-| Coverage | 90% lines and branches | not run | | open (joins CI at RTL freeze) |
-| Withdrawn 512x32 macro | absent from netlist and GDS | absent from the synthesized and placed netlists, and from the GDS of trial 48 | `scripts/check_withdrawn_macro.py` (in `make ci` and `make signoff`) | met |
-| Sign-off | SIGNOFF PASS | not signed off | | open |
-
+| Cells | about 36,000 (FLOWS 40 to 64) | 36,871 at FLOWS 48 | synthesis at b058b43 | met |
+| Setup at ss, 1.60 V, 100 C, global placement | within 5% of the period (-0.67 ns) | -0.080 ns | CI at b519105 | met |
+| Setup and hold, routed, both modes, every corner | no negative slack | setup +1.575 ns at ss, hold +0.061 ns at ff | sign-off slack | met |
+| Payload read path (R14) | positive slack | +2.40 ns placed; part of the routed slack check | CI, sign-off slack | met (typical-only memory view: estimate) |
+| Slew, capacitance, fanout | Liberty and SDC limits | all pass | sign-off electrical | met |
+| Clock trees | port registers within 0.5 ns of the mean arrival | within 0.092 ns (clk_core) and 0.021 ns (pclk) at ss; flops' insertion spread 0.248 ns | sign-off clocks, `make clock-report` | met |
+| Utilization and aspect | 45%, aspect at most 1.3 | 45.4% placed, 46.1% routed; core aspect 1.21 | floorplan check, sign-off placement | met |
+| Scan chains | 8, balanced within 10% | 8 chains of 1,408 to 1,409 flops (0.1%), shift simulation clean | floorplan check, `make scan-shift` | met |
+| No unknown control output after reset | none | no X on 9 control outputs over 1,760 clk_core and 1,173 pclk cycles, both resets and each alone | `make reset-check` | met |
+| Routing | signals met1 to met4, grid met4/met5, no violation | 0 router violations, 0 antenna violations, nothing but the grid above met4 | sign-off routing, antenna | met |
+| Static IR drop | within 3% per rail | 0.039% on VPWR and VGND, fed over the met5 straps, which are the block's supply pins | sign-off ir | met |
+| Power | reported | 123.2 mW on the workload, 78.9 mW of it the memories' estimate | sign-off power | reported |
+| DRC and LVS | clean | no DRC marker, no LVS fault (memories not checked inside) | sign-off drc, lvs | met |
+| Equivalence | placed and final netlists equal to the RTL | proved | CI, sign-off equiv and rtl | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 control | 27 of 30, 19 of 20 | CI at b519105 | met |
+| Coverage | 90% lines and branches | 99.3% lines, 97.3% branches | CI at b519105 | met |
+| Withdrawn 512x32 macro | absent from netlist and GDS | absent | `scripts/check_withdrawn_macro.py` | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at b058b43 | `make signoff` | met |
 
 ## Documents
 
@@ -57,7 +64,8 @@ runs/).
 | [doc/plan.rst](doc/plan.rst) | the design plan: units, memories, pipeline, clocking, budgets, floorplan |
 | [doc/interface.rst](doc/interface.rst) | ports, segment and frame formats, beats, registers, counters, resets |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with the test or run behind each |
-| [runs/](runs/) | the table of runs and a record of each run that decided something |
+| [doc/models.rst](doc/models.rst) | the Murphi models of reorder and release, and what they decided |
+| [runs/](runs/) | the table of runs, the RTL freeze with its outline, and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 
 ## Building and testing
@@ -66,18 +74,29 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, then
-synthesis, floorplan and global placement with the flow's own checks, the
-equivalence check of the placed netlist against the RTL, the early sign-off on
-the placed DEF, and the floorplan and scan check. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, then synthesis, floorplan and global placement with the flow's own
+checks, the equivalence check of the placed netlist against the RTL, the
+early sign-off on the placed DEF, the floorplan and scan check, and the check
+that the withdrawn memory is in no netlist. It took 6.5 minutes at b519105.
+
+`make signoff` rebuilds the block from synthesis to GDS and runs the sign-off
+command on it, then the project's own checks: the clock tree report at every
+corner and mode, the floorplan and scan check, the withdrawn-memory check of
+the final netlist and GDS, the scan shift simulation through all eight chains
+and the four-state reset check. It takes about 45 minutes.
+Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, power grid, scan swap, global placement, chain stitching |
 | `make timing-place` | timing of the placed design at ss, 1.60 V, 100 C |
+| `make gds` | clock trees, routing, final views and the merged GDS |
+| `make clock-report` | insertion, spread and slew of both clock trees at every corner and mode |
+| `make scan-shift`, `make reset-check` | the two gate-level simulations of the final netlist |
+| `make bench`, `make bench-sim` | every bench run, two-state and four-state |
 | `make model` | the two Murphi models of reorder and release (outside CI) |
-| `make bench` | every bench run in the simulator |
 
 `build/` holds all results; make it a link to a local disk.
 
@@ -85,19 +104,42 @@ the placed DEF, and the floorplan and scan check. Other targets:
 
 The project needs the installed sign-off command `signoff` (its verdict is
 the project's sign-off), a synthesis tool, a place-and-route tool that takes
-OpenROAD's commands, a simulator, an equivalence checker, OpenROAD, Verilator,
-Yosys, KLayout and rumur. The tools, their versions and which one runs each
-step are listed in [tools/README.rst](tools/README.rst).
+OpenROAD's commands, a four-state simulator, an equivalence checker,
+OpenROAD, Verilator, Yosys, KLayout and rumur. The tools, their versions and
+which one runs each step are listed in [tools/README.rst](tools/README.rst).
 
-## Open items
+## Open items and known weaknesses
 
-- FLOWS: the first synthesis chose 48 (36,019 cells against the planned
-  36,000); the package still sets 64 because the bench's reference model fixes
-  64 flows and the equivalence of the FLOWS = 48 placed netlist was undecided
-  in one run of 14 minutes.
-- Mutants: 23 of 30 caught (bar 85%), in signoff/pending.
-- Whole sign-off of a routed layout of the committed package, the scan shift
-  simulation, the four-state reset check (the `signoff` target fails at these
-  two hooks until they exist), coverage, and the outline at RTL freeze.
-- The locked planned size is 72,000 cells, twice the specification's 36,000;
-  it is kept as locked.
+- The locked limits set the planned size to 72,000 cells, twice the
+  specification's "about 36,000"; the size check then admits up to 108,000
+  synthesized cells. The design has 36,861. The row stands in
+  `signoff/pending` as the project's own.
+- The memories have a typical timing view only, so every path through them,
+  the payload read path among them, is an estimate at ss and ff, and their
+  power (5 mW each at 75 MHz) is an estimate too. DRC and LVS do not look
+  inside them, and metal density was not checked.
+- Hold at the fast corner has 61 ps to spare, the least of any margin.
+- The IR figure is for this block alone, fed at its met5 straps. The chip's
+  own drop to those straps comes on top.
+- Four mutants survive, within the bars. Three change nothing that reaches an
+  output: a row clock gate's inverted clock (the row is written half a cycle
+  early with the same data, and never read in that cycle), an unreset first
+  stage of the enable synchronizer (an enable is taken up one cycle earlier
+  after a core reset), and a restore that reloads the same SAID every cycle.
+  The fourth, an inverted read launch clearing one context's pending bit,
+  needs a release waiting at the sequencer's head between its two launches
+  with a hold on the same entry; no case has reached that state yet.
+- Coverage leaves some reachable code untested: both save entries holding
+  one flow (aligner), a pointer naming the byte just after a frame end in the
+  same word (aligner), a full reader queue seen by the sequencer, and a
+  segment end meeting its entry's launch (descriptors). The intake's skid
+  buffer is no longer reached since header word 0 waits on one free entry; it
+  stays as a guard.
+- The reset check judges the beat fields only with `blk_valid` and
+  `apb_prdata` only on a completed read, which is our reading of the
+  specification; `blk_data` is X while idle.
+- A counter read that meets a core reset may return the count from just
+  before the reset, as the specification says.
+- The bench decides contention for the latency figure from the ports, with an
+  estimate of the reader's occupancy, and checks KEYSEQ_HOLDS and counter
+  reads in traffic against bounds rather than exact values.
