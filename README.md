@@ -29,7 +29,7 @@ listed at the end and in `signoff/pending`.
 ## Targets and results
 
 Figures come from `make signoff` on a clean clone at commit b058b43 (the RTL
-freeze; later commits change only documents, tests and tool scripts), and
+freeze; later commits change only documents and check scripts), and
 from the CI run of `.ci/run` on a clean clone at b519105. The sign-off
 command's report lines are kept in runs/signoff_b058b43.rst.
 
