@@ -18,6 +18,7 @@ routed, trial 48, run 5     416a32b  GDS               +2.084  0.000  +0.043 0  
 routed, FLOWS 48, sign-off  caa5ec3  GDS               +1.532  0.000  +0.038 1         0      5.580
 routed, FLOWS 48            dba0e69  GDS               +1.506  0.000  +0.041 1         n/a    5.580
 sign-off, RTL freeze        b058b43  GDS               +1.575  0.000  +0.061 1         0      5.580
+make signoff, clean clone   6a8f41f  GDS               +1.575  0.000  +0.061 1         0      5.580
 ==========================  =======  ================  ======  =====  =====  ========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out

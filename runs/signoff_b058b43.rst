@@ -71,3 +71,15 @@ port fault. Neither looks inside the memories, and density was not checked.
 Bench and function: 16 bench items, gatesim on the synthesized and final
 netlists from three random starts and all ones (24 items), coverage 99.3% of
 lines and 97.3% of branches, mutants 27 of 30 and 19 of 20.
+
+Run again at 6a8f41f
+--------------------
+
+`make signoff` ran once more on a clean clone at 6a8f41f, which has the
+trace fix and runs/signoff.csv, with the same RTL and layout scripts. It took
+31 minutes and exited 0: the sign-off command gave
+``SIGNOFF PASS lungfish_ura: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, with every figure of the record within 2% of this run's,
+and the clock report, the floorplan and scan check, the withdrawn-memory check
+of the final netlist and GDS, the scan shift simulation and the reset check
+all passed.

@@ -19,11 +19,13 @@ register file brown, counters teal. The eight payload banks stand in two rows
 facing the central channel, with the descriptor memory (west) and the
 residual memory (east) in it.
 
-The block is signed off at its targets: `make signoff` on a clean clone of
+The block is signed off at its targets. `make signoff` on a clean clone of
 the frozen RTL (b058b43) rebuilt it to GDS, and the sign-off command gave
-SIGNOFF PASS over both modes at ss, tt and ff. The project's own checks
-passed on that layout too, the scan shift check once its chain trace had
-been taught the clock tree's `bufinv` cells (7a2214a). What stays open is
+SIGNOFF PASS over both modes at ss, tt and ff; its scan shift check then
+failed on a gap of its own chain trace (the clock tree's `bufinv` cells),
+fixed at 7a2214a. `make signoff` on a clean clone at 6a8f41f then passed end
+to end in 31 minutes: SIGNOFF PASS with 30 checks, the record check against
+runs/signoff.csv among them, and every project check. What stays open is
 listed at the end and in `signoff/pending`.
 
 ## Targets and results
@@ -84,7 +86,7 @@ that the withdrawn memory is in no netlist. It took 6.5 minutes at b519105.
 command on it, then the project's own checks: the clock tree report at every
 corner and mode, the floorplan and scan check, the withdrawn-memory check of
 the final netlist and GDS, the scan shift simulation through all eight chains
-and the four-state reset check. It takes about 45 minutes.
+and the four-state reset check. It took 31 minutes at 6a8f41f.
 Other targets:
 
 | Target | What it does |
