@@ -54,8 +54,8 @@ command's report lines are kept in runs/signoff_b058b43.rst.
 | Power | reported | 123.2 mW on the workload, 78.9 mW of it the memories' estimate | sign-off power | reported |
 | DRC and LVS | clean | no DRC marker, no LVS fault (memories not checked inside) | sign-off drc, lvs | met |
 | Equivalence | placed and final netlists equal to the RTL | proved | CI, sign-off equiv and rtl | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 control | 27 of 30, 19 of 20 | CI at b519105 | met |
-| Coverage | 90% lines and branches | 99.3% lines, 97.3% branches | CI at b519105 | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants with the bench at 714f7e2 and limits:head_wait_census | met |
+| Coverage | 90% lines and branches | 99.9% lines, 97.6% branches | sign-off coverage at 714f7e2 | met |
 | Withdrawn 512x32 macro | absent from netlist and GDS | absent | `scripts/check_withdrawn_macro.py` | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at b058b43 | `make signoff` | met |
 
@@ -123,20 +123,22 @@ which one runs each step are listed in [tools/README.rst](tools/README.rst).
 - Hold at the fast corner has 61 ps to spare, the least of any margin.
 - The IR figure is for this block alone, fed at its met5 straps. The chip's
   own drop to those straps comes on top.
-- Four mutants survive, within the bars. Three change nothing that reaches an
-  output: a row clock gate's inverted clock (the row is written half a cycle
-  early with the same data, and never read in that cycle), an unreset first
-  stage of the enable synchronizer (an enable is taken up one cycle earlier
-  after a core reset), and a restore that reloads the same SAID every cycle.
-  The fourth, an inverted read launch clearing one context's pending bit,
-  needs a release waiting at the sequencer's head between its two launches
-  with a hold on the same entry; no case has reached that state yet.
+- Three mutants survive, within the bars, and none changes anything that
+  reaches an output: a row clock gate's inverted clock (the row is written
+  half a cycle early with the same data, and never read in that cycle), an
+  unreset first stage of the enable synchronizer (an enable is taken up one
+  cycle earlier after a core reset), and a restore that reloads the same
+  SAID every cycle.
 - Coverage leaves some reachable code untested: both save entries holding
-  one flow (aligner), a pointer naming the byte just after a frame end in the
-  same word (aligner), a full reader queue seen by the sequencer, and a
-  segment end meeting its entry's launch (descriptors). The intake's skid
-  buffer is no longer reached since header word 0 waits on one free entry; it
-  stays as a guard.
+  one flow (aligner; `frames:save_same_flow` aims at it and does not reach
+  it yet) and one branch of the cut at a pointer just past a frame end
+  (aligner; `frames:pointer_past_end` cuts there through another branch).
+  In that case FRAMES_OUT rose by 6 over 6 cuts, where the case's first
+  version expected two frames a cut; the model and the RTL agree, and the
+  difference is not explained yet. The intake's skid buffer is no longer
+  reached since header word 0 waits on one free entry; it stays as a guard.
+  The zero arms of the per-flow read guards are not reached, since the
+  intake refuses flow indices past the last flow.
 - The reset check judges the beat fields only with `blk_valid` and
   `apb_prdata` only on a completed read, which is our reading of the
   specification; `blk_data` is X while idle.
