@@ -31,9 +31,10 @@ listed at the end and in `signoff/pending`.
 ## Targets and results
 
 Figures come from `make signoff` on a clean clone at commit b058b43 (the RTL
-freeze; later commits change only documents and check scripts), and
-from the CI run of `.ci/run` on a clean clone at b519105. The sign-off
-command's report lines are kept in runs/signoff_b058b43.rst.
+freeze; later commits change only documents, bench cases and check scripts,
+and `make signoff` at 6a8f41f gave the same figures), and from the CI run of
+`.ci/run` on a clean clone at b519105, unless the row names another run. The
+sign-off command's report lines are kept in runs/signoff_b058b43.rst.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -54,7 +55,7 @@ command's report lines are kept in runs/signoff_b058b43.rst.
 | Power | reported | 123.2 mW on the workload, 78.9 mW of it the memories' estimate | sign-off power | reported |
 | DRC and LVS | clean | no DRC marker, no LVS fault (memories not checked inside) | sign-off drc, lvs | met |
 | Equivalence | placed and final netlists equal to the RTL | proved | CI, sign-off equiv and rtl | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants with the bench at 714f7e2 and limits:head_wait_census | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants at 50f80b1 | met |
 | Coverage | 90% lines and branches | 99.9% lines, 97.6% branches | sign-off coverage at 714f7e2 | met |
 | Withdrawn 512x32 macro | absent from netlist and GDS | absent | `scripts/check_withdrawn_macro.py` | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at b058b43 | `make signoff` | met |
