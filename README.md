@@ -41,7 +41,7 @@ sign-off command's report lines are kept in runs/signoff_b058b43.rst.
 | Input rate, sustained workload | at least 1,000 words per 1,000 cycles | 1,000 | bench `workload` | met |
 | Contention-free block latency | at most 11 cycles | 9 | bench `workload` | met |
 | Short-segment rate (R10) | 1,000 words per 1,000 cycles | 1,000 | bench `short` | met |
-| Cells | about 36,000 (FLOWS 40 to 64) | 36,871 at FLOWS 48 | synthesis at b058b43 | met |
+| Cells | about 36,000 (FLOWS 40 to 64) | 36,861 at FLOWS 48 | sign-off size at b058b43 | met |
 | Setup at ss, 1.60 V, 100 C, global placement | within 5% of the period (-0.67 ns) | -0.080 ns | CI at b519105 | met |
 | Setup and hold, routed, both modes, every corner | no negative slack | setup +1.575 ns at ss, hold +0.061 ns at ff | sign-off slack | met |
 | Payload read path (R14) | positive slack | +2.40 ns placed; part of the routed slack check | CI, sign-off slack | met (typical-only memory view: estimate) |
