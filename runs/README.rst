@@ -36,5 +36,7 @@ Records:
 * rtl_freeze.rst: the RTL freeze, the last RTL changes and their reasons, and
   the outline.
 * signoff_b058b43.rst: the sign-off of the frozen RTL, by class.
+* own_check_faults.rst: the faults of the project's own checks and the run
+  that saw each one caught.
 * signoff.csv: the sign-off figures that the record check holds later runs
   to, written by ``make signoff SIGNOFF_ARGS=--record`` at b058b43.

@@ -140,3 +140,62 @@ reason = "the register file drives cfg_hold_limit with the limit that acts, alre
 module = "ura_aligner"
 text = ["if (desync) begin"]
 reason = "the reader announces each data segment on seg_start_valid in the order its words follow, and at most six announced segments (the loaded one, four words in flight and the hold register) are ahead of the parse stage, so the queue of eight never loses a flow and a first word always belongs to the flow assigned"
+
+# Faults of the project's own checks (make signoff after the sign-off command)
+
+# scan shift simulation: chain trace and shift
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 tests/cases/scan_inputs_swapped.py"
+command = "make scan-shift"
+says = "scan flops in no chain"
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/cases/scan_enable_tied.py"
+command = "make scan-shift"
+says = "scan shift: the simulation failed"
+
+[[fault]]
+name = "lockup_bypassed"
+build = "python3 tests/cases/lockup_bypassed.py"
+command = "make scan-shift"
+says = "goes from pclk to clk_core without a lockup latch"
+
+# four-state reset check
+[[fault]]
+name = "reset_tied"
+build = "python3 tests/cases/reset_tied.py"
+command = "make reset-check"
+says = "reset check: X, Z or a wrong level on a control output"
+
+# Floorplan and scan check. Its make target, like the withdrawn-memory
+# targets, first rechecks every stage of the flow back to the kit copy, so the
+# script runs here as the target runs it.
+[[fault]]
+name = "macro_moved"
+build = "python3 tests/cases/macro_moved.py"
+command = "python3 scripts/check_floorplan.py build/flow/place/placed.def"
+says = "its E face has used pins and a channel of"
+
+# withdrawn memory in the placed netlist and the final GDS
+[[fault]]
+name = "withdrawn_in_netlist"
+build = "python3 tests/cases/withdrawn_in_netlist.py"
+command = "python3 scripts/check_withdrawn_macro.py build/flow/synth/lungfish_ura.v build/flow/place/placed.v"
+says = "placed.v: 1 references to sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[fault]]
+name = "withdrawn_in_gds"
+build = "python3 tests/cases/withdrawn_in_gds.py"
+command = "python3 scripts/check_withdrawn_macro.py build/flow/final/lungfish_ura.v build/flow/final/lungfish_ura.gds"
+says = "lungfish_ura.gds: 1 references to sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# Clock report. It fails only on a clock-path slew limit of the constraints,
+# so the fault adds one that the built tree misses. -o and -W hold the flow's
+# stages as built and rerun the report alone.
+[[fault]]
+name = "clock_slew_limit"
+patch = "tests/cases/clock_slew_limit.patch"
+command = "make -o build/flow/signatures/clocks.sha -W build/flow/signatures/clocks.sha LAYOUT_THREADS=4 clock-report"
+says = "clock pins over the slew limit in mode func at ss_100C_1v60"

@@ -88,6 +88,12 @@ command on it, then the project's own checks: the clock tree report at every
 corner and mode, the floorplan and scan check, the withdrawn-memory check of
 the final netlist and GDS, the scan shift simulation through all eight chains
 and the four-state reset check. It took 31 minutes at 6a8f41f.
+
+The sign-off command's faults check puts each case of `tests/cases/` (a
+damaged netlist, DEF or GDS, or a constraint that the layout misses) into a
+copy of the build and sees the matching own check fail
+([runs/own_check_faults.rst](runs/own_check_faults.rst)).
+
 Other targets:
 
 | Target | What it does |
