@@ -1,0 +1,58 @@
+Faults of the project's own checks
+==================================
+
+The checks that `make signoff` runs after the sign-off command (the scan
+shift simulation, the reset check, the floorplan and scan check, the clock
+report and the withdrawn-memory check) now each have a ``[[fault]]`` in
+signoff/lungfish_ura.toml. The sign-off command copies the project and its
+build, runs each fault's command on the clean copy, plants the case from
+``tests/cases/`` in a copy and runs the command again. A fault counts only
+when the clean run passes and the damaged run fails with the text it names.
+
+We ran the check on the layout signed off at 6a8f41f (build/flow as that run
+left it), from e35ab6b with the fault cases added::
+
+  signoff run signoff/lungfish_ura.toml -D build=build/flow --only faults --out build/so-faults
+
+It passed 8 of 8 faults in 44 s, and again in 45 s. The faults run side by
+side, so each run used about 2 minutes of processor time.
+
+=====================  ======================================  ==========================  ====================================================
+Fault                  Damage                                  Command                     Printed on the damaged copy
+=====================  ======================================  ==========================  ====================================================
+scan_inputs_swapped    SCD of two chain 3 flops swapped        make scan-shift             700 scan flops in no chain
+scan_enable_tied       SCE of one chain 5 flop tied low        make scan-shift             scan shift: the simulation failed
+lockup_bypassed        lockup latch of chain 0 bypassed        make scan-shift             ... goes from pclk to clk_core without a lockup latch
+reset_tied             RESET_B of the blk_first flop tied 1    make reset-check            reset check: X, Z or a wrong level on a control output
+macro_moved            payload bank 3 moved 30 um east         check_floorplan.py          its E face has used pins and a channel of 30.26 um
+withdrawn_in_netlist   bank 7 of placed.v on the 512x32 macro  check_withdrawn_macro.py    placed.v: 1 references to sky130_sram_2kbyte_...
+withdrawn_in_gds       512x32 cell placed in the final GDS     check_withdrawn_macro.py    lungfish_ura.gds: 1 references to sky130_sram_2kbyte_...
+clock_slew_limit       0.3 ns clock-path slew limit in SDC     make clock-report           clock pins over the slew limit in mode func at ss
+=====================  ======================================  ==========================  ====================================================
+
+The floorplan check and the withdrawn-memory check run as scripts with the
+arguments of their make targets, because those targets first recheck every
+stage of the flow back to the kit copy. The clock report runs through make
+with its signature held (``-o`` and ``-W``), so that the patched constraints
+do not start a new synthesis in the copy.
+
+The moved bank also puts 148 cells into its keep-out, which the floorplan
+check lists as well::
+
+  FAULT macro u_payload.g_bank\[3\].u_bank.u_macro: its E face has used pins and a channel of 30.26 um
+  FAULT cell TAP_TAPCELL_ROW_618_5_47474 lies in the keep-out of u_payload.g_bank\[3\].u_bank.u_macro
+  check_floorplan: 149 faults
+
+The withdrawn-memory check printed::
+
+  check_withdrawn_macro: build/flow/place/placed.v: 1 references to sky130_sram_2kbyte_1rw1r_32x512_8, first: sky130_sram_2kbyte_1rw1r_32x512_8 \u_payload.g_bank[7].u_bank.u_macro  (.din0({net1972,
+  check_withdrawn_macro: build/flow/final/lungfish_ura.gds: 1 references to sky130_sram_2kbyte_1rw1r_32x512_8, first: sky130_sram_2kbyte_1rw1r_32x512_8
+
+What stays unchecked
+--------------------
+
+The clock report fails only on a clock-path slew limit of the constraints,
+and the constraints set none. A weak or broken clock branch alone therefore
+passes the report, and only the sign-off command's clocks check (slew at
+most 150 ps at tt) judges the tree. The fault adds a limit that the built
+tree misses (clk_core reaches 0.411 ns at ss) instead of damaging the tree.
