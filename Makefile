@@ -29,7 +29,8 @@ FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$
 FINAL_GDS = $(FINAL).gds
 
 .PHONY: setup synth floorplan place timing-place ci-flow ci function bench model \
-  cts route final gds clock-report scan-shift reset-check signoff FORCE
+  cts route final gds clock-report scan-shift reset-check signoff FORCE \
+  views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
 setup: $(KIT_VIEWS)
 synth: $(NETLIST)
@@ -168,6 +169,83 @@ $(FINAL_GDS): $(BUILD)/signatures/gds.sha
 	  --tech $(PLATFORM_DIR)/$(PLATFORM).lyt --lef $(GDS_LEFS) --cells $(GDS_CELLS))
 	@cat $(@D)/gds.log
 
+# Hand-off views for chip integration
+VIEWS_DIR = $(BUILD)/views
+MODES = func shift
+VIEW_INPUTS = $(FINAL).odb $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
+VIEW_LEF = $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEW_NETLISTS = $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_power.v
+VIEW_SDCS = $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+VIEW_MODELS = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+VIEW_SPEFS = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+VIEW_GDS = $(VIEWS_DIR)/$(DESIGN_NAME).gds
+VIEWS = $(VIEW_GDS) $(VIEW_LEF) $(VIEW_MODELS) $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_SDCS)
+
+# LEF abstract and netlists
+$(BUILD)/signatures/abstract.sha: $(FINAL).odb flow/kit.tcl flow/abstract.tcl FORCE
+	$(sign)
+$(VIEW_LEF) $(VIEW_NETLISTS) &: $(BUILD)/signatures/abstract.sha
+	$(call run_stage,$(VIEWS_DIR)/abstract.log,FINAL_DB=$(FINAL).odb VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/abstract.tcl)
+
+# constraints of each mode, as plain SDC
+$(BUILD)/signatures/handoff_sdc.sha: $(VIEW_INPUTS) flow/kit.tcl flow/handoff_sdc.tcl $(CONSTRAINTS) FORCE
+	$(sign)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(BUILD)/signatures/handoff_sdc.sha
+	$(call run_stage,$(VIEWS_DIR)/sdc_$*.log,MODE=$* FINAL=$(FINAL) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/handoff_sdc.tcl)
+
+# timing model of the functional mode at each corner, one session a corner
+$(BUILD)/signatures/timing_model.sha: $(VIEW_INPUTS) $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc flow/kit.tcl flow/timing_model.tcl FORCE
+	$(sign)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD)/signatures/timing_model.sha
+	$(call run_stage,$(VIEWS_DIR)/model_$*.log,CORNER=$* FINAL=$(FINAL) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/timing_model.tcl)
+
+# GDS and parasitics as the flow wrote them
+$(VIEW_GDS): $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/%.spef: $(BUILD)/final/%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each view's own check. They read the views as they stand and rebuild
+# nothing, so a damaged view fails here.
+VIEW_CHECKS = views-check-lef views-check-liberty views-check-sdc views-check-gds
+views: $(VIEWS)
+	@ls -l $(VIEWS)
+	@$(MAKE) --no-print-directory views-check
+
+views-check:
+	@status=0; for check in $(VIEW_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
+	done; exit $$status
+
+views-check-lef:
+	python3 scripts/check_lef.py $(VIEW_LEF) $(FINAL).def
+
+views-check-gds:
+	$(PYTHON_EXE) scripts/check_gds.py $(VIEW_GDS) $(FINAL).def
+
+views-check-liberty:
+	@mkdir -p $(VIEWS_DIR)/checks
+	@status=0; for corner in $(CORNERS); do \
+	  CORNER=$$corner FINAL=$(FINAL) SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc REPORT=$(VIEWS_DIR)/checks/liberty_$$corner.txt \
+	    $(LAYOUT) scripts/liberty_timing.tcl > $(VIEWS_DIR)/checks/liberty_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEWS_DIR)/checks/liberty_$$corner.log; status=1; continue; }; \
+	  python3 scripts/check_liberty.py $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib $(VIEWS_DIR)/checks/liberty_$$corner.txt || status=1; \
+	done; exit $$status
+
+views-check-sdc:
+	@mkdir -p $(VIEWS_DIR)/checks
+	@rm -f $(VIEWS_DIR)/checks/slack.txt
+	@status=0; for mode in $(MODES); do \
+	  for sdc in constraints/$(DESIGN_NAME)_$$mode.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_$$mode.sdc; do \
+	    log=$(VIEWS_DIR)/checks/slack_$${mode}_$$(basename $$(dirname $$sdc)).log; \
+	    MODE=$$mode SDC=$$sdc FINAL=$(FINAL) REPORT=$(VIEWS_DIR)/checks/slack.txt \
+	      $(LAYOUT) scripts/sdc_slack.tcl > $$log 2>&1 || { tail -5 $$log; status=1; }; \
+	  done; \
+	done; \
+	python3 scripts/check_sdc_slack.py $(VIEWS_DIR)/checks/slack.txt || status=1; exit $$status
+
 # clock trees of the final layout in each mode at each corner
 $(BUILD)/signatures/clocks.sha: $(FINAL_VIEWS) scripts/clock_report.tcl $(CONSTRAINTS) FORCE
 	$(sign)
@@ -197,7 +275,8 @@ reset-check:
 # Whole sign-off: the flow from synthesis to GDS, the sign-off command, then
 # the project's own checks. Every part runs, and any failure fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
-OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/floorplan.ok $(BUILD)/checks/withdrawn_final.ok scan-shift reset-check
+OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/floorplan.ok $(BUILD)/checks/withdrawn_final.ok scan-shift reset-check \
+  views
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \

@@ -199,3 +199,28 @@ name = "clock_slew_limit"
 patch = "tests/cases/clock_slew_limit.patch"
 command = "make -o build/flow/signatures/clocks.sha -W build/flow/signatures/clocks.sha LAYOUT_THREADS=4 clock-report"
 says = "clock pins over the slew limit in mode func at ss_100C_1v60"
+
+# Hand-off views: each view's own check against a damaged copy of the view
+[[fault]]
+name = "views_lef_pin_layer"
+build = "sh tests/cases/lef_pin_layer.sh"
+command = "make views-check-lef"
+says = "pin seg_valid: layer met2 in the LEF, met3 in the DEF"
+
+[[fault]]
+name = "views_liberty_slow_fast_view"
+build = "sh tests/cases/liberty_slow_fast_view.sh"
+command = "make views-check-liberty"
+says = "12 of 12 figures off static timing"
+
+[[fault]]
+name = "views_sdc_no_setup_uncertainty"
+build = "sh tests/cases/sdc_no_setup_uncertainty.sh"
+command = "make views-check-sdc"
+says = "3 of 6 scenes differ from the flow's constraints"
+
+[[fault]]
+name = "views_gds_withdrawn_memory"
+build = "python3 tests/cases/gds_withdrawn_memory.py"
+command = "make views-check-gds"
+says = "cells of the withdrawn memory"

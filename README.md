@@ -58,6 +58,7 @@ sign-off command's report lines are kept in runs/signoff_b058b43.rst.
 | Mutants | 26 of 30 over all modules, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants at 50f80b1 | met |
 | Coverage | 90% lines and branches | 99.9% lines, 97.6% branches | sign-off coverage at 714f7e2 | met |
 | Withdrawn 512x32 macro | absent from netlist and GDS | absent | `scripts/check_withdrawn_macro.py` | met |
+| Hand-off views | routed GDS, netlist, LEF abstract, timing model of the east and west ports | all built, each passes its own check; models within 25 ps of static timing | `make views` on the layout of 6a8f41f | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at b058b43 | `make signoff` | met |
 
 ## Documents
@@ -87,7 +88,8 @@ that the withdrawn memory is in no netlist. It took 6.5 minutes at b519105.
 command on it, then the project's own checks: the clock tree report at every
 corner and mode, the floorplan and scan check, the withdrawn-memory check of
 the final netlist and GDS, the scan shift simulation through all eight chains
-and the four-state reset check. It took 31 minutes at 6a8f41f.
+and the four-state reset check, and it builds and checks the hand-off views.
+It took 31 minutes at 6a8f41f, before the views were added.
 
 The sign-off command's faults check puts each case of `tests/cases/` (a
 damaged netlist, DEF or GDS, or a constraint that the layout misses) into a
@@ -102,12 +104,39 @@ Other targets:
 | `make place` | floorplan, power grid, scan swap, global placement, chain stitching |
 | `make timing-place` | timing of the placed design at ss, 1.60 V, 100 C |
 | `make gds` | clock trees, routing, final views and the merged GDS |
+| `make views` | the hand-off views below, each with its own check (`make views-check` checks them alone) |
 | `make clock-report` | insertion, spread and slew of both clock trees at every corner and mode |
 | `make scan-shift`, `make reset-check` | the two gate-level simulations of the final netlist |
 | `make bench`, `make bench-sim` | every bench run, two-state and four-state |
 | `make model` | the two Murphi models of reorder and release (outside CI) |
 
 `build/` holds all results; make it a link to a local disk.
+
+## Hand-off views
+
+`make views` writes the views for chip integration into `build/flow/views/`
+from the final layout, and checks each one. `make signoff` runs it too.
+
+| View | File | Check |
+|---|---|---|
+| Layout | `lungfish_ura.gds` | one top cell of the die's size, no withdrawn memory (`scripts/check_gds.py`) |
+| LEF abstract | `lungfish_ura.lef` | size, pin names, sides and layers as in the final DEF, VPWR and VGND as the met5 straps, met1 to met4 blocked (`scripts/check_lef.py`) |
+| Timing models, functional mode | `lungfish_ura_<corner>.lib` for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 | setup at `seg_data[0]`, `seg_valid` and `blk_credit` and clock-to-output at `seg_ready`, `blk_valid` and `blk_data[127]` within 20 ps or 2% of static timing of the final netlist (`scripts/check_liberty.py`) |
+| Netlists | `lungfish_ura.v`, and `lungfish_ura_power.v` with supply pins and taps | none of their own; written from the same database as the final netlist, which the sign-off command proves equal to the RTL |
+| Parasitics | `lungfish_ura_<corner>.spef` | none of their own; copies of the flow's, with which the Liberty and SDC checks time the final netlist |
+| Constraints | `lungfish_ura_func.sdc`, `lungfish_ura_shift.sdc` | the same worst setup and hold slack as the flow's constraints in each mode at each corner (`scripts/check_sdc_slack.py`) |
+
+Each model is written in a session with only its own corner loaded, from the
+functional constraints without the clock ports' driving cells, so the clocks
+arrive ideal at the ports. Its delay arcs leave out the 5% derates, which the
+top's own derates then cover, and its setup checks keep them. Clock
+uncertainty is left to the top. The constraints are plain SDC written by the
+timer, with the port budgets referred to the register that lies nearest the
+clock tree's mean arrival at all three corners. Read with one corner alone,
+the flow's constraints may pick another register, and then give a worst slack
+up to 7 ps away from the hand-off file's (6.4 ps for setup at ff on the
+layout of 6a8f41f). Each check has a fault in
+`signoff/lungfish_ura.toml` that damages its view and must make it fail.
 
 ## Tools
 
