@@ -29,7 +29,7 @@ FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$
 FINAL_GDS = $(FINAL).gds
 
 .PHONY: setup synth floorplan place timing-place ci-flow ci function bench model \
-  cts route final gds clock-report scan-shift reset-check signoff FORCE \
+  cts route final gds clock-report worst-paths scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
 setup: $(KIT_VIEWS)
@@ -42,6 +42,7 @@ route: $(ROUTE_DB)
 final: $(FINAL_VIEWS)
 gds: $(FINAL_GDS)
 clock-report: $(BUILD)/checks/clocks.ok
+worst-paths: $(BUILD)/checks/worst_paths.ok
 ci-flow: $(BUILD)/timing/summary.txt $(BUILD)/checks/func.ok $(BUILD)/checks/shift.ok $(BUILD)/checks/floorplan.ok \
   $(BUILD)/checks/equivalence.ok $(BUILD)/checks/early.ok $(BUILD)/checks/withdrawn_netlist.ok
 
@@ -260,6 +261,22 @@ $(BUILD)/checks/clocks.ok: $(BUILD)/signatures/clocks.sha
 	done; done; exit $$status
 	@touch $@
 
+# worst paths of the final layout in each mode, setup at the slow corner and
+# hold at the fast one, with ports, payload read and budgets
+WORST_PATH_CORNERS = ss_100C_1v60 ff_n40C_1v95
+$(BUILD)/signatures/worst_paths.sha: $(FINAL_VIEWS) scripts/worst_paths.tcl $(CONSTRAINTS) FORCE
+	$(sign)
+$(BUILD)/checks/worst_paths.ok: $(BUILD)/signatures/worst_paths.sha
+	@mkdir -p $(@D)
+	@rm -f $@
+	@status=0; for mode in func shift; do for corner in $(WORST_PATH_CORNERS); do \
+	  DB=$(FINAL).odb MODE=$$mode CORNER=$$corner SPEF=$(FINAL)_$$corner.spef \
+	    REPORT=$(@D)/worst_paths_$${mode}_$$corner.txt $(LAYOUT) scripts/worst_paths.tcl \
+	    > $(@D)/worst_paths_$${mode}_$$corner.log 2>&1 || { tail -5 $(@D)/worst_paths_$${mode}_$$corner.log; status=1; }; \
+	  cat $(@D)/worst_paths_$${mode}_$$corner.txt; \
+	done; done; exit $$status
+	@touch $@
+
 # The scan shift simulation and the four-state reset check have targets of
 # their own, with commands from tools/; without a command a sign-off run fails
 # at them.
@@ -275,7 +292,7 @@ reset-check:
 # Whole sign-off: the flow from synthesis to GDS, the sign-off command, then
 # the project's own checks. Every part runs, and any failure fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
-OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/floorplan.ok $(BUILD)/checks/withdrawn_final.ok scan-shift reset-check \
+OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/worst_paths.ok $(BUILD)/checks/floorplan.ok $(BUILD)/checks/withdrawn_final.ok scan-shift reset-check \
   views
 signoff: $(FINAL_GDS)
 	@status=0; \

@@ -74,16 +74,16 @@ words of a segment.
 
 Header word 0 is the word with ``seg_sop``.
 
-=======  =================  =====================================================
+=======  =================  ======================================================
 Bits     Field              Meaning
-=======  =================  =====================================================
+=======  =================  ======================================================
 31       PFV                the pointer field is valid
 30       reserved           ignored
 29:16    pointer field      byte offset, from the first payload byte, of the first
                             MAC frame header that starts in this segment
 15:6     reserved           ignored
 5:0      flow               flow index, 0 to FLOWS-1, resolved from the SID
-=======  =================  =====================================================
+=======  =================  ======================================================
 
 Header word 1 follows it.
 
@@ -431,14 +431,14 @@ are not reset and are never read before they are written. ``presetn`` resets
 the register file on ``pclk``. Both are asserted asynchronously and released
 through a two-stage synchronizer in their own domain.
 
-=============  ====================  ======================================================
-Reset          Minimum length        Why
-=============  ====================  ======================================================
-``rst_core_n``  3 ``clk_core`` cycles  the register file's synchronizers must see the core's
-                                     busy and enable fall (two ``pclk`` edges)
-``presetn``    3 ``pclk`` cycles     the core's synchronizers must see every enable fall, so
-                                     that every flow is flushed (four core edges)
-=============  ====================  ======================================================
+==============  ======================  =======================================================
+Reset           Minimum length          Why
+==============  ======================  =======================================================
+``rst_core_n``   3 ``clk_core`` cycles    the register file's synchronizers must see the core's
+                                        busy and enable fall (two ``pclk`` edges)
+``presetn``     3 ``pclk`` cycles       the core's synchronizers must see every enable fall, so
+                                        that every flow is flushed (four core edges)
+==============  ======================  =======================================================
 
 While ``rst_core_n`` is asserted, and until its synchronizer releases it,
 ``seg_ready`` and ``blk_valid`` are low and ``blk_credit`` is ignored. A

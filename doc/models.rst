@@ -22,16 +22,16 @@ every slot is free.
 ``make -C model`` builds both with rumur and runs them. These are the figures
 of the last run (4 threads).
 
-==================  ============================================  ==========  ========
-Model               Size                                          States      Time
-==================  ============================================  ==========  ========
-reorder_messages    2 flows, window 2, sequence modulo 8,         12,775,255  135 s
+==================  =============================================  ==========  ========
+Model               Size                                           States      Time
+==================  =============================================  ==========  ========
+reorder_messages    2 flows, window 2, sequence modulo 8,          12,775,255  135 s
                     2 contexts, 3 slots, hold limit 2, 7 headers,
                     2 disables
-tracker_pipeline    2 flows, window 2, sequence modulo 8,         4,115,863   168 s
+tracker_pipeline    2 flows, window 2, sequence modulo 8,          4,115,863   168 s
                     2 contexts, 3 slots, hold limit 2, 4 one-word
                     segments, 1 disable, sequencer of 3 entries
-==================  ============================================  ==========  ========
+==================  =============================================  ==========  ========
 
 What each model leaves out is listed at its top. Neither has tick arithmetic,
 so an expiry may happen at any time while a timer runs.

@@ -76,15 +76,15 @@ All ten macros sit behind ``ura_sram_256x32``. Port 0 only writes and port 1
 only reads, so a writer and a reader never contend for a macro, and a word is
 read no earlier than the cycle after its write.
 
-===========  ======  ============================  ==========================================
-Memory       Macros  Address                       Word
-===========  ======  ============================  ==========================================
-payload      8       bank = word[2:0],             four payload bytes
+===========  ======  ================================  ==========================================
+Memory       Macros  Address                           Word
+===========  ======  ================================  ==========================================
+payload      8       bank = word[2:0],                 four payload bytes
                      address = {slot, word[3]}
-descriptors  1       {hold context, sequence[2:0]} slot, length, sequence[12:3], pointer flag
-                                                   and offset (30 bits)
-residual     1       {flow, word[1:0]}             bytes 0 to 14 of the partial block
-===========  ======  ============================  ==========================================
+descriptors  1       {hold context, sequence[2:0]}     slot, length, sequence[12:3], pointer flag
+                                                       and offset (30 bits)
+residual     1       {flow, word[1:0]}                 bytes 0 to 14 of the partial block
+===========  ======  ================================  ==========================================
 
 The sizes follow from the traffic. A segment carries at most 64 bytes, so the
 8 KB payload buffer holds 128 slots. Eight 1 KB macros give that capacity, and
@@ -202,13 +202,22 @@ frozen at RTL freeze.
   channel about 1,100 um tall. Port 0 faces outer channels of about 70 um along
   the north and south edges, where the write bus runs.
 * A west band about 440 um wide holds the intake at the ``seg_*`` pins in the
-  middle of the west edge, the tracker beside it and the register file in its
-  south part under the APB pins.
-* The central channel holds, from west to east, the descriptor macro and the
-  reader queue, the bank mux at the centre of gravity of the eight ``dout1``
-  edges, the aligner with the residual macro beside it, and the key-sequence
-  unit, output queue and output registers against the ``blk_*`` pins in the
-  middle of the east edge.
+  middle of the west edge and the tracker beside it. The APB pins stay on the
+  south edge under this band.
+* The central channel holds, from west to east, the descriptor macro, the
+  reader queue with the register file south of it, the bank mux at the centre
+  of gravity of the eight ``dout1`` edges, the aligner with the residual macro
+  beside it, and the key-sequence unit, output queue and output registers
+  against the ``blk_*`` pins in the middle of the east edge.
+* The register file is placed west of the aligner, about 1 mm from the APB
+  pins, because that is where its wires go. Each of the 720 SAID and AES bits
+  on ``pclk`` feeds its own ``clk_core`` copy, and the copies reach the
+  aligner's flow select on 720 wires, while the APB side has 82 signals. Only
+  the APB port registers are pulled towards the pins. A fence that held the
+  ``pclk`` registers under the pins made 1,864 nets leave the south-west
+  corner, and global routing failed with 952 gcell edges over. The APB port
+  paths meet their 10 ns with more than 4 ns to spare, so the long APB wires
+  cost nothing (see runs/).
 * The power grid is met4 and met5 straps over the whole core, met5 across the
   macros, with the macros' ``vccd1`` and ``vssd1`` reached by a macro grid. The
   met5 straps are the block's supply pins. Signals use met1 to met4.

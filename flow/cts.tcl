@@ -40,7 +40,7 @@ foreach memory [macro_instances] {
 
 # Clock trees
 # clk_core reaches 10,249 flops and 192 clock gates over the whole core, and
-# pclk 1,020 flops and latches of the register file in the south-west.
+# pclk 1,020 flops and latches of the register file beside the aligner.
 # The builder's own clusters gave 15 to 19 levels and 4.0 ns of insertion
 # at ss. Leaf clusters of up to 30 sinks within 100 um gave 11 to 15 levels
 # and 3.7 ns, and 40 sinks within 120 um gained nothing more.

@@ -11,7 +11,7 @@ read_constraints constraints/lungfish_ura_func.sdc
 # Outline
 # The payload rows set the width: four banks of 479.78 um with three 60 um
 # channels, 60 um clear of the east edge, take 2,159 um. A west band of 440 um
-# for intake, tracker and register file makes the core 2,600 um wide.
+# for the intake and tracker makes the core 2,600 um wide.
 # At FLOWS = 48 synthesis gives 0.430 mm2 of cells (11,278 flops) beside
 # 1.907 mm2 of macros. Scan twins add 6.26 um2 a flop (0.071 mm2), taps about
 # 0.060 mm2, and the clock tree and repair about a tenth of the logic (0.043

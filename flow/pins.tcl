@@ -1,7 +1,7 @@
 # Pins by side
 # West: segment input at the middle, clock and reset beside it. East: block
 # output at the middle. South: APB, interrupt, pclk, presetn and scan, under
-# the register file in the west band. Horizontal pins on met3, upright on met2.
+# the west band. Horizontal pins on met3, upright on met2.
 
 proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_full_name $port }

@@ -5,21 +5,21 @@ Each row is one run of the flow or of the sign-off command. Slacks are in ns
 at ss, 1.60 V, 100 C (setup) and ff, 1.95 V, -40 C (hold); area is the core.
 A record of each run that decided something sits beside this table.
 
-==========================  =======  ================  ======  =====  =====  ========  =====  ==========
-Run                         Commit   Stage reached     WNS     TNS    Hold   Overflow  DRC    Core mm2
-==========================  =======  ================  ======  =====  =====  ========  =====  ==========
-first synthesis, FLOWS 64   c5ecdab  synthesis         -15.8   n/a    n/a    n/a       n/a    n/a
-placement, FLOWS 64         8441697  global placement  +0.795  0.000  +0.174 0 (trial) n/a    5.806
-placement, FLOWS 64 (CI)    b0ae3b7  global placement  +0.274  0.000  +0.163 n/a       n/a    5.806
-placement, FLOWS 64 (CI)    e87450b  global placement  +0.537  0.000  +0.161 n/a       n/a    5.806
-placement, trial 48         f086fc6  global placement  +1.374  0.000  +0.152 n/a       n/a    5.580
-routed, trial 48, run 1     416a32b  GDS               +1.956  0.000  +0.023 0         0      5.580
-routed, trial 48, run 5     416a32b  GDS               +2.084  0.000  +0.043 0         0      5.580
-routed, FLOWS 48, sign-off  caa5ec3  GDS               +1.532  0.000  +0.038 1         0      5.580
-routed, FLOWS 48            dba0e69  GDS               +1.506  0.000  +0.041 1         n/a    5.580
-sign-off, RTL freeze        b058b43  GDS               +1.575  0.000  +0.061 1         0      5.580
-make signoff, clean clone   6a8f41f  GDS               +1.575  0.000  +0.061 1         0      5.580
-==========================  =======  ================  ======  =====  =====  ========  =====  ==========
+==========================  =======  ================  ======  =====  ======  =========  =====  ==========
+Run                         Commit   Stage reached     WNS     TNS    Hold    Overflow   DRC    Core mm2
+==========================  =======  ================  ======  =====  ======  =========  =====  ==========
+first synthesis, FLOWS 64   c5ecdab  synthesis         -15.8   n/a    n/a     n/a        n/a    n/a
+placement, FLOWS 64         8441697  global placement  +0.795  0.000  +0.174  0 (trial)  n/a    5.806
+placement, FLOWS 64 (CI)    b0ae3b7  global placement  +0.274  0.000  +0.163  n/a        n/a    5.806
+placement, FLOWS 64 (CI)    e87450b  global placement  +0.537  0.000  +0.161  n/a        n/a    5.806
+placement, trial 48         f086fc6  global placement  +1.374  0.000  +0.152  n/a        n/a    5.580
+routed, trial 48, run 1     416a32b  GDS               +1.956  0.000  +0.023  0          0      5.580
+routed, trial 48, run 5     416a32b  GDS               +2.084  0.000  +0.043  0          0      5.580
+routed, FLOWS 48, sign-off  caa5ec3  GDS               +1.532  0.000  +0.038  1          0      5.580
+routed, FLOWS 48            dba0e69  GDS               +1.506  0.000  +0.041  1          n/a    5.580
+sign-off, RTL freeze        b058b43  GDS               +1.575  0.000  +0.061  1          0      5.580
+make signoff, clean clone   6a8f41f  GDS               +1.575  0.000  +0.061  1          0      5.580
+==========================  =======  ================  ======  =====  ======  =========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out
 left unbuffered, and is not a timing figure of the design (see
@@ -38,5 +38,7 @@ Records:
 * signoff_b058b43.rst: the sign-off of the frozen RTL, by class.
 * own_check_faults.rst: the faults of the project's own checks and the run
   that saw each one caught.
+* apb_side_placement.rst: where the register file is placed and why, two
+  fence trials, and the worst paths of the signed-off layout.
 * signoff.csv: the sign-off figures that the record check holds later runs
   to, written by ``make signoff SIGNOFF_ARGS=--record`` at b058b43.

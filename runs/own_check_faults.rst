@@ -25,8 +25,8 @@ scan_enable_tied       SCE of one chain 5 flop tied low        make scan-shift  
 lockup_bypassed        lockup latch of chain 0 bypassed        make scan-shift             ... goes from pclk to clk_core without a lockup latch
 reset_tied             RESET_B of the blk_first flop tied 1    make reset-check            reset check: X, Z or a wrong level on a control output
 macro_moved            payload bank 3 moved 30 um east         check_floorplan.py          its E face has used pins and a channel of 30.26 um
-withdrawn_in_netlist   bank 7 of placed.v on the 512x32 macro  check_withdrawn_macro.py    placed.v: 1 references to sky130_sram_2kbyte_...
-withdrawn_in_gds       512x32 cell placed in the final GDS     check_withdrawn_macro.py    lungfish_ura.gds: 1 references to sky130_sram_2kbyte_...
+withdrawn_in_netlist   bank 7 of placed.v on the 512x32 macro  check_withdrawn_macro.py    placed.v: 1 references to ``sky130_sram_2kbyte_...``
+withdrawn_in_gds       512x32 cell placed in the final GDS     check_withdrawn_macro.py    lungfish_ura.gds: 1 references to ``sky130_sram_2kbyte_...``
 clock_slew_limit       0.3 ns clock-path slew limit in SDC     make clock-report           clock pins over the slew limit in mode func at ss
 =====================  ======================================  ==========================  ====================================================
 

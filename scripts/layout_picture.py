@@ -1,24 +1,79 @@
-"""Placement picture for the README: macros and cells coloured by unit.
+"""Placement picture for the README: macros, and cells coloured by unit or by clock domain.
 
-Drawn from a DEF of the flow. Usage: python scripts/layout_picture.py DEF PNG
+Drawn from a DEF of the flow.
+Usage: python scripts/layout_picture.py [--clocks] DEF PNG
 """
+import argparse
 import re
-import sys
+from collections import defaultdict
 
 import klayout.db as db
 import klayout.lay as lay
-
-def_file, png = sys.argv[1:3]
 
 UNITS = ["intake", "tracker", "descriptors", "payload", "reader", "aligner",
          "keyseq", "east", "regfile", "counters"]
 COLOURS = ["#e6194b", "#3cb44b", "#4363d8", "#f58231", "#911eb4", "#42d4f4",
            "#f032e6", "#bfef45", "#9a6324", "#469990"]
+CLOCKS = ["clk_core", "pclk"]
+CLOCK_COLOURS = ["#4363d8", "#e6194b"]
 
-text = open(def_file).read()
+# Sinks of a clock tree, and the outputs that carry a clock on through a cell
+REGISTER = re.compile(r"__(s?df|dl[xr])|^sky130_sram")
+THROUGH_PINS = {"X", "Y", "GCLK"}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--clocks", action="store_true",
+                    help="colour flops by clock domain (clk_core, pclk), other cells grey")
+parser.add_argument("def_file")
+parser.add_argument("png")
+arguments = parser.parse_args()
+
+text = open(arguments.def_file).read()
 units_per_dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+entry = re.compile(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
+placed = [(name.replace("\\", ""), master, int(x), int(y)) for name, master, x, y, _ in entry.findall(components)]
+
+
+def clock_domains():
+    """Flops and memories reached from each clock port through buffers, inverters and clock gates."""
+    masters = {name: master for name, master, _, _ in placed}
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    net_pins = {}
+    cell_outputs = defaultdict(list)
+    for block in nets.split("\n    - ")[1:]:
+        head = block.split(" + ", 1)[0]
+        net = head.split()[0]
+        pins = [(cell.replace("\\", ""), pin) for cell, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+        net_pins[net] = pins
+        for cell, pin in pins:
+            if pin in THROUGH_PINS:
+                cell_outputs[cell].append(net)
+    domains = {}
+    for clock in CLOCKS:
+        pending = [net for net, pins in net_pins.items() if ("PIN", clock) in pins]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell, pin in net_pins[net]:
+                if cell == "PIN" or pin in THROUGH_PINS:
+                    continue
+                master = masters.get(cell, "")
+                if REGISTER.search(master):
+                    if cell in domains and domains[cell] != clock:
+                        raise SystemExit(f"layout_picture: {cell} is clocked by both {domains[cell]} and {clock}")
+                    domains[cell] = clock
+                else:
+                    pending.extend(cell_outputs[cell])
+    for clock in CLOCKS:
+        if clock not in domains.values():
+            raise SystemExit(f"layout_picture: no register found on {clock}")
+    return domains
+
 
 layout = db.Layout()
 layout.dbu = 1.0 / units_per_dbu
@@ -26,22 +81,34 @@ top = layout.create_cell("placement")
 die_layer = layout.layer(0, 0)
 macro_layer = layout.layer(1, 0)
 other_layer = layout.layer(2, 0)
-unit_layers = [layout.layer(10 + index, 0) for index in range(len(UNITS))]
 top.shapes(die_layer).insert(db.Box(*die))
 
-entry = re.compile(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
-for name, master, x, y, _ in entry.findall(components):
-    x, y = int(x), int(y)
+if arguments.clocks:
+    domains = clock_domains()
+    names, colours = CLOCKS, CLOCK_COLOURS
+else:
+    names, colours = UNITS, COLOURS
+coloured_layers = [layout.layer(10 + index, 0) for index in range(len(names))]
+
+counts = defaultdict(int)
+for name, master, x, y in placed:
     if master.startswith("sky130_sram"):
         top.shapes(macro_layer).insert(db.Box(x, y, x + int(479.78 * units_per_dbu), y + int(397.5 * units_per_dbu)))
         continue
     if "tap" in master or "fill" in master or "decap" in master:
         continue
-    match = re.match(r"u_([a-z]+)", name.replace("\\", ""))
     layer = other_layer
-    if match and match.group(1) in UNITS:
-        layer = unit_layers[UNITS.index(match.group(1))]
+    if arguments.clocks:
+        if name in domains:
+            layer = coloured_layers[CLOCKS.index(domains[name])]
+            counts[domains[name]] += 1
+    else:
+        match = re.match(r"u_([a-z]+)", name)
+        if match and match.group(1) in UNITS:
+            layer = coloured_layers[UNITS.index(match.group(1))]
     top.shapes(layer).insert(db.Box(x, y, x + 4 * units_per_dbu, y + 3 * units_per_dbu))
+if arguments.clocks:
+    print(", ".join(f"{clock} {counts[clock]} flops" for clock in CLOCKS))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -63,9 +130,9 @@ def show(layer_index, colour, dither):
 
 show(die_layer, "#000000", 1)
 show(macro_layer, "#808080", 0)
-show(other_layer, "#c0c0c0", 0)
-for layer_index, colour in zip(unit_layers, COLOURS):
+show(other_layer, "#dcdcdc" if arguments.clocks else "#c0c0c0", 0)
+for layer_index, colour in zip(coloured_layers, colours):
     show(layer_index, colour, 0)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, 900, 760)
+view.save_image(arguments.png, 900, 760)

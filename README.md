@@ -19,6 +19,14 @@ register file brown, counters teal. The eight payload banks stand in two rows
 facing the central channel, with the descriptor memory (west) and the
 residual memory (east) in it.
 
+![Routed layout: flops coloured by clock domain](doc/figures/clock_domains.png)
+
+The same layout by clock domain (`scripts/layout_picture.py --clocks`):
+`clk_core` flops blue (10,250), `pclk` flops red (1,020), other cells light
+grey. The `pclk` registers sit beside their `clk_core` copies, west of the
+aligner, and only the APB port registers are drawn towards the APB pins in
+the south-west (runs/apb_side_placement.rst).
+
 The block is signed off at its targets. `make signoff` on a clean clone of
 the frozen RTL (b058b43) rebuilt it to GDS, and the sign-off command gave
 SIGNOFF PASS over both modes at ss, tt and ff; its scan shift check then
