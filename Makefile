@@ -29,7 +29,7 @@ FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$
 FINAL_GDS = $(FINAL).gds
 
 .PHONY: setup synth floorplan place timing-place ci-flow ci function bench model \
-  cts route final gds clock-report worst-paths scan-shift reset-check signoff FORCE \
+  cts route final gds clock-report worst-paths pin-table port-clocks ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
 setup: $(KIT_VIEWS)
@@ -43,6 +43,8 @@ final: $(FINAL_VIEWS)
 gds: $(FINAL_GDS)
 clock-report: $(BUILD)/checks/clocks.ok
 worst-paths: $(BUILD)/checks/worst_paths.ok
+port-clocks: $(BUILD)/checks/port_clocks.ok
+pin-table: $(BUILD)/checks/pins.txt
 ci-flow: $(BUILD)/timing/summary.txt $(BUILD)/checks/func.ok $(BUILD)/checks/shift.ok $(BUILD)/checks/floorplan.ok \
   $(BUILD)/checks/equivalence.ok $(BUILD)/checks/early.ok $(BUILD)/checks/withdrawn_netlist.ok
 
@@ -277,6 +279,37 @@ $(BUILD)/checks/worst_paths.ok: $(BUILD)/signatures/worst_paths.sha
 	done; done; exit $$status
 	@touch $@
 
+# pins of the final layout by side, for the integration notes
+$(BUILD)/checks/pins.txt: $(FINAL).def scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py $(FINAL).def > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# clock insertion at the port registers and memory clock pins, one corner a session
+$(BUILD)/signatures/port_clocks.sha: $(FINAL_VIEWS) scripts/port_clocks.tcl $(CONSTRAINTS) FORCE
+	$(sign)
+$(BUILD)/checks/port_clocks.ok: $(BUILD)/signatures/port_clocks.sha
+	@mkdir -p $(@D)
+	@rm -f $@
+	@for corner in $(CORNERS); do \
+	  DB=$(FINAL).odb CORNER=$$corner SPEF=$(FINAL)_$$corner.spef REPORT=$(@D)/port_clocks_$$corner.txt \
+	    $(LAYOUT) scripts/port_clocks.tcl > $(@D)/port_clocks_$$corner.log 2>&1 || { tail -5 $(@D)/port_clocks_$$corner.log; exit 1; }; \
+	  cat $(@D)/port_clocks_$$corner.txt; \
+	done
+	@touch $@
+
+# Static IR drop with the met5 straps fed only at their ends, an estimate for
+# the chip's grid. It takes the workload power of each instance from a sign-off
+# run's power table; IR_POWER names another run's.
+IR_POWER ?= build/signoff/$(DESIGN_NAME)/power/instances.tsv
+MEMORY_POWER_ESTIMATE_MW = 5
+ir-edge: $(FINAL).odb scripts/ir_edge.tcl
+	@rm -rf $(BUILD)/checks/ir_edge
+	$(call run_stage,$(BUILD)/checks/ir_edge.log,DB=$(FINAL).odb POWER=$(IR_POWER) OUT=$(BUILD)/checks/ir_edge \
+	  MACRO_ESTIMATE_MW=$(MEMORY_POWER_ESTIMATE_MW) $(LAYOUT) scripts/ir_edge.tcl)
+	@cat $(BUILD)/checks/ir_edge/ir_edge.txt
+
 # The scan shift simulation and the four-state reset check have targets of
 # their own, with commands from tools/; without a command a sign-off run fails
 # at them.
@@ -292,8 +325,9 @@ reset-check:
 # Whole sign-off: the flow from synthesis to GDS, the sign-off command, then
 # the project's own checks. Every part runs, and any failure fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
-OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/worst_paths.ok $(BUILD)/checks/floorplan.ok $(BUILD)/checks/withdrawn_final.ok scan-shift reset-check \
-  views
+OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/worst_paths.ok $(BUILD)/checks/port_clocks.ok \
+  $(BUILD)/checks/pins.txt $(BUILD)/checks/floorplan.ok $(BUILD)/checks/withdrawn_final.ok \
+  scan-shift reset-check views ir-edge
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \

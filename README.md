@@ -77,6 +77,7 @@ sign-off command's report lines are kept in runs/signoff_b058b43.rst.
 | [doc/interface.rst](doc/interface.rst) | ports, segment and frame formats, beats, registers, counters, resets |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with the test or run behind each |
 | [doc/models.rst](doc/models.rst) | the Murphi models of reorder and release, and what they decided |
+| [doc/integration.rst](doc/integration.rst) | for the chip's top level: outline, pins, supplies and IR drop, clocks, resets, scan, power, the two results |
 | [runs/](runs/) | the table of runs, the RTL freeze with its outline, and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 
