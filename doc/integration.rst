@@ -329,8 +329,11 @@ script on the same two files for these notes.
 What was not checked
 --------------------
 
-* Metal density. The flow inserts no metal fill and no density check ran, so
-  the chip's fill must cover the block's area.
+* Minimum metal density. The flow inserts no metal fill. The kit's density
+  deck, which the sign-off runs on the block's GDS, bounds each metal only from
+  above over the whole die and passed (a trial run of the drc check with the
+  density rules at 6a8f41f, 25 minutes), so the chip's fill must cover the
+  block's area.
 * The inside of the memories. DRC and LVS take the kit's memories as black
   boxes and check only their edges and the wires to them.
 * Memory timing at ss and ff. The kit gives the memories a typical timing view

@@ -224,3 +224,7 @@ name = "views_gds_withdrawn_memory"
 build = "python3 tests/cases/gds_withdrawn_memory.py"
 command = "make views-check-gds"
 says = "cells of the withdrawn memory"
+
+# The kit's density rules on the GDS as streamed; the block carries no metal fill.
+[decks]
+density = true

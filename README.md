@@ -160,7 +160,9 @@ which one runs each step are listed in [tools/README.rst](tools/README.rst).
 - The memories have a typical timing view only, so every path through them,
   the payload read path among them, is an estimate at ss and ff, and their
   power (5 mW each at 75 MHz) is an estimate too. DRC and LVS do not look
-  inside them, and metal density was not checked.
+  inside them. Metal density is judged by the kit's density deck, which
+  bounds each metal from above over the whole die and has no minimum and no
+  windows, so minimum density is left to the chip's fill.
 - Hold at the fast corner has 61 ps to spare, the least of any margin.
 - The IR figure is for this block alone, fed at its met5 straps. The chip's
   own drop to those straps comes on top.
