@@ -213,3 +213,90 @@ it stood, and each changed the plan and the specification.
        number of earlier reads.
      - Four-phase level handshake with a held data word.
      - ``counters``: ``c6_core_reset_in_counter_read``
+
+Surviving mutants
+-----------------
+
+At b058b43 the sign-off command's mutant check leaves three survivors. None
+of them changes a port in any case that the specification defines, so we
+answer each with an argument rather than a bench case. Each mutant is kept as a patch under
+``tests/mutants/`` and compared with the unmutated RTL by the equivalence
+checker, from both resets unless the patch says otherwise. The results are in
+the table at the end of this section.
+
+Row 38 of the aligner's frame rows on the inverted clock (mutant 16)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The row then takes its data at the falling edge in the middle of the write
+cycle instead of at the rising edge that ends it. The data is the same,
+because the working context or ``FRAME_HUNT`` is held for the whole cycle.
+The row is read only into the restore register at a restore start and into
+the flush registers in a flush's first phase, and neither happens in a write
+cycle: a restore cannot start during a swap or while a flush token is at the
+parse stage, and the row is written only in the flush's second phase. A row
+written half a cycle early is therefore never read before the rising edge
+after which it would have held the same value anyway.
+
+Enable synchronizer's first stage without reset (mutant 18)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With both resets the first stage samples the enables while ``presetn`` holds
+them at 0, so nothing changes. After ``rst_core_n`` alone it holds the
+enables that are set when the core reset is released, and the core takes an
+enabled flow up one ``clk_core`` cycle earlier. A segment cannot reach the
+tracker that early, because ``seg_ready`` rises two cycles after the release
+at the earliest and header word 1 is taken two cycles later still. The
+equivalence run shows the earlier take-up inside the block, as a memory read
+address that differs in the 22nd step of its trace. BUSY reads 1 while ENABLE is
+set, whatever the core's view. The one difference that a port can show needs
+ENABLE to be cleared within a core cycle of the reset's release: the mutant
+then takes the flow up for a cycle and flushes it, and BUSY stays high a few
+cycles longer. Whether the core sees an enable that falls during its own
+reset release depends on the phase of ``pclk`` against ``clk_core``, which
+the specification leaves open, so no bench case can hold the block to either
+outcome.
+
+Restore SAID loaded in every cycle (mutant 92)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The restore register's SAID then follows the desired flow in every cycle
+instead of being loaded at a restore start. It is read in two places: it is
+copied into the working context at a swap, and it stands for the incoming
+flow's SAID while no segment is open. Both need a valid restore of the head
+flow, and the head flow is then the desired flow. A restore is cleared by a
+swap and by a flush of its flow, and a new desired flow starts a new restore
+unless the working flow, a swap, a flush token or a late residual read is in
+the way. The core copy of a flow's SAID changes only when its enable rises,
+which waits for the flow's flush. So the SAID that is loaded in each cycle is
+the one loaded at the restore start whenever it is read, unless one of the
+blocked cases above points the desired flow elsewhere for a cycle while the
+restore stays valid, and a swap to the restored flow follows at once. We did
+not find such a sequence, and the equivalence run below did not settle it
+either way.
+
+Equivalence runs
+~~~~~~~~~~~~~~~~
+
+Each run compares the RTL frozen at b058b43 with the same RTL and one patch
+of ``tests/mutants/`` (``tools/mutant_equivalence.sh``), on two threads. Exit
+0 would be a proof, 1 is a difference and 2 is no answer within the budget.
+An undecided run proves nothing, so the arguments above stand on their own
+for now.
+
+==========================  ==================  ==========  =====  ==========================================
+Patch                       Unit and reset      Budget (s)  Exit   Result
+==========================  ==================  ==========  =====  ==========================================
+row_gate_inverted_clock     block, both resets  900         2      undecided after 783 s; the search made
+                                                                   row registers differ, but no port showed it
+row_gate_inverted_clock     aligner alone,      840         2      undecided after 665 s; no run was found in
+                            ``rst_n``                              which the two parted
+enable_sync_stage1_unreset  block,              900         1      a difference after 83 s, at the read
+                            ``rst_core_n``                         address of a memory's second port in frame
+                            alone                                  22, so an enabled flow is indeed taken up
+                                                                   earlier; no port was shown to differ, and
+                                                                   the ports were left undecided
+restore_said_every_cycle    block, both resets  900         2      undecided after 740 s; no run was found in
+                                                                   which the designs part
+fault_seg_ready_high        block, both resets  600         1      a difference at ``seg_ready`` after 68 s,
+                                                                   as it must be (``seg_ready`` held high)
+==========================  ==================  ==========  =====  ==========================================

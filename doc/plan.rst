@@ -22,6 +22,12 @@ The expected segment goes straight to the release sequencer and takes the held
 segments that it releases along behind it. A segment one to eight ahead is
 held and its descriptor stored. Everything else is dropped and counted.
 
+Each west word lands in one register, and ``seg_ready`` is a register too. The
+intake decides ``seg_ready`` a cycle ahead and lets a header word 0 in only
+when a free slot and a sequencer entry will be waiting for it. The port
+therefore never delivers a word while the landing register still holds one,
+and input stops only between segments.
+
 The release sequencer is the single in-order path into the reader queue, so an
 expected segment never overtakes the releases decided before it. The reader
 streams each released segment's words out of the payload banks, following the
@@ -41,8 +47,8 @@ state. The figures come from the first synthesis (see runs/).
 ============  ===================================================================
 Unit          Holds
 ============  ===================================================================
-intake        input register and skid buffer (``seg_ready`` from a register),
-              header parse, framing checks, payload write stage
+intake        landing register for the west words, ``seg_ready`` from a
+              register, header parse, framing checks, payload write stage
 tracker       per flow: expected sequence (13), window bitmap (8), gap start
               time (8), synchronized (1), timer running (1), hold context and
               valid (6); the expiry scanner; 32 hold contexts; slot-hold count
@@ -107,7 +113,7 @@ in-sequence segment.
 =====  ==========================================================
 Cycle  Stage
 =====  ==========================================================
-0      word on ``seg_data``, captured in the input register
+0      word on ``seg_data``, captured in the landing register
 1      word classified; slot, bank and address registered
 2      bank write on port 0
 3      read address on port 1 of that bank
@@ -174,7 +180,7 @@ tracker row update       row read registered a cycle early; compare 2.0,      6.
                          uncertainty and OCV 1.0
 east output              flop 0.6, buffer and up to 200 um of wire 0.8,       2.0 of
                          uncertainty and OCV 0.6                              4.633 ns
-west input               into the skid buffer                                 1.5 of
+west input               into the landing register                            1.5 of
                                                                               7.333 ns
 =======================  ===================================================  ===========
 

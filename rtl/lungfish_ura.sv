@@ -409,7 +409,6 @@ module lungfish_ura (
   logic              rdw_last;
   logic              rdw_pfv;
   logic [5:0]        rdw_pointer;
-  logic [6:0]        rdw_seg_bytes;
   logic              rdw_disc;
   logic              seg_start_valid;
   logic [FLOW_W-1:0] seg_start_flow;
@@ -450,7 +449,6 @@ module lungfish_ura (
     .rdw_last           (rdw_last),
     .rdw_pfv            (rdw_pfv),
     .rdw_pointer        (rdw_pointer),
-    .rdw_seg_bytes      (rdw_seg_bytes),
     .rdw_disc           (rdw_disc),
     .seg_start_valid    (seg_start_valid),
     .seg_start_flow     (seg_start_flow)
@@ -491,7 +489,6 @@ module lungfish_ura (
     .rdw_last             (rdw_last),
     .rdw_pfv              (rdw_pfv),
     .rdw_pointer          (rdw_pointer),
-    .rdw_seg_bytes        (rdw_seg_bytes),
     .rdw_disc             (rdw_disc),
     .seg_start_valid      (seg_start_valid),
     .seg_start_flow       (seg_start_flow),

@@ -27,7 +27,6 @@ module ura_aligner
   input  logic                   rdw_last,
   input  logic                   rdw_pfv,
   input  logic [5:0]             rdw_pointer,
-  input  logic [6:0]             rdw_seg_bytes,
   input  logic                   rdw_disc,
   input  logic                   seg_start_valid,
   input  logic [FLOW_W-1:0]      seg_start_flow,

@@ -1,12 +1,12 @@
-// Segment intake: west input register, skid buffer, header parse and framing
+// Segment intake: west landing register, header parse and framing
 //
-// Every word from the port lands in the input register, and a one-word skid
-// buffer catches the word already under way when the input register holds.
-// A header word 0 waits in the input register until a payload slot is free and
-// the release sequencer has room, and seg_ready is dropped ahead of a segment
-// boundary when that is foreseen, so input stops between segments. Payload
-// words of a kept segment go to a registered bank write stage, and the live
-// write status lets the reader follow the writer word by word.
+// Every word from the port lands in the landing register, and seg_ready is a
+// register too. We decide seg_ready a cycle ahead, so a header word 0 is only
+// taken when a payload slot and a sequencer entry will be free, and input
+// stops between segments. The landing register therefore never holds a word
+// while the port delivers the next. Payload words of a kept segment go to a
+// registered bank write stage, and the live write status lets the reader
+// follow the writer word by word.
 module ura_intake
   import ura_pkg::*;
 (
@@ -83,21 +83,13 @@ module ura_intake
     DROP
   } state_t;
 
-  // input register
+  // landing register
   logic        in_valid;
   logic        in_sop;
   logic        in_eop;
   logic [31:0] in_data;
   logic [3:0]  in_chan;
   logic [1:0]  in_empty;
-
-  // skid buffer
-  logic        skid_valid;
-  logic        skid_sop;
-  logic        skid_eop;
-  logic [31:0] skid_data;
-  logic [3:0]  skid_chan;
-  logic [1:0]  skid_empty;
 
   // open segment
   state_t            state;
@@ -136,7 +128,6 @@ module ura_intake
   logic       overlength;
   logic       framing_error;
   logic [6:0] end_length;
-  logic       skid_valid_next;
   logic       port_open_next;
   logic       header_pending;
   logic       next_segment_room;
@@ -145,7 +136,7 @@ module ura_intake
   assign port_take = seg_valid && seg_ready;
   assign room = free_slot_valid && header_room;
 
-  // input register advance
+  // landing register advance
   always_comb begin
     case (state)
       IDLE:     in_take = in_valid && (!in_sop || in_eop || room);
@@ -198,14 +189,13 @@ module ura_intake
   assign alloc_slot = open_slot;
 
   // ready for the next cycle
-  assign skid_valid_next = !in_free && (skid_valid || port_take);
   assign port_open_next = port_take ? ((port_open || seg_sop) && !seg_eop) : port_open;
 
   // While a header waits for its slot, the next segment needs a second one.
   // A hold judged at header word 1 that has to wait for its descriptor write
   // shows in seq_room only a cycle later, too late for a segment that follows
   // at once, so the next segment waits whenever such a hold is possible.
-  assign header_pending = state == HEADER || state == DECISION || skid_valid || (in_valid && state == IDLE && in_sop);
+  assign header_pending = state == HEADER || state == DECISION || (in_valid && state == IDLE && in_sop);
   assign next_segment_room = seq_room && !(header1_taken && !open_refused && hold_would_wait)
                              && (header_pending ? free_slot_spare : free_slot_valid);
 
@@ -216,36 +206,23 @@ module ura_intake
       in_valid <= 1'b0;
       in_sop <= 1'b0;
       in_eop <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_sop <= 1'b0;
-      skid_eop <= 1'b0;
     end else begin
-      seg_ready <= !skid_valid_next && (port_open_next || next_segment_room);
+      seg_ready <= port_open_next || next_segment_room;
       port_open <= port_open_next;
-      skid_valid <= skid_valid_next;
-      if (!skid_valid) begin
-        skid_sop <= seg_sop;
-        skid_eop <= seg_eop;
-      end
       if (in_free) begin
-        in_valid <= skid_valid || port_take;
-        in_sop <= skid_valid ? skid_sop : seg_sop;
-        in_eop <= skid_valid ? skid_eop : seg_eop;
+        in_valid <= port_take;
+        in_sop <= seg_sop;
+        in_eop <= seg_eop;
       end
     end
   end
 
   // word contents
   always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= seg_data;
-      skid_chan <= seg_chan;
-      skid_empty <= seg_empty;
-    end
     if (in_free) begin
-      in_data <= skid_valid ? skid_data : seg_data;
-      in_chan <= skid_valid ? skid_chan : seg_chan;
-      in_empty <= skid_valid ? skid_empty : seg_empty;
+      in_data <= seg_data;
+      in_chan <= seg_chan;
+      in_empty <= seg_empty;
     end
   end
 

@@ -56,7 +56,6 @@ module ura_reader
   output logic              rdw_last,
   output logic              rdw_pfv,
   output logic [5:0]        rdw_pointer,
-  output logic [6:0]        rdw_seg_bytes,
   output logic              rdw_disc,
   output logic              seg_start_valid,
   output logic [FLOW_W-1:0] seg_start_flow
@@ -88,7 +87,6 @@ module ura_reader
     logic              pfv;
     logic              disc;
     logic [5:0]        pointer;
-    logic [6:0]        seg_bytes;
     logic [FLOW_W-1:0] flow;
   } word_tag_t;
 
@@ -237,7 +235,6 @@ module ura_reader
     launched.pfv = current.pfv;
     launched.disc = current.disc;
     launched.pointer = current.pointer;
-    launched.seg_bytes = segment_length;
     launched.flow = current.flow;
   end
 
@@ -363,7 +360,6 @@ module ura_reader
   assign rdw_last = head.tag.last;
   assign rdw_pfv = head.tag.pfv;
   assign rdw_pointer = head.tag.pointer;
-  assign rdw_seg_bytes = head.tag.seg_bytes;
   assign rdw_disc = head.tag.disc;
 
 endmodule

@@ -40,5 +40,7 @@ Records:
   that saw each one caught.
 * apb_side_placement.rst: where the register file is placed and why, two
   fence trials, and the worst paths of the signed-off layout.
+* unused_logic.rst: the skid buffer and the reader's segment length taken
+  out, with coverage, mutants and cells before and after.
 * signoff.csv: the sign-off figures that the record check holds later runs
   to, written by ``make signoff SIGNOFF_ARGS=--record`` at b058b43.

@@ -49,7 +49,7 @@ sign-off command's report lines are kept in runs/signoff_b058b43.rst.
 | Input rate, sustained workload | at least 1,000 words per 1,000 cycles | 1,000 | bench `workload` | met |
 | Contention-free block latency | at most 11 cycles | 9 | bench `workload` | met |
 | Short-segment rate (R10) | 1,000 words per 1,000 cycles | 1,000 | bench `short` | met |
-| Cells | about 36,000 (FLOWS 40 to 64 to come nearest); the sign-off size check's ceiling is set at 72,000, twice the plan, since synthesis settings alone move the count by half | 36,861 at FLOWS 48 | sign-off size at b058b43 | met |
+| Cells | about 36,000 (FLOWS 40 to 64 to come nearest); the sign-off size check's ceiling is set at 72,000, twice the plan, since synthesis settings alone move the count by half | 36,356 at FLOWS 48 | synthesis, runs/unused_logic.rst | met |
 | Setup at ss, 1.60 V, 100 C, global placement | within 5% of the period (-0.67 ns) | -0.080 ns | CI at b519105 | met |
 | Setup and hold, routed, both modes, every corner | no negative slack | setup +1.575 ns at ss, hold +0.061 ns at ff | sign-off slack | met |
 | Payload read path (R14) | positive slack | +2.40 ns placed; part of the routed slack check | CI, sign-off slack | met (typical-only memory view: estimate) |
@@ -63,8 +63,8 @@ sign-off command's report lines are kept in runs/signoff_b058b43.rst.
 | Power | reported | 123.2 mW on the workload, 78.9 mW of it the memories' estimate | sign-off power | reported |
 | DRC and LVS | clean | no DRC marker, no LVS fault (memories not checked inside) | sign-off drc, lvs | met |
 | Equivalence | placed and final netlists equal to the RTL | proved | CI, sign-off equiv and rtl | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants at 50f80b1 | met |
-| Coverage | 90% lines and branches | 99.9% lines, 97.6% branches | sign-off coverage at 714f7e2 | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 control | 27 of 30, 19 of 20 | sign-off mutants, runs/unused_logic.rst | met |
+| Coverage | 90% lines and branches | 99.9% lines, 98.6% branches | sign-off coverage, runs/unused_logic.rst | met |
 | Withdrawn 512x32 macro | absent from netlist and GDS | absent | `scripts/check_withdrawn_macro.py` | met |
 | Hand-off views | routed GDS, netlist, LEF abstract, timing model of the east and west ports | all built, each passes its own check; models within 25 ps of static timing | `make views` on the layout of 6a8f41f | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at b058b43 | `make signoff` | met |
@@ -166,21 +166,23 @@ which one runs each step are listed in [tools/README.rst](tools/README.rst).
 - Hold at the fast corner has 61 ps to spare, the least of any margin.
 - The IR figure is for this block alone, fed at its met5 straps. The chip's
   own drop to those straps comes on top.
-- Three mutants survive, within the bars, and none changes anything that
-  reaches an output: a row clock gate's inverted clock (the row is written
-  half a cycle early with the same data, and never read in that cycle), an
-  unreset first stage of the enable synchronizer (an enable is taken up one
-  cycle earlier after a core reset), and a restore that reloads the same
-  SAID every cycle.
+- Four mutants survive, within the bars. Three of them are argued in the
+  design review (Surviving mutants): a row clock gate on the inverted clock,
+  an unreset first stage of the enable synchronizer and a restore that
+  reloads the SAID every cycle. Their equivalence runs against the frozen
+  RTL found no port that differs but proved nothing either. The fourth, an
+  unreset sequencer entry array, was proved equivalent at b058b43; since the
+  skid buffer went, the sign-off command's proof runs out of time on it
+  (runs/unused_logic.rst).
 - Coverage leaves some reachable code untested: both save entries holding
   one flow (aligner; `frames:save_same_flow` aims at it and does not reach
   it yet) and one branch of the cut at a pointer just past a frame end
   (aligner; `frames:pointer_past_end` cuts there through another branch).
   In that case FRAMES_OUT rose by 6 over 6 cuts, where the case's first
   version expected two frames a cut; the model and the RTL agree, and the
-  difference is not explained yet. The intake's skid buffer is no longer
-  reached since header word 0 waits on one free entry; it stays as a guard.
-  The zero arms of the per-flow read guards are not reached, since the
+  difference is not explained yet. In the intake, the landing register's
+  hold arm is never taken, since in every run a word moves on in the cycle
+  after it lands. The zero arms of the per-flow read guards are not reached, since the
   intake refuses flow indices past the last flow.
 - The reset check judges the beat fields only with `blk_valid` and
   `apb_prdata` only on a completed read, which is our reading of the
