@@ -217,12 +217,13 @@ it stood, and each changed the plan and the specification.
 Surviving mutants
 -----------------
 
-At b058b43 the sign-off command's mutant check leaves three survivors. None
-of them changes a port in any case that the specification defines, so we
-answer each with an argument rather than a bench case. Each mutant is kept as a patch under
-``tests/mutants/`` and compared with the unmutated RTL by the equivalence
-checker, from both resets unless the patch says otherwise. The results are in
-the table at the end of this section.
+At b058b43 the sign-off command's mutant check leaves three survivors, and a
+fourth since the skid buffer was removed. None of them changes a port in any
+case that the specification defines, so we answer each with an argument rather
+than a bench case. The first three are kept as patches under ``tests/mutants/`` and
+compared with the unmutated RTL by the equivalence checker, from both resets
+unless the patch says otherwise. The results are in the table at the end of
+this section.
 
 Row 38 of the aligner's frame rows on the inverted clock (mutant 16)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,6 +274,20 @@ blocked cases above points the desired flow elsewhere for a cycle while the
 restore stays valid, and a swap to the restored flow follows at once. We did
 not find such a sequence, and the equivalence run below did not settle it
 either way.
+
+Sequencer entries without reset (mutant 29)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release sequencer's entry array then starts from whatever it holds. An
+entry is read only at the head and only while ``entry_count`` is not zero,
+and ``entry_count``, ``entry_read`` and ``entry_write`` are still reset. A
+push writes every field of the entry it takes, and it wins over the segment
+end update of the same cycle, so a stale entry is overwritten before it is
+ever counted. Only the descriptor memory's read address follows the head
+entry while the array is empty, and that read is not used. The sign-off
+command proved this mutant equivalent at b058b43 in 0.2 s. Once the skid
+buffer was removed its proof ran out of its time limit, so the mutant now
+counts as a survivor. We did not run our own equivalence job on it.
 
 Equivalence runs
 ~~~~~~~~~~~~~~~~

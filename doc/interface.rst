@@ -267,6 +267,18 @@ the parser itself starts the next frame. If it names another byte, the open
 frame is ended as an abort, the mismatch is counted in ``POINTER_ERRORS``, and
 parsing restarts at the named byte.
 
+A pointer field can also name a byte a little past the end of a frame, with
+bytes between them that belong to no frame. The pointer names the first frame
+header that starts in the segment, so nothing starts before it, and the frame
+that ended there is whole. That frame leaves with ``blk_last`` and counts in
+``FRAMES_OUT``. The parser takes the bytes after it as the start of a frame of
+its own, and the pointer cuts that frame before any beat of it has left. It
+sends nothing and counts once in ``FRAMES_ABORTED``, and the mismatch counts
+once in ``POINTER_ERRORS``. The frame that the pointer names then starts at
+the named byte. For example, a segment whose first 9 bytes end a frame, with a
+pointer field of 10, gives two frames out (the one ending at byte 8 and the
+one starting at byte 10), one pointer error and one aborted frame.
+
 Output beats
 ------------
 

@@ -401,6 +401,16 @@ module ura_aligner
   assign item_done = (step && !start_cycle && finish == item_bytes) || flush_apply;
   assign segment_done = step && !start_cycle && item_last && finish == item_bytes;
   assign desync = item_valid && !item_kind && item_first && work_mode == MODE_ASSIGNED && work_flow != item_flow;
+
+  // A first word of another flow than the one assigned would leave the next
+  // segments queue out of step. The reader's order rules it out, so every
+  // bench run fails here if it ever happens.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!desync);
+    end
+  end
+
   assign fallback = item_valid && !item_kind && item_first && work_mode == MODE_FREE && next_count == 4'd0 && !seg_start_valid;
 
   // flow rows

@@ -217,6 +217,15 @@ module ura_intake
     end
   end
 
+  // A word taken at the port while the landing register holds would be lost,
+  // since nothing else can catch it. seg_ready is decided a cycle ahead so
+  // that this never happens, and every bench run fails here if it does.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(port_take && !in_free));
+    end
+  end
+
   // word contents
   always_ff @(posedge clk) begin
     if (in_free) begin

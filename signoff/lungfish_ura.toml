@@ -139,7 +139,7 @@ reason = "the register file drives cfg_hold_limit with the limit that acts, alre
 [[coverage.exclude]]
 module = "ura_aligner"
 text = ["if (desync) begin"]
-reason = "the reader announces each data segment on seg_start_valid in the order its words follow, and at most six announced segments (the loaded one, four words in flight and the hold register) are ahead of the parse stage, so the queue of eight never loses a flow and a first word always belongs to the flow assigned"
+reason = "the reader announces each data segment on seg_start_valid in the order its words follow, and at most six announced segments (the loaded one, four words in flight and the hold register) are ahead of the parse stage, so the queue of eight never loses a flow and a first word always belongs to the flow assigned; an immediate assertion on desync beside it fails every bench run in which it rises"
 
 # Faults of the project's own checks (make signoff after the sign-off command)
 

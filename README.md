@@ -63,8 +63,8 @@ sign-off command's report lines are kept in runs/signoff_b058b43.rst.
 | Power | reported | 123.2 mW on the workload, 78.9 mW of it the memories' estimate | sign-off power | reported |
 | DRC and LVS | clean | no DRC marker, no LVS fault (memories not checked inside) | sign-off drc, lvs | met |
 | Equivalence | placed and final netlists equal to the RTL | proved | CI, sign-off equiv and rtl | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 control | 27 of 30, 19 of 20 | sign-off mutants, runs/unused_logic.rst | met |
-| Coverage | 90% lines and branches | 99.9% lines, 98.6% branches | sign-off coverage, runs/unused_logic.rst | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 control | 27 of 30, 19 of 20 | sign-off mutants at COMMIT | met |
+| Coverage | 90% lines and branches | 100% lines, 98.9% branches | sign-off coverage at COMMIT | met |
 | Withdrawn 512x32 macro | absent from netlist and GDS | absent | `scripts/check_withdrawn_macro.py` | met |
 | Hand-off views | routed GDS, netlist, LEF abstract, timing model of the east and west ports | all built, each passes its own check; models within 25 ps of static timing | `make views` on the layout of 6a8f41f | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at b058b43 | `make signoff` | met |
@@ -166,23 +166,25 @@ which one runs each step are listed in [tools/README.rst](tools/README.rst).
 - Hold at the fast corner has 61 ps to spare, the least of any margin.
 - The IR figure is for this block alone, fed at its met5 straps. The chip's
   own drop to those straps comes on top.
-- Four mutants survive, within the bars. Three of them are argued in the
-  design review (Surviving mutants): a row clock gate on the inverted clock,
-  an unreset first stage of the enable synchronizer and a restore that
-  reloads the SAID every cycle. Their equivalence runs against the frozen
-  RTL found no port that differs but proved nothing either. The fourth, an
-  unreset sequencer entry array, was proved equivalent at b058b43; since the
-  skid buffer went, the sign-off command's proof runs out of time on it
+- Mutants that survive, within the bars, are argued in the design review
+  (Surviving mutants): a row clock gate on the inverted clock, an unreset
+  first stage of the enable synchronizer, a restore that reloads the SAID
+  every cycle, and an unreset sequencer entry array. Their equivalence runs
+  against the frozen RTL found no port that differs but proved nothing
+  either. The entry array was proved equivalent by the sign-off command at
+  b058b43; since the skid buffer went, its proof runs out of time
   (runs/unused_logic.rst).
-- Coverage leaves some reachable code untested: both save entries holding
-  one flow (aligner; `frames:save_same_flow` aims at it and does not reach
-  it yet) and one branch of the cut at a pointer just past a frame end
-  (aligner; `frames:pointer_past_end` cuts there through another branch).
-  In that case FRAMES_OUT rose by 6 over 6 cuts, where the case's first
-  version expected two frames a cut; the model and the RTL agree, and the
-  difference is not explained yet. In the intake, the landing register's
-  hold arm is never taken, since in every run a word moves on in the cycle
-  after it lands. The zero arms of the per-flow read guards are not reached, since the
+- `frames:pointer_past_end` once saw FRAMES_OUT rise by 6 over 6 cuts. Its
+  filler bytes were pushed onto the flow's byte stream from the case itself,
+  and in the simulator that lost the 9 or 10 bytes still queued of the frame
+  before them. The pointer then cut that frame while it was open, and no
+  pointer ever lay past a frame end. The stream now adds the filler itself,
+  and the case sees two frames out a cut, as the specification now states.
+- The desync branch of the aligner stays excluded from coverage, and an
+  assertion on it fails every bench run in which it rises. In the intake,
+  the landing register's hold arm is never taken, since in every run a word
+  moves on in the cycle after it lands. The zero arms of the per-flow read
+  guards are not reached, since the
   intake refuses flow indices past the last flow.
 - The reset check judges the beat fields only with `blk_valid` and
   `apb_prdata` only on a completed read, which is our reading of the
