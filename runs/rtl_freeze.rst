@@ -18,6 +18,24 @@ b058b43    header word 0 taken on one free sequencer entry     bench limits:flus
 b058b43    a waiting hold looked up at header word 1           bench limits:hold_stop
 =========  ==================================================  ======================================
 
+Changes after the freeze
+-----------------------
+
+Three RTL changes came after the freeze, each with its reason. None moves
+the outline.
+
+=========  ==================================================  ======================================
+Commit     Change                                              Reason
+=========  ==================================================  ======================================
+f6ec0b0    intake skid buffer and reader segment length out    coverage: skid never loaded, length
+                                                               never read (unused_logic.rst)
+441d594    immediate assertion on the aligner's desync         coverage exclusion of the desync branch
+441d594    immediate assertion on a word lost at the landing   skid buffer removed; its case is now
+           register                                            an assertion in every bench run
+=========  ==================================================  ======================================
+
+After them synthesis gives 36,356 cells, 11,228 of them registers.
+
 Outline
 -------
 

@@ -63,8 +63,8 @@ sign-off command's report lines are kept in runs/signoff_b058b43.rst.
 | Power | reported | 123.2 mW on the workload, 78.9 mW of it the memories' estimate | sign-off power | reported |
 | DRC and LVS | clean | no DRC marker, no LVS fault (memories not checked inside) | sign-off drc, lvs | met |
 | Equivalence | placed and final netlists equal to the RTL | proved | CI, sign-off equiv and rtl | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 control | 27 of 30, 19 of 20 | sign-off mutants at COMMIT | met |
-| Coverage | 90% lines and branches | 100% lines, 98.9% branches | sign-off coverage at COMMIT | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 control | 27 of 30, 19 of 20 | sign-off mutants at 441d594 | met |
+| Coverage | 90% lines and branches | 100% lines, 98.9% branches | sign-off coverage at 441d594 | met |
 | Withdrawn 512x32 macro | absent from netlist and GDS | absent | `scripts/check_withdrawn_macro.py` | met |
 | Hand-off views | routed GDS, netlist, LEF abstract, timing model of the east and west ports | all built, each passes its own check; models within 25 ps of static timing | `make views` on the layout of 6a8f41f | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at b058b43 | `make signoff` | met |
