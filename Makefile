@@ -328,7 +328,7 @@ reset-check:
 OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/worst_paths.ok $(BUILD)/checks/port_clocks.ok \
   $(BUILD)/checks/pins.txt $(BUILD)/checks/floorplan.ok $(BUILD)/checks/withdrawn_final.ok \
   scan-shift reset-check views ir-edge
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(VIEWS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \

@@ -4,16 +4,16 @@ lungfish_ura,bench_cycles,6615
 lungfish_ura,bench_input_words_per_kcycle,1000
 lungfish_ura,bench_short_segment_latency_max_cycles,10
 lungfish_ura,bench_short_segment_words_per_kcycle,1000
-lungfish_ura,cell_area_um2,603611
+lungfish_ura,cell_area_um2,590910
 lungfish_ura,core_area_um2,5.57964e+06
 lungfish_ura,die_area_um2,5.68009e+06
-lungfish_ura,excepted_endpoints,6778
+lungfish_ura,excepted_endpoints,6682
 lungfish_ura,exceptions,12
-lungfish_ura,hold_slack_ns,0.060746
+lungfish_ura,hold_slack_ns,0.022968
 lungfish_ura,max_delays_ns,33.333
 lungfish_ura,period_ns,13.333
-lungfish_ura,power_mw,123.158
-lungfish_ura,setup_slack_ns,1.5746
-lungfish_ura,synth_cells,36861
-lungfish_ura,timed_endpoints,54924
-lungfish_ura,wire_length_um,2.82092e+06
+lungfish_ura,power_mw,121.735
+lungfish_ura,setup_slack_ns,1.90529
+lungfish_ura,synth_cells,36346
+lungfish_ura,timed_endpoints,54757
+lungfish_ura,wire_length_um,2.74007e+06

@@ -50,7 +50,7 @@ proc clock_pin_of {instance} {
 # port crosses only the logic in front of or behind its registers.
 set block [ord::get_db_block]
 proc is_register {instance} {
-  regexp {__(sdf|df|dl)} [[$instance getMaster] getName]
+  regexp {__(s?e?df|dl[xr])} [[$instance getMaster] getName]
 }
 proc port_registers {port_name} {
   global block

@@ -148,7 +148,7 @@ reason = "the reader announces each data segment on seg_start_valid in the order
 name = "scan_inputs_swapped"
 build = "python3 tests/cases/scan_inputs_swapped.py"
 command = "make scan-shift"
-says = "scan flops in no chain"
+says = "scan shift: the chain trace failed"
 
 [[fault]]
 name = "scan_enable_tied"
