@@ -83,7 +83,9 @@ First review
      - A channel of at least 60 um on every macro face with a used pin; the
        banks stand 60 um inside the east edge.
      - Floorplan check in CI; routing, DRC and LVS of the sign-off command on
-       the routed layout (runs/first_signoff_48.rst)
+       the routed layout (runs/first_signoff_48.rst); the floorplan check's
+       fault ``macro_moved``, which the sign-off command's faults check sees
+       fail
    * - R8
      - serious
      - Nine or more lost segments leave every later one too far ahead, nothing
@@ -129,7 +131,9 @@ First review
      - Budget updated; a driver at each macro pin and the pins listed with the
        reason.
      - Placed timing of the payload read path at ss (runs/); slack and
-       electrical checks of the sign-off command on the routed layout
+       electrical checks of the sign-off command on the routed layout; the
+       routed read path in ``make worst-paths`` (10.77 of 13.333 ns at ss in
+       release 1.0)
    * - R15
      - minor
      - The worst latency over a run with reordering counts blocks waiting

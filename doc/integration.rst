@@ -2,7 +2,7 @@ Lungfish-URA integration notes
 ==============================
 
 Lungfish-URA is delivered as one flat hard block, ``lungfish_ura``, on
-sky130hd. It holds about 36,900 cells and ten
+sky130hd. It holds about 36,300 cells and ten
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` memories, runs ``clk_core`` at 75 MHz
 and the APB on its own ``pclk``, and takes segments on its west edge and
 sends blocks from its east edge. These notes give what the chip's top level
@@ -10,10 +10,16 @@ needs to place it, feed it, clock it, reset it and test it. The behaviour at
 the ports is the Lungfish-URA interface specification's.
 
 Every figure names the run it comes from. Unless a table says otherwise, that
-is the layout built and signed off by ``make signoff`` at 6a8f41f, on the RTL
-frozen at b058b43, and the scripts named with each table, run on that same
-layout. The last section lists the command behind each figure, so that they
-can be taken again from the release run.
+is ``make signoff`` at 14ade90 on a clean clone. Its RTL is the one frozen at
+b058b43 with the intake's unused skid buffer and the reader's unused segment
+length removed and two assertions added. The run built the layout from that
+RTL and ran the sign-off command and the scripts named with each table on
+that layout. The sign-off command failed that run at its faults check alone,
+and the port clock script failed too (see `Where the figures come from`_).
+The release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone
+at 006b386 (release 1.0), rebuilt the same layout and passed every check,
+faults and views included. Every figure of its sign-off report equals that
+of the run at 14ade90, so the figures below are the release's too.
 
 Outline
 -------
@@ -33,7 +39,7 @@ The block uses met1 to met4 for its signals and for its met4 straps, over the
 whole core. Nothing of the chip may be routed over the block on met1 to met4.
 On met5 the block has its own supply straps across the whole core, and the
 chip may place nothing else there. The sign-off routing check found no signal
-wire above met4 and no wire outside the die (make signoff at 6a8f41f).
+wire above met4 and no wire outside the die (make signoff at 14ade90).
 
 Pins
 ----
@@ -88,8 +94,18 @@ The places come from the final DEF (``make pin-table``) and the budgets from
 the constraints, which follow the plan's port table. In the functional mode
 the scan ports also get 6.0 ns of ``clk_core``, so that every endpoint keeps a
 constraint. While shifting, every signal port gets 10.0 ns of the 40 ns shift
-period on each side. The sign-off timing check met every budget with +1.575 ns
-of setup at ss and +0.061 ns of hold at ff (make signoff at 6a8f41f).
+period on each side. The sign-off timing check met every budget with +1.905 ns
+of setup at ss and +0.023 ns of hold at ff (make signoff at 14ade90).
+
+The hold figure is an APB input on the south edge. The worst hold path at ff
+runs from ``apb_pwdata[8]`` to ``u_regfile.wdata_q[8]`` with +0.023 ns in the
+sign-off. Its data path is three cells of 0.139 ns with almost no wire, and
+the capture flop's ``pclk`` branch arrives 0.085 ns after the mean arrival
+from which the port's zero minimum input delay counts (``make worst-paths``,
+which reads +0.042 ns on the same path with the layout tool's timer). The
+late clock branch sets the margin, not the routing. With 23 ps left, the chip
+must keep the APB inputs stable until the block's mean ``pclk`` arrival, as
+the zero minimum delay assumes.
 
 Supplies
 --------
@@ -113,13 +129,13 @@ top metal of sky130, the chip's grid can reach a strap only in line with it,
 that is at its west and east ends, 10.12 um inside the die edge. Each strap
 should be joined at both ends, since the second estimate below assumes that.
 
-Static IR drop on the workload, at 123.2 mW and 1.80 V:
+Static IR drop on the workload, at 121.7 mW and 1.80 V:
 
 ======================================  ===============  ===============  ===========================================
 Feed                                    ``VPWR``         ``VGND``         Run
 ======================================  ===============  ===============  ===========================================
-every met5 strap along its length       0.71 mV, 0.039%  0.68 mV, 0.038%  sign-off ir check, make signoff at 6a8f41f
-met5 strap ends at the west and east    8.33 mV, 0.463%  8.35 mV, 0.464%  ``make ir-edge`` on that layout (estimate)
+every met5 strap along its length       0.71 mV, 0.039%  0.68 mV, 0.038%  sign-off ir check, make signoff at 14ade90
+met5 strap ends at the west and east    8.16 mV, 0.453%  8.09 mV, 0.449%  ``make ir-edge`` in that run (estimate)
 edges only (estimate)
 ======================================  ===============  ===============  ===========================================
 
@@ -148,33 +164,34 @@ the APB registers on the south side.
 
 Insertion delay from the clock port, in ns, as mean (earliest to latest), in
 the functional mode with extracted parasitics, one corner per session of the
-layout tool (``make port-clocks`` on the layout of make signoff at 6a8f41f):
+layout tool (``make port-clocks`` with the script of 006b386, on the layout of
+make signoff at 14ade90):
 
 =======================  =======================  =======================  =======================
 Clock pins               ss, 1.60 V, 100 C        tt, 1.80 V, 25 C         ff, 1.95 V, -40 C
 =======================  =======================  =======================  =======================
-``clk_core``, all flops  2.990 (2.871 to 3.119)   1.643 (1.584 to 1.706)   1.099 (1.056 to 1.144)
-west port registers      3.047 (3.009 to 3.054)   1.684 (1.660 to 1.689)   1.132 (1.109 to 1.136)
-east port registers      2.942 (2.927 to 2.974)   1.626 (1.613 to 1.650)   1.089 (1.082 to 1.109)
-memory ``clk0`` (write)  3.128 (2.920 to 3.350)   1.726 (1.603 to 1.850)   1.154 (1.070 to 1.227)
-memory ``clk1`` (read)   2.994 (2.876 to 3.220)   1.651 (1.589 to 1.787)   1.105 (1.066 to 1.195)
-``pclk``, all flops      2.878 (2.844 to 2.891)   1.605 (1.586 to 1.612)   1.091 (1.072 to 1.095)
-south port registers     2.879 (2.844 to 2.891)   1.605 (1.586 to 1.612)   1.091 (1.072 to 1.095)
+``clk_core``, all flops  2.636 (2.519 to 2.800)   1.448 (1.378 to 1.550)   0.969 (0.915 to 1.039)
+west port registers      2.650 (2.605 to 2.660)   1.448 (1.433 to 1.454)   0.968 (0.959 to 0.972)
+east port registers      2.646 (2.584 to 2.684)   1.454 (1.442 to 1.476)   0.972 (0.965 to 0.986)
+memory ``clk0`` (write)  2.751 (2.580 to 3.053)   1.519 (1.416 to 1.690)   1.014 (0.943 to 1.123)
+memory ``clk1`` (read)   2.630 (2.536 to 2.789)   1.450 (1.386 to 1.546)   0.969 (0.923 to 1.032)
+``pclk``, all flops      2.662 (2.642 to 2.709)   1.463 (1.434 to 1.476)   0.986 (0.958 to 0.996)
+south port registers     2.663 (2.642 to 2.709)   1.463 (1.434 to 1.476)   0.986 (0.958 to 0.996)
 =======================  =======================  =======================  =======================
 
-There are 10,250 ``clk_core`` flops and latches, 85 west and 149 east port
+There are 10,209 ``clk_core`` flops and latches, 44 west and 149 east port
 registers, 1,019 ``pclk`` flops and 905 south port registers (the APB's write
 path reaches most of the register file). The ten memories each have a write
 and a read clock pin. Their skew to the flops is inside the block's own timing
 and needs nothing from the chip.
 
 The sign-off clock check measures the same trees with its own timer. Its mean
-``clk_core`` arrival was 3.050, 1.700 and 1.143 ns at ss, tt and ff, with all
-249 port registers within 0.092 ns of it (at most 0.5). Its mean ``pclk``
-arrival was 2.967, 1.676 and 1.139 ns, with all 905 port registers within
-0.021 ns (at most 0.6). These means are up to 0.09 ns later than the layout
+``clk_core`` arrival was 2.686, 1.501 and 1.011 ns at ss, tt and ff, with all
+208 port registers within 0.108 ns of it (at most 0.5). Its mean ``pclk``
+arrival was 2.733, 1.522 and 1.026 ns, with all 905 port registers within
+0.095 ns (at most 0.6). These means are up to 0.07 ns later than the layout
 tool's, which is small against the budgets. The worst clock slew at tt was
-111 ps (at most 150). All of these come from make signoff at 6a8f41f.
+119 ps (at most 150). All of these come from make signoff at 14ade90.
 
 ``pclk`` (50 MHz) is asynchronous to ``clk_core``, and every crossing between
 them goes through a synchronizer or is held stable behind one. The chip needs
@@ -223,7 +240,7 @@ What was simulated:
   access. No control output (``seg_ready``, ``blk_valid``, ``blk_first``,
   ``blk_last``, ``blk_abort``, ``blk_clear``, ``apb_pready``,
   ``apb_pslverr``, ``irq``) was unknown, or high where it must be low, over
-  1,760 ``clk_core`` and 1,173 ``pclk`` cycles (make signoff at 6a8f41f).
+  1,760 ``clk_core`` and 1,173 ``pclk`` cycles (make signoff at 14ade90).
   ``blk_data`` is unknown while ``blk_valid`` is low.
 * The accesses after each reset are bench cases. ``core_reset`` offers a word
   and a segment header in the first cycle after a core reset in mid-traffic
@@ -231,7 +248,7 @@ What was simulated:
   ID in the first ``pclk`` cycle after release and resets in each cycle of a
   counter read. ``both_resets`` covers the two together. The sign-off ran
   these on the RTL and, from three random start states and all ones, on the
-  synthesized and final netlists (make signoff at 6a8f41f).
+  synthesized and final netlists (make signoff at 14ade90).
 
 Scan
 ----
@@ -246,47 +263,111 @@ the functional mode both are held low.
 =====  ===============  ================  =====  =================================
 Chain  Input            Output            Flops  Clocks along the chain
 =====  ===============  ================  =====  =================================
-0      ``scan_in[0]``   ``scan_out[0]``   1,408  1,019 ``pclk``, lockup latch, 389
+0      ``scan_in[0]``   ``scan_out[0]``   1,403  1,019 ``pclk``, lockup latch, 384
                                                  ``clk_core``
-1      ``scan_in[1]``   ``scan_out[1]``   1,408  ``clk_core``
-2      ``scan_in[2]``   ``scan_out[2]``   1,408  ``clk_core``
-3      ``scan_in[3]``   ``scan_out[3]``   1,409  ``clk_core``
-4      ``scan_in[4]``   ``scan_out[4]``   1,409  ``clk_core``
-5      ``scan_in[5]``   ``scan_out[5]``   1,409  ``clk_core``
-6      ``scan_in[6]``   ``scan_out[6]``   1,409  ``clk_core``
-7      ``scan_in[7]``   ``scan_out[7]``   1,409  ``clk_core``
+1      ``scan_in[1]``   ``scan_out[1]``   1,403  ``clk_core``
+2      ``scan_in[2]``   ``scan_out[2]``   1,403  ``clk_core``
+3      ``scan_in[3]``   ``scan_out[3]``   1,403  ``clk_core``
+4      ``scan_in[4]``   ``scan_out[4]``   1,404  ``clk_core``
+5      ``scan_in[5]``   ``scan_out[5]``   1,404  ``clk_core``
+6      ``scan_in[6]``   ``scan_out[6]``   1,404  ``clk_core``
+7      ``scan_in[7]``   ``scan_out[7]``   1,404  ``clk_core``
 =====  ===============  ================  =====  =================================
 
-The chains hold all 11,269 flops (``place/chains.txt`` of the final layout).
+The chains hold all 11,228 flops (``place/chains.txt`` of the final layout).
 Chain 0 starts on the ``pclk`` flops and passes to ``clk_core`` through one
 lockup latch (``scan_lockup_0``, a ``sky130_fd_sc_hd__dlxtn_1`` that is open
 while ``pclk`` is low), so that the one step between the trees keeps its hold
-time. The shift simulation (``make scan-shift``) shifted 2,882 bits through
+time. The shift simulation (``make scan-shift``) shifted 2,872 bits through
 all eight chains of the final netlist with no wrong bit and no unknown, and
-the sign-off timed the shift mode with +11.859 ns of setup at ss and
-+0.061 ns of hold at ff (both make signoff at 6a8f41f).
+the sign-off timed the shift mode with +13.005 ns of setup at ss and
++0.023 ns of hold at ff, the latter on the same ``apb_pwdata[8]`` path as in
+the functional mode (both make signoff at 14ade90).
 
 Power
 -----
 
 Power on the sustained workload (bench run ``workload``, 88.2 us) at tt,
 1.80 V, 25 C, from the sign-off power check with the run's activity, make
-signoff at 6a8f41f:
+signoff at 14ade90:
 
 ==========================  ========  =============================================
 Part                        mW        Note
 ==========================  ========  =============================================
 Memories                    78.9      estimate: 2.9 mW each from their Liberty plus
                                       5 mW each, the specification's estimate
-Clock trees                 15.1
-Other cells                 29.1      internal and switching, without glitches
+Clock trees                 14.3
+Other cells                 28.5      internal and switching, without glitches
 Leakage                     0.1
-Total                       123.2     estimate, since the memories are; about 68 mA
+Total                       121.7     estimate, since the memories are; about 68 mA
                                       a rail
 ==========================  ========  =============================================
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
+
+Views
+-----
+
+``make views`` writes the views that the chip's flow reads into
+``build/flow/views/``, from the final layout, and checks each of them.
+``make signoff`` runs it too. The timing models and parasitics are written
+for the corners ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+
+=============  ==============================  ================================================
+View           Files                           What its check compares
+=============  ==============================  ================================================
+Layout         ``lungfish_ura.gds``            Top cell and its size against the final DEF, and
+                                               no cell of the withdrawn 512x32 memory
+LEF abstract   ``lungfish_ura.lef``            Die size and every signal pin's name, layer,
+                                               side and shape against the final DEF, ``VPWR``
+                                               and ``VGND`` as the met5 straps, and blockages
+                                               on met1 to met4
+Timing models  ``lungfish_ura_<corner>.lib``,  Setup at ``seg_data[0]``, ``seg_valid`` and
+               functional mode, one a corner   ``blk_credit`` and clock to output at
+                                               ``seg_ready``, ``blk_valid`` and
+                                               ``blk_data[127]``, rise and fall, against static
+                                               timing of the final netlist with the hand-off
+                                               constraints. Each must agree within 20 ps or 2%.
+Netlists       ``lungfish_ura.v``, and         No check of their own. Both are written from the
+               ``lungfish_ura_power.v`` with   final database, as the final netlist is.
+               supply pins and tap cells
+Parasitics     ``lungfish_ura_<corner>.spef``  No check of their own. They are copies of the
+                                               flow's, which the model and constraint checks
+                                               read.
+Constraints    ``lungfish_ura_func.sdc``,      Worst setup and hold slack of the final netlist
+               ``lungfish_ura_shift.sdc``      with these and with the flow's constraints, in
+                                               each mode at each corner
+=============  ==============================  ================================================
+
+The models are written from the functional constraints without the clock
+ports' driving cells, so the clocks arrive ideal at the ports and the chip's
+tree adds its own insertion delay (see `Clocks`_). The hand-off constraints
+are plain SDC written by the timer.
+
+Every view check passed in make signoff at 14ade90:
+
+=============  ==========================================================================
+View           Result
+=============  ==========================================================================
+Layout         One top cell, ``lungfish_ura``, of 2620.16 x 2167.84 um with 400 cells,
+               none of them the withdrawn memory
+LEF abstract   Agrees with the final DEF at 2620.16 x 2167.84 um and on all 295 signal
+               pins
+Timing models  12 of 12 figures within the limit at each corner. Setup agrees within
+               0.1 ps, and the largest difference is 46 ps on the rising
+               clock-to-output of ``seg_ready`` at ss (1.1% of 4.05 ns).
+Constraints    The same worst slack as the flow's constraints in both modes at all
+               three corners (in the functional mode, +1.878 ns of setup at ss and
+               +0.052 ns of hold at ff in the layout tool's timing)
+=============  ==========================================================================
+
+Each check also has a fault in the sign-off configuration that damages its
+view and must make the check fail. In make signoff at 14ade90 the four view
+faults ran before the views were built, so they proved nothing there. A
+faults-only run of the sign-off command on the same build, with the views in
+place and the configuration of 006b386, saw each of the four checks fail on
+its fault.
 
 Results
 -------
@@ -296,12 +377,11 @@ Two results are asked of the block besides its sign-off.
 ======================================  =================  ========  ===============================================
 Result                                  Limit              Measured  Run
 ======================================  =================  ========  ===============================================
-Contention-free block latency           at most 11 cycles  9 cycles  bench run ``workload`` of ``make bench`` at
-                                                                     e35ab6b (RTL of b058b43), and the sign-off goal
-                                                                     ``block_latency_max_cycles`` of make signoff
-                                                                     at 6a8f41f
+Contention-free block latency           at most 11 cycles  9 cycles  bench run ``workload`` and the goal
+                                                                     ``block_latency_max_cycles`` of the sign-off,
+                                                                     make signoff at 14ade90
 Withdrawn 512x32 memory in the final    none               none      ``scripts/check_withdrawn_macro.py`` (since
-netlist or GDS                                                       6f8009e) in make signoff at 6a8f41f
+netlist or GDS                                                       6f8009e) in make signoff at 14ade90
 ======================================  =================  ========  ===============================================
 
 The latency of a cipher block counts from the input cycle of the word that
@@ -314,26 +394,25 @@ in every cycle on 16 channels, with DES and AES flows, reordering, key changes
 and back-to-back segments, and took 1,000 words per 1,000 cycles. Of its 519
 contention-free cipher blocks the worst took 9 cycles (flow 39, segment 926,
 word in cycle 4,004, beat in cycle 4,013), against 8 in the plan's pipeline.
-The sign-off's bench run gave the same figure (goal
-``block_latency_max_cycles``, 9), and its gate-level runs of the case passed.
+These come from the sign-off's own bench run of the case, whose gate-level
+runs on the synthesized and final netlists passed as well.
 
 The withdrawn 512x32 memory is taken out of the kit's copy before synthesis.
 The check reads each netlist as text and each GDS through KLayout's cell list,
 and fails on any name that contains ``sky130_sram_2kbyte_1rw1r_32x512_8`` or
 on a file that it cannot read. CI runs it on the synthesized and placed
 netlists (``withdrawn_netlist.ok``), and ``make signoff`` on the final netlist
-and GDS (``withdrawn_final.ok``). At 6a8f41f the sign-off run found no
-reference in the final netlist or GDS, and neither did a second run of the
-script on the same two files for these notes.
+and GDS (``withdrawn_final.ok``). At 14ade90 the run found no reference in
+the final netlist or GDS, and the check of the hand-off GDS found no cell of
+that memory either (see `Views`_).
 
 What was not checked
 --------------------
 
 * Minimum metal density. The flow inserts no metal fill. The kit's density
   deck, which the sign-off runs on the block's GDS, bounds each metal only from
-  above over the whole die and passed (a trial run of the drc check with the
-  density rules at 6a8f41f, 25 minutes), so the chip's fill must cover the
-  block's area.
+  above over the whole die and passed (the drc check of make signoff at
+  14ade90), so the chip's fill must cover the block's area.
 * The inside of the memories. DRC and LVS take the kit's memories as black
   boxes and check only their edges and the wires to them.
 * Memory timing at ss and ff. The kit gives the memories a typical timing view
@@ -360,9 +439,20 @@ Port skew, clock slew                 ``make signoff``: the clocks check in the 
 Reset check, scan shift               ``make reset-check``, ``make scan-shift``
 Chains                                ``make place``: build/flow/place/chains.txt
 Power                                 ``make signoff``: the power check in the sign-off report
-Block latency                         ``make bench``: build/bench/workload.log
+Block latency                         ``make signoff``: bench run ``workload`` in the sign-off report
+Worst hold path                       ``make worst-paths``: build/flow/checks/worst_paths_MODE_CORNER.txt
+Views and their checks                ``make views``: build/flow/views/ and its checks/ folder
 Withdrawn memory                      ``make signoff``: build/flow/checks/withdrawn_final.ok
 ====================================  =============================================================
+
+In make signoff at 14ade90 the sign-off command failed at its faults check
+alone. The four faults of the views ran before ``make signoff`` built the
+views, and the scan fault expected a message that the chain trace no longer
+prints. The port clock script stopped there on a hold-repair delay cell that
+it took for a register (``input11682``). All three were fixed at 006b386. The
+insertion delays in `Clocks`_ come from ``make port-clocks`` with that fixed
+script on the unchanged layout of the run, and every other figure of these
+notes comes from the run itself.
 
 ``make ir-edge`` takes the per-instance power table of a sign-off run
 (``IR_POWER``, by default that of the last ``make signoff`` in the same

@@ -19,6 +19,8 @@ routed, FLOWS 48, sign-off  caa5ec3  GDS               +1.532  0.000  +0.038  1 
 routed, FLOWS 48            dba0e69  GDS               +1.506  0.000  +0.041  1          n/a    5.580
 sign-off, RTL freeze        b058b43  GDS               +1.575  0.000  +0.061  1          0      5.580
 make signoff, clean clone   6a8f41f  GDS               +1.575  0.000  +0.061  1          0      5.580
+make signoff, clean clone   14ade90  GDS               +1.905  0.000  +0.023  2          0      5.580
+release 1.0, clean clone    006b386  GDS               +1.905  0.000  +0.023  2          0      5.580
 ==========================  =======  ================  ======  =====  ======  =========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out
@@ -42,5 +44,7 @@ Records:
   fence trials, and the worst paths of the signed-off layout.
 * unused_logic.rst: the skid buffer and the reader's segment length taken
   out, with coverage, mutants and cells before and after.
+* release_1_0.rst: the release run, its figures before and after, the worst
+  paths and the report lines by class.
 * signoff.csv: the sign-off figures that the record check holds later runs
-  to, written by ``make signoff SIGNOFF_ARGS=--record`` at b058b43.
+  to, written by ``make signoff SIGNOFF_ARGS=--record`` at 14ade90.

@@ -12,7 +12,7 @@ plan is withdrawn from the kit and is not used.
 
 ![Routed layout: macros in grey, cells coloured by unit](doc/figures/placement.png)
 
-Cells of the routed layout at b058b43 by unit (drawn by
+Cells of the routed layout of release 1.0 by unit (drawn by
 `scripts/layout_picture.py`): tracker green, intake red, descriptors blue,
 payload orange, reader purple, aligner cyan, key sequencer magenta, east lime,
 register file brown, counters teal. The eight payload banks stand in two rows
@@ -22,52 +22,53 @@ residual memory (east) in it.
 ![Routed layout: flops coloured by clock domain](doc/figures/clock_domains.png)
 
 The same layout by clock domain (`scripts/layout_picture.py --clocks`):
-`clk_core` flops blue (10,250), `pclk` flops red (1,020), other cells light
+`clk_core` flops blue (10,209), `pclk` flops red (1,020), other cells light
 grey. The `pclk` registers sit beside their `clk_core` copies, west of the
 aligner, and only the APB port registers are drawn towards the APB pins in
 the south-west (runs/apb_side_placement.rst).
 
-The block is signed off at its targets. `make signoff` on a clean clone of
-the frozen RTL (b058b43) rebuilt it to GDS, and the sign-off command gave
-SIGNOFF PASS over both modes at ss, tt and ff; its scan shift check then
-failed on a gap of its own chain trace (the clock tree's `bufinv` cells),
-fixed at 7a2214a. `make signoff` on a clean clone at 6a8f41f then passed end
-to end in 31 minutes: SIGNOFF PASS with 30 checks, the record check against
-runs/signoff.csv among them, and every project check. What stays open is
-listed at the end and in `signoff/pending`.
+## Release 1.0
+
+Release 1.0 is commit 006b386. On a clean clone at that commit,
+`make signoff SIGNOFF_ARGS=--release` rebuilt the block from synthesis to
+GDS, built the hand-off views, ran the sign-off command with the release
+bars (SIGNOFF PASS, 31 checks with the release bars) and then every project check of the block and its views.
+The record is runs/release_1_0.rst, with the report lines by class. What
+stays open is listed at the end; `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean clone at commit b058b43 (the RTL
-freeze; later commits change only documents, bench cases and check scripts,
-and `make signoff` at 6a8f41f gave the same figures), and from the CI run of
-`.ci/run` on a clean clone at b519105, unless the row names another run. The
-sign-off command's report lines are kept in runs/signoff_b058b43.rst.
+Figures come from the release run at 006b386 (make signoff with the release
+bars on a clean clone), unless the row names another run. `make signoff` on a
+clean clone at 14ade90, with the same RTL and layout scripts, gave the same
+layout and figures. The sign-off command's report lines are kept in
+runs/release_1_0.rst.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Input rate, sustained workload | at least 1,000 words per 1,000 cycles | 1,000 | bench `workload` | met |
-| Contention-free block latency | at most 11 cycles | 9 | bench `workload` | met |
+| Input rate, sustained workload | at least 1,000 words per 1,000 cycles | 1,000 | bench `workload`, sign-off goal | met |
+| Block latency, sustained run: from the input cycle of the word that completes a cipher block of an in-sequence segment to that block's `blk_valid`, without contention | at most 11 cycles | 9 cycles, the worst of the run's contention-free cipher blocks | bench `workload`, sign-off goal `block_latency_max_cycles` | met |
 | Short-segment rate (R10) | 1,000 words per 1,000 cycles | 1,000 | bench `short` | met |
-| Cells | about 36,000 (FLOWS 40 to 64 to come nearest); the sign-off size check's ceiling is set at 72,000, twice the plan, since synthesis settings alone move the count by half | 36,356 at FLOWS 48 | synthesis, runs/unused_logic.rst | met |
-| Setup at ss, 1.60 V, 100 C, global placement | within 5% of the period (-0.67 ns) | -0.080 ns | CI at b519105 | met |
-| Setup and hold, routed, both modes, every corner | no negative slack | setup +1.575 ns at ss, hold +0.061 ns at ff | sign-off slack | met |
-| Payload read path (R14) | positive slack | +2.40 ns placed; part of the routed slack check | CI, sign-off slack | met (typical-only memory view: estimate) |
+| Cells | about 36,000 (FLOWS 40 to 64 to come nearest); the sign-off size check's ceiling is set at 72,000, twice the plan, since synthesis settings alone move the count by half | 36,336 at FLOWS 48 (buffers and ties aside) | sign-off size | met |
+| Setup at ss, 1.60 V, 100 C, after placement | within 5% of the period (-0.67 ns) | +1.033 ns | CI at 14ade90 | met |
+| Setup and hold, routed, both modes, every corner | no negative slack | setup +1.905 ns at ss (residual memory `dout1` to the key sequencer), hold +0.023 ns at ff (`apb_pwdata[8]` to its register, set by the pclk branch) | sign-off slack | met |
+| Payload read path (R14) | positive slack, 10.9 ns budget | +2.560 ns at ss, 10.77 ns used (flow's extraction) | `make worst-paths` | met (typical-only memory view: estimate) |
 | Slew, capacitance, fanout | Liberty and SDC limits | all pass | sign-off electrical | met |
-| Clock trees | port registers within 0.5 ns of the mean arrival | within 0.092 ns (clk_core) and 0.021 ns (pclk) at ss; flops' insertion spread 0.248 ns | sign-off clocks, `make clock-report` | met |
-| Utilization and aspect | 45%, aspect at most 1.3 | 45.4% placed, 46.1% routed; core aspect 1.21 | floorplan check, sign-off placement | met |
-| Scan chains | 8, balanced within 10% | 8 chains of 1,408 to 1,409 flops (0.1%), shift simulation clean | floorplan check, `make scan-shift` | met |
+| Clock trees | port registers within 0.5 ns of the mean arrival | within 0.108 ns (clk_core) and 0.095 ns (pclk) at ss; clock slew 119 ps at tt (at most 150); flops' insertion spread 0.281 ns at ss | sign-off clocks, `make clock-report` | met |
+| Utilization and aspect | 45%, aspect at most 1.3 | 45.3% placed, 45.9% routed; core aspect 1.21; die 5,680,088 um2 (goal at most 5,680,100) | floorplan check, sign-off placement and goals | met |
+| Scan chains | 8, balanced within 10% | 8 chains of 1,403 to 1,404 flops (0.1%), shift simulation clean over 2,872 shifts | floorplan check, `make scan-shift` | met |
 | No unknown control output after reset | none | no X on 9 control outputs over 1,760 clk_core and 1,173 pclk cycles, both resets and each alone | `make reset-check` | met |
 | Routing | signals met1 to met4, grid met4/met5, no violation | 0 router violations, 0 antenna violations, nothing but the grid above met4 | sign-off routing, antenna | met |
-| Static IR drop | within 3% per rail | 0.039% on VPWR and VGND, fed over the met5 straps, which are the block's supply pins | sign-off ir | met |
-| Power | reported | 123.2 mW on the workload, 78.9 mW of it the memories' estimate | sign-off power | reported |
-| DRC and LVS | clean | no DRC marker, no LVS fault (memories not checked inside) | sign-off drc, lvs | met |
+| Static IR drop | within 3% per rail | 0.039% (VPWR) and 0.038% (VGND), fed over the met5 straps, which are the block's supply pins; 0.45% estimated with the straps fed only at their ends | sign-off ir, `make ir-edge` | met |
+| Power | reported | 121.7 mW on the workload, 78.9 mW of it the memories' estimate | sign-off power | reported |
+| DRC and LVS | clean | no DRC marker (236 rules and the density rules), no LVS fault (memories not checked inside) | sign-off drc, lvs | met |
 | Equivalence | placed and final netlists equal to the RTL | proved | CI, sign-off equiv and rtl | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 control | 27 of 30, 19 of 20 | sign-off mutants at 441d594 | met |
-| Coverage | 90% lines and branches | 100% lines, 98.9% branches | sign-off coverage at 441d594 | met |
-| Withdrawn 512x32 macro | absent from netlist and GDS | absent | `scripts/check_withdrawn_macro.py` | met |
-| Hand-off views | routed GDS, netlist, LEF abstract, timing model of the east and west ports | all built, each passes its own check; models within 25 ps of static timing | `make views` on the layout of 6a8f41f | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at b058b43 | `make signoff` | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 control | 27 of 30, 19 of 20 | sign-off mutants | met |
+| Coverage | 90% lines and branches | 100% lines, 98.9% branches | sign-off coverage | met |
+| No reference to `sky130_sram_2kbyte_1rw1r_32x512_8` | none in netlist or GDS | none in the synthesized, placed and final netlists (read as text) or in the final GDS (cell names through KLayout) | `scripts/check_withdrawn_macro.py`, `scripts/check_gds.py` on the hand-off GDS | met |
+| Hand-off views | routed GDS, netlist, LEF abstract, timing model of the east and west ports | all built, each passes its own check; the models' arcs within 47 ps (1.1%) of static timing | `make views` | met |
+| Own checks seen to fail | each project check fails on a bad input | 12 of 12 faults caught (scan shift, reset check, floorplan, clock report, withdrawn memory, four view checks) | sign-off faults | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the release bars | `make signoff SIGNOFF_ARGS=--release` at 006b386 | met |
 
 ## Documents
 
@@ -98,7 +99,7 @@ command on it, then the project's own checks: the clock tree report at every
 corner and mode, the floorplan and scan check, the withdrawn-memory check of
 the final netlist and GDS, the scan shift simulation through all eight chains
 and the four-state reset check, and it builds and checks the hand-off views.
-It took 31 minutes at 6a8f41f, before the views were added.
+It took 28 minutes at 14ade90.
 
 The sign-off command's faults check puts each case of `tests/cases/` (a
 damaged netlist, DEF or GDS, or a constraint that the layout misses) into a
@@ -115,6 +116,9 @@ Other targets:
 | `make gds` | clock trees, routing, final views and the merged GDS |
 | `make views` | the hand-off views below, each with its own check (`make views-check` checks them alone) |
 | `make clock-report` | insertion, spread and slew of both clock trees at every corner and mode |
+| `make worst-paths` | worst setup at ss and hold at ff per mode, with the payload read and the port paths against their budgets |
+| `make port-clocks`, `make pin-table` | clock insertion at the port registers and memory clock pins per corner, and the pins by side |
+| `make ir-edge` | static IR drop with the met5 straps fed only at their ends, from the last sign-off run's power (an estimate) |
 | `make scan-shift`, `make reset-check` | the two gate-level simulations of the final netlist |
 | `make bench`, `make bench-sim` | every bench run, two-state and four-state |
 | `make model` | the two Murphi models of reorder and release (outside CI) |
@@ -163,7 +167,28 @@ which one runs each step are listed in [tools/README.rst](tools/README.rst).
   inside them. Metal density is judged by the kit's density deck, which
   bounds each metal from above over the whole die and has no minimum and no
   windows, so minimum density is left to the chip's fill.
-- Hold at the fast corner has 61 ps to spare, the least of any margin.
+- Hold at the fast corner has 23 ps to spare (61 ps before the skid buffer
+  was removed), on `apb_pwdata[8]` into its register. The data path is three
+  cells, and the capture flop's pclk leaf arrives late against the mean
+  arrival that the port's zero minimum input delay is measured from, so the
+  clock branch sets it, not routing. No ECO was run to widen it.
+- Survivor 18 (unreset first stage of the enable synchronizer) can show at
+  a port in principle: if ENABLE is cleared within a core cycle of the core
+  reset's release, BUSY stays high a few cycles longer. The specification
+  leaves that case to the clocks' phase, so no bench case holds it.
+- The clock report fails only on a clock-path slew limit, and the
+  constraints set none, so the sign-off command's clocks check (150 ps at tt)
+  is what judges the tree's slew.
+- The strap-end IR estimate comes from the layout tool's solver, which read
+  about 3.7 times the sign-off figure with the same full feed, so it is an
+  upper estimate of the effect of the feed.
+- The hand-off SDC is compared with the flow's constraints with all three
+  corners loaded at once. Read one corner at a time, the flow's port budgets
+  can take another reference register, and the two differ by up to 6.4 ps.
+- The Liberty models give no arcs for `scan_en`, `test_mode` and the unread
+  APB inputs, and the model writer drops the crossing constraints between
+  the two clocks. Only the clk_core ports named in the table are compared
+  with static timing.
 - The IR figure is for this block alone, fed at its met5 straps. The chip's
   own drop to those straps comes on top.
 - Mutants that survive, within the bars, are argued in the design review
@@ -184,8 +209,8 @@ which one runs each step are listed in [tools/README.rst](tools/README.rst).
   assertion on it fails every bench run in which it rises. In the intake,
   the landing register's hold arm is never taken, since in every run a word
   moves on in the cycle after it lands. The zero arms of the per-flow read
-  guards are not reached, since the
-  intake refuses flow indices past the last flow.
+  guards are not reached, since the intake refuses flow indices past the
+  last flow.
 - The reset check judges the beat fields only with `blk_valid` and
   `apb_prdata` only on a completed read, which is our reading of the
   specification; `blk_data` is X while idle.
