@@ -92,7 +92,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, then synthesis, floorplan and global placement with the flow's own
 checks, the equivalence check of the placed netlist against the RTL, the
 early sign-off on the placed DEF, the floorplan and scan check, and the check
-that the withdrawn memory is in no netlist. It took 6.5 minutes at b519105.
+that the withdrawn memory is in no netlist. It took 6.0 minutes at b3239cc.
 
 `make signoff` rebuilds the block from synthesis to GDS and runs the sign-off
 command on it, then the project's own checks: the clock tree report at every
