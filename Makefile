@@ -6,8 +6,23 @@ include tools/tools.mk
 BUILD = build/flow
 PYTHON_EXE ?= python3
 KIT_DIR = $(BUILD)/kit
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+
+# Release 1.1 is an ECO on the routed database of release 1.0. With ECO=1 the
+# targets below work in its own build folder, on a patched copy of the RTL and
+# bench, and with its own sign-off configuration.
+RELEASE_1_0 = build/flow
+ECO_PATCH = eco/release_1_1.patch
+ifdef ECO
+BUILD = build/eco
+KIT_DIR = $(RELEASE_1_0)/kit
+ECO_SOURCE = $(BUILD)/src
+RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
+endif
 ifndef RTL_FILES
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(DESIGN_FILES)
 endif
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 KIT_VIEWS = $(KIT_DIR)/sram/macros.txt \
@@ -28,7 +43,7 @@ FINAL = $(BUILD)/final/$(DESIGN_NAME)
 FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
 FINAL_GDS = $(FINAL).gds
 
-.PHONY: setup synth floorplan place timing-place ci-flow ci function bench model \
+.PHONY: eco eco-source function-eco setup synth floorplan place timing-place ci-flow ci function bench model \
   cts route final gds clock-report worst-paths pin-table port-clocks ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
@@ -65,9 +80,9 @@ define run_stage
 endef
 
 # kit copy without the withdrawn memory
-$(BUILD)/signatures/setup.sha: flow/setup_kit.sh FORCE
+$(dir $(KIT_DIR))signatures/setup.sha: flow/setup_kit.sh FORCE
 	$(sign)
-$(KIT_VIEWS) &: $(BUILD)/signatures/setup.sha
+$(KIT_VIEWS) &: $(dir $(KIT_DIR))signatures/setup.sha
 	flow/setup_kit.sh $(KIT_DIR)
 
 # synthesis
@@ -147,12 +162,38 @@ $(CTS_DB): $(BUILD)/signatures/cts.sha
 	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) PLACE_DB=$(PLACE_DB) $(LAYOUT) flow/cts.tcl)
 	@grep '^cts ' $(@D)/log.txt
 
+ifndef ECO
 # global routing, antennas and detailed routing
 $(BUILD)/signatures/route.sha: $(CTS_DB) flow/config.mk flow/kit.tcl flow/route.tcl $(CONSTRAINTS) FORCE
 	$(sign)
 $(ROUTE_DB): $(BUILD)/signatures/route.sha
 	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) CTS_DB=$(CTS_DB) $(LAYOUT) flow/route.tcl)
 	@grep '^global route \|Number of violations\|Found .* violations' $(@D)/log.txt | tail -8
+else
+# Release 1.1: the patched copy of the RTL and bench, and the ECO on release
+# 1.0's final database in place of the stages up to routing
+BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+$(BUILD)/signatures/eco_source.sha: $(ECO_PATCH) design.json scripts/eco_source.py $(DESIGN_FILES) $(BENCH_SOURCES) FORCE
+	$(sign)
+$(RTL_FILES) $(ECO_SOURCE)/design.json &: $(BUILD)/signatures/eco_source.sha
+	python3 scripts/eco_source.py $(ECO_PATCH) $(ECO_SOURCE)
+
+START_DB = $(RELEASE_1_0)/final/$(DESIGN_NAME).odb
+$(START_DB) $(RELEASE_1_0)/place/chains.txt: FORCE
+	$(MAKE) --no-print-directory ECO= $@
+
+$(BUILD)/signatures/eco.sha: $(START_DB) eco/eco.tcl flow/config.mk flow/kit.tcl $(CONSTRAINTS) FORCE
+	$(sign)
+$(ROUTE_DB): $(BUILD)/signatures/eco.sha
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) START_DB=$(START_DB) $(LAYOUT) eco/eco.tcl)
+	@grep '^eco: \|Number of violations' $(@D)/log.txt
+
+# The ECO keeps every scan flop in its chain, so the chain record is 1.0's.
+$(BUILD)/place/chains.txt: $(RELEASE_1_0)/place/chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+scan-shift: $(BUILD)/place/chains.txt
+endif
 
 # fill, layer check, final views, parasitics of each corner and their timing
 $(BUILD)/signatures/final.sha: $(ROUTE_DB) flow/kit.tcl flow/final.tcl $(CONSTRAINTS) FORCE
@@ -302,7 +343,7 @@ $(BUILD)/checks/port_clocks.ok: $(BUILD)/signatures/port_clocks.sha
 # Static IR drop with the met5 straps fed only at their ends, an estimate for
 # the chip's grid. It takes the workload power of each instance from a sign-off
 # run's power table; IR_POWER names another run's.
-IR_POWER ?= build/signoff/$(DESIGN_NAME)/power/instances.tsv
+IR_POWER ?= build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))/power/instances.tsv
 MEMORY_POWER_ESTIMATE_MW = 5
 ir-edge: $(FINAL).odb scripts/ir_edge.tcl
 	@rm -rf $(BUILD)/checks/ir_edge
@@ -325,21 +366,39 @@ reset-check:
 # Whole sign-off: the flow from synthesis to GDS, the sign-off command, then
 # the project's own checks. Every part runs, and any failure fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# Release 1.0 is signed off first, then the ECO of release 1.1 is built on its
+# database and signed off with its own configuration. The ECO leaves the
+# floorplan as it was, which its frozen check holds, so the floorplan check
+# runs on release 1.0 only.
 OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/worst_paths.ok $(BUILD)/checks/port_clocks.ok \
-  $(BUILD)/checks/pins.txt $(BUILD)/checks/floorplan.ok $(BUILD)/checks/withdrawn_final.ok \
+  $(BUILD)/checks/pins.txt $(if $(ECO),,$(BUILD)/checks/floorplan.ok) $(BUILD)/checks/withdrawn_final.ok \
   scan-shift reset-check views ir-edge
-signoff: $(FINAL_GDS) $(VIEWS)
+signoff: $(FINAL_GDS) $(VIEWS) $(if $(ECO),$(ECO_SOURCE)/design.json)
 	@status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
-	done; exit $$status
+	done; \
+	$(if $(ECO),,$(MAKE) --no-print-directory ECO=1 signoff || status=1;) \
+	exit $$status
 
-# landing checks: the function checks of the sign-off command, then the flow
+# release 1.1: the ECO's final database and GDS
+eco:
+	$(MAKE) --no-print-directory ECO=1 gds
+
+eco-source:
+	$(MAKE) --no-print-directory ECO=1 build/eco/src/design.json
+
+# landing checks: the function checks of the sign-off command on both
+# releases, then the flow
 ci: function ci-flow
 
 function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+	$(MAKE) --no-print-directory ECO=1 function-eco
+
+function-eco: $(ECO_SOURCE)/design.json
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out build/signoff-function-eco
 
 # every bench run in the simulator, for work on the RTL
 BENCH_DIR = build/bench

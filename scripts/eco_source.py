@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+"""Copy the design and bench named in design.json, apply an ECO patch to the
+copy, and write the copy's design.json with the copied paths."""
+import argparse
+import json
+import pathlib
+import shutil
+import subprocess
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("patch")
+parser.add_argument("dest")
+args = parser.parse_args()
+
+design = json.loads(pathlib.Path("design.json").read_text())
+dest = pathlib.Path(args.dest)
+if dest.exists():
+    shutil.rmtree(dest)
+dest.mkdir(parents=True)
+
+# files of the design, the bench and its data
+files = design["files"] + design["bench"]["files"] + design["bench"].get("data", [])
+for name in files:
+    target = dest / name
+    target.parent.mkdir(parents=True, exist_ok=True)
+    shutil.copy2(name, target)
+
+result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch", "-d", str(dest),
+                         "-i", str(pathlib.Path(args.patch).resolve())],
+                        capture_output=True, text=True)
+print(result.stdout, end="")
+if result.returncode != 0:
+    print(result.stderr, end="")
+    sys.exit(f"eco source: {args.patch} does not apply to the copy")
+
+# A patched file that design.json does not list would be left out of every check.
+patched = [line.split(maxsplit=2)[2] for line in result.stdout.splitlines() if line.startswith("patching file")]
+unlisted = [name for name in patched if name not in files]
+if unlisted:
+    sys.exit(f"eco source: the patch changes files that design.json does not list: {', '.join(unlisted)}")
+
+# The sign-off command reads the paths of design.json from the project's root.
+def moved(name):
+    return str(dest / name)
+
+design["files"] = [moved(name) for name in design["files"]]
+design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
+design["bench"]["data"] = [moved(name) for name in design["bench"].get("data", [])]
+if design.get("model"):
+    design["model"] = moved(design["model"])
+(dest / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+print(f"eco source: {len(files)} files copied to {dest}, {len(patched)} patched")
