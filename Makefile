@@ -43,7 +43,7 @@ FINAL = $(BUILD)/final/$(DESIGN_NAME)
 FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
 FINAL_GDS = $(FINAL).gds
 
-.PHONY: eco eco-source function-eco setup synth floorplan place timing-place ci-flow ci function bench model \
+.PHONY: eco eco-source eco-endpoints function-eco setup synth floorplan place timing-place ci-flow ci function bench model \
   cts route final gds clock-report worst-paths pin-table port-clocks ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
@@ -193,6 +193,18 @@ $(BUILD)/place/chains.txt: $(RELEASE_1_0)/place/chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 scan-shift: $(BUILD)/place/chains.txt
+
+# slack at the registers that the ECO changed or feeds anew, in both releases
+eco-endpoints: $(FINAL_VIEWS)
+	@mkdir -p $(BUILD)/checks
+	@rm -f $(BUILD)/checks/eco_endpoints_*.txt
+	@for release in $(RELEASE_1_0) $(BUILD); do for corner in $(WORST_PATH_CORNERS); do \
+	  report=$(BUILD)/checks/eco_endpoints_$$(basename $$release).txt; \
+	  DB=$$release/final/$(DESIGN_NAME).odb MODE=func CORNER=$$corner SPEF=$$release/final/$(DESIGN_NAME)_$$corner.spef \
+	    REPORT=$$report $(LAYOUT) scripts/eco_endpoints.tcl > $(BUILD)/checks/eco_endpoints.log 2>&1 \
+	    || { tail -5 $(BUILD)/checks/eco_endpoints.log; exit 1; }; \
+	done; done
+	@for report in $(BUILD)/checks/eco_endpoints_*.txt; do echo "$$report"; cat $$report; done
 endif
 
 # fill, layer check, final views, parasitics of each corner and their timing
