@@ -149,7 +149,7 @@ $(BUILD)/signatures/early.sha: $(PLACED_DEF) $(CONSTRAINTS) design.json $(wildca
 	$(sign)
 $(BUILD)/checks/early.ok: $(BUILD)/signatures/early.sha
 	@mkdir -p $(@D)
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --early $(PLACED_DEF) --out $(BUILD)/early
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -D sources=signoff/no_layout.toml --early $(PLACED_DEF) --out $(BUILD)/early
 	@touch $@
 
 # The stages from the clock tree on run on more threads; CI stops before them.
@@ -356,7 +356,9 @@ $(BUILD)/checks/port_clocks.ok: $(BUILD)/signatures/port_clocks.sha
 # the chip's grid. It takes the workload power of each instance from a sign-off
 # run's power table; IR_POWER names another run's.
 IR_POWER ?= build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))/power/instances.tsv
-MEMORY_POWER_ESTIMATE_MW = 5
+# Added to each memory's own Liberty power (2.9 mW), as power.macro_mw of the
+# sign-off limits is, to make up the 5 mW estimate.
+MEMORY_POWER_ESTIMATE_MW = 2.1
 ir-edge: $(FINAL).odb scripts/ir_edge.tcl
 	@rm -rf $(BUILD)/checks/ir_edge
 	$(call run_stage,$(BUILD)/checks/ir_edge.log,DB=$(FINAL).odb POWER=$(IR_POWER) OUT=$(BUILD)/checks/ir_edge \
@@ -378,6 +380,13 @@ reset-check:
 # Whole sign-off: the flow from synthesis to GDS, the sign-off command, then
 # the project's own checks. Every part runs, and any failure fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# Feed points of the sign-off ir check at both ends of every met5 strap, where
+# the chip's grid joins them, from the final DEF
+STRAP_END_SOURCES = $(BUILD)/signoff/strap_end_sources.toml
+$(STRAP_END_SOURCES): $(FINAL).def scripts/strap_end_sources.py
+	@mkdir -p $(@D)
+	python3 scripts/strap_end_sources.py $(FINAL).def $@
+
 # Release 1.0 is signed off first, then the ECO of release 1.1 is built on its
 # database and signed off with its own configuration. The ECO leaves the
 # floorplan as it was, which its frozen check holds, so the floorplan check
@@ -385,7 +394,7 @@ reset-check:
 OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/worst_paths.ok $(BUILD)/checks/port_clocks.ok \
   $(BUILD)/checks/pins.txt $(if $(ECO),,$(BUILD)/checks/floorplan.ok) $(BUILD)/checks/withdrawn_final.ok \
   scan-shift reset-check views ir-edge
-signoff: $(FINAL_GDS) $(VIEWS) $(if $(ECO),$(ECO_SOURCE)/design.json)
+signoff: $(FINAL_GDS) $(VIEWS) $(STRAP_END_SOURCES) $(if $(ECO),$(ECO_SOURCE)/design.json)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -406,11 +415,11 @@ eco-source:
 ci: function ci-flow
 
 function:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+	signoff run signoff/$(DESIGN_NAME).toml -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 	$(MAKE) --no-print-directory ECO=1 function-eco
 
 function-eco: $(ECO_SOURCE)/design.json
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out build/signoff-function-eco
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants --out build/signoff-function-eco
 
 # every bench run in the simulator, for work on the RTL
 BENCH_DIR = build/bench

@@ -1,10 +1,14 @@
-include = ["signoff/lungfish_ura.limits.toml", "signoff/lungfish_ura_common.toml"]
+include = ["signoff/lungfish_ura.limits.toml", "signoff/lungfish_ura_common.toml", "$sources"]
 design = "design.json"
 
 # The build folder of the flow; make passes its own BUILD with -D build=...
+# The chip's grid reaches each met5 strap only at its west and east ends, so
+# the ir check is fed there. make writes these points from the final DEF, and
+# runs that judge no routed layout take signoff/no_layout.toml instead.
 [vars]
 build = "build/flow"
 kit = "build/flow/kit"
+sources = "$build/signoff/strap_end_sources.toml"
 
 # The layout stages after placement write the final views.
 [files]
@@ -95,3 +99,10 @@ name = "views_gds_withdrawn_memory"
 build = "python3 tests/cases/gds_withdrawn_memory.py"
 command = "make views-check-gds"
 says = "cells of the withdrawn memory"
+
+# Feed points of the ir check, written from the final DEF
+[[fault]]
+name = "strap_ends_missing"
+build = "python3 tests/cases/strap_ends_missing.py"
+command = "python3 scripts/strap_end_sources.py build/flow/final/lungfish_ura.def build/flow/signoff/strap_end_sources.toml"
+says = "supply net VPWR has"

@@ -1,12 +1,14 @@
 # Release 1.1: six credits at the east interface and version 2 of the ID
 # register, as an ECO on the routed database of release 1.0. make builds it
 # with ECO=1 and passes its build folder with -D build=...
-include = ["signoff/lungfish_ura.limits.toml", "signoff/lungfish_ura_common.toml"]
+include = ["signoff/lungfish_ura.limits.toml", "signoff/lungfish_ura_common.toml", "$sources"]
 design = "$build/src/design.json"
 
+# The ir check is fed at the met5 strap ends, as in release 1.0.
 [vars]
 build = "build/eco"
 kit = "build/flow/kit"
+sources = "$build/signoff/strap_end_sources.toml"
 release_1_0 = "build/flow"
 
 # The patched RTL's synthesis, which equiv compares with the ECO's netlist
