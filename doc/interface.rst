@@ -323,13 +323,16 @@ every frame under the old key has left.
 Credits
 ~~~~~~~
 
-The block holds a credit count, 8 after a core reset. A beat is sent only with
-a credit, and each beat takes one. Each cycle with ``blk_credit`` high returns
-one credit, usable from the second cycle after it. The count never exceeds 8:
-in the cycle the counter acts it becomes the smaller of 8 and the count plus
-the credits returned less the beats sent, so a credit returned beyond that is
-lost. The decryption pipeline's credit
-logic must be reset with ``rst_core_n``, so that both sides restart together.
+The block holds a credit count, 6 after a core reset, one for each entry of
+the decryption pipeline's six-beat input queue. A beat is sent only with a
+credit, and each beat takes one. Each cycle with ``blk_credit`` high returns
+one credit, usable from the second cycle after it. The count never exceeds 6.
+In the cycle the counter acts it becomes the smaller of 6 and the count plus
+the credits returned less the beats sent, so a credit returned while the count
+is 6 and no beat is sent is lost. The decryption pipeline's credit logic must
+be reset with ``rst_core_n``, so that both sides restart together.
+
+Release 1.0 had 8 credits, for an input queue of eight beats.
 
 Rates and latency
 ~~~~~~~~~~~~~~~~~
@@ -355,7 +358,7 @@ ten ``pclk`` cycles.
 ==============  ===============  ======  ===========  ================================================
 Address         Name             Access  Reset value  Function
 ==============  ===============  ======  ===========  ================================================
-0x000           ID               RO      0x55524101   block identifier and version
+0x000           ID               RO      0x55524102   block identifier and version
 0x004           GAP_TIMEOUT      RW      0x00000010   bits 6:0, gap timeout in ticks, 0 acts as 1
 0x008           GAP_TICK         RW      0x00000400   bits 15:0, core cycles per tick, below 4 acts
                                                       as 4
@@ -366,6 +369,9 @@ Address         Name             Access  Reset value  Function
                                                       ENABLE (31)
 0x800 + 4i      COUNTER[i]       RO      0x00000000   event counter i, 32 bits, wraps
 ==============  ===============  ======  ===========  ================================================
+
+ID holds the block identifier 0x555241 in bits 31:8 and the version in bits
+7:0, which is 0x02 for release 1.1. Release 1.0 read 0x55524101.
 
 Unused bits read as 0. An access to an unmapped address, or a write to a
 read-only register, gets ``apb_pslverr`` and changes nothing; a read then
