@@ -218,6 +218,44 @@ it stood, and each changed the plan and the specification.
      - Four-phase level handshake with a held data word.
      - ``counters``: ``c6_core_reset_in_counter_read``
 
+Release 1.1
+-----------
+
+Release 1.1 cuts the credit count from 8 to 6. Of the findings above it
+meets R16, whose fix saturates the count at the credit figure, and one bench
+case that was sized for eight credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 25 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R16
+     - minor
+     - With six entries in the decryption pipeline's queue, credits for beats
+       sent before a ``rst_core_n`` alone come back after it and would take
+       the count to 8, overflowing the queue.
+     - The count restarts at 6 and saturates at 6, so such a credit is lost,
+       as the interface specification says.
+     - ``core_reset``, ``counters`` and ``both_resets``: a census of exactly
+       six beats and a waiting seventh after every core reset;
+       ``limits``: ``credits`` (twelve credits returned at a count of 6);
+       the partner's overflow assertion in every run
+   * - E1
+     - minor
+     - ``frames``: ``keyseq_wait`` sent a 200-byte frame under the old key,
+       sized so that its last beats were still inside the output when the
+       new key's first beat arrived. With 6 credits the output stops earlier,
+       no beat of the flow is inside, no wait happens, and the case saw
+       KEYSEQ_HOLDS rise by 0 instead of 1.
+     - The bench sizes the frame from the credit figure (16 x CREDITS + 72
+       bytes), which gives the same layout of beats with either figure.
+     - ``frames``: ``keyseq_wait``
+
 Surviving mutants
 -----------------
 

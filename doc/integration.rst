@@ -2,12 +2,19 @@ Lungfish-URA integration notes
 ==============================
 
 Lungfish-URA is delivered as one flat hard block, ``lungfish_ura``, on
-sky130hd. It holds about 36,300 cells and ten
+sky130hd, in release 1.1. It holds about 36,300 cells and ten
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` memories, runs ``clk_core`` at 75 MHz
 and the APB on its own ``pclk``, and takes segments on its west edge and
 sends blocks from its east edge. These notes give what the chip's top level
 needs to place it, feed it, clock it, reset it and test it. The behaviour at
 the ports is the Lungfish-URA interface specification's.
+
+Release 1.1 sends beats against 6 credits, for a decryption pipeline whose
+input queue holds six beats, and its ID register reads 0x55524102. It is an
+ECO on release 1.0's routed database (eight credits, ID 0x55524101): three
+flops changed type and three gates were added, and no other cell moved, so
+the outline, pins, supplies, clock trees, scan chains and timing below hold
+for both releases. The ECO and its figures are recorded in runs/eco_1_1.rst.
 
 Every figure names the run it comes from. Unless a table says otherwise, that
 is ``make signoff`` at 14ade90 on a clean clone. Its RTL is the one frozen at
@@ -20,6 +27,11 @@ The release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone
 at 006b386 (release 1.0), rebuilt the same layout and passed every check,
 faults and views included. Every figure of its sign-off report equals that
 of the run at 14ade90, so the figures below are the release's too.
+
+Power and IR drop come from later runs of the sign-off command, at 84752ab
+on release 1.0's layout and at 5743ac6 on release 1.1's. The limits now add
+2.1 mW to each memory's own 2.9 mW, where they had added 5 mW, and the ir
+check is fed at the ends of the met5 straps (see `Supplies`_ and `Power`_).
 
 Outline
 -------
@@ -129,27 +141,32 @@ top metal of sky130, the chip's grid can reach a strap only in line with it,
 that is at its west and east ends, 10.12 um inside the die edge. Each strap
 should be joined at both ends, since the second estimate below assumes that.
 
-Static IR drop on the workload, at 121.7 mW and 1.80 V:
+Static IR drop on the workload, at 92.7 mW and 1.80 V:
 
-======================================  ===============  ===============  ===========================================
+======================================  ===============  ===============  ==============================================
 Feed                                    ``VPWR``         ``VGND``         Run
-======================================  ===============  ===============  ===========================================
-every met5 strap along its length       0.71 mV, 0.039%  0.68 mV, 0.038%  sign-off ir check, make signoff at 14ade90
-met5 strap ends at the west and east    8.16 mV, 0.453%  8.09 mV, 0.449%  ``make ir-edge`` in that run (estimate)
-edges only (estimate)
-======================================  ===============  ===============  ===========================================
+======================================  ===============  ===============  ==============================================
+met5 strap ends at the west and east    4.01 mV, 0.223%  4.09 mV, 0.227%  sign-off ir check at 84752ab (1.0) and
+edges, 314 points                                                         5743ac6 (1.1), the same to the digit
+the same points, layout tool's solver   5.83 mV, 0.324%  5.74 mV, 0.319%  ``make ir-edge`` on both layouts (estimate)
+every met5 strap along its length       0.45 mV, 0.025%  0.43 mV, 0.024%  a sign-off ir run on release 1.0's layout with
+                                                                          the strap pins as the feed, for comparison
+======================================  ===============  ===============  ==============================================
 
-The first figure is the one that was signed off. It treats every strap as held
-at the supply over its whole length, which no chip grid achieves. The second
-is the layout tool's power-grid analysis with one source at each end of every
-strap (156 on ``VPWR``, 158 on ``VGND``), the kit's nominal layer and via
-resistances and the power of each instance from the sign-off power check. Its
-worst point is at the middle of the south row of payload banks (x = 1230,
-y = 278 um), the place farthest from both edges. The two figures come from
-different solvers, so their ratio is not the effect of the feed alone. Both
-are estimates because the memories' power is (see `Power`_). The chip's own
-drop to the strap ends adds to either figure. The specification allows 3% per
-rail for the block, and the levels of a hierarchy share that limit.
+The first figure is the one that is signed off. The sign-off configuration
+feeds each net at both ends of every one of its met5 straps, half a strap
+width in from the end (156 points on ``VPWR``, 158 on ``VGND``), which is
+where the chip's grid can join them. ``scripts/strap_end_sources.py`` writes
+the points from the final DEF before each sign-off run. The worst point is at
+the middle of the south row of payload banks (x = 1230, y = 278 um), the
+place farthest from both edges. The layout tool's own power-grid analysis of
+the same feed reads about 1.4 times as much. The last row treats every strap
+as held at the supply over its whole length, which no chip grid achieves; it
+was the signed-off figure of release 1.0 (0.039% at 121.7 mW, make signoff
+at 14ade90). All are estimates because the memories' power is (see
+`Power`_). The chip's own drop to the strap ends adds to each figure. The
+specification allows 3% per rail for the block, and the levels of a
+hierarchy share that limit.
 
 Clocks
 ------
@@ -213,7 +230,7 @@ Reset           Minimum length          What it does alone                      
 ``rst_core_n``  3 ``clk_core`` cycles   Resets everything on ``clk_core``:          A word may be offered in the first cycle.
                                         tracker, free map, reader, aligner, key     It is taken once ``seg_ready`` rises,
                                         sequences, output queue, the credit count   after the synchronizer releases the
-                                        (back to 8) and the counters. Every         core. ``blk_valid`` stays low until then
+                                        (back to 6) and the counters. Every         core. ``blk_valid`` stays low until then
                                         enabled flow starts again unsynchronized    and ``blk_credit`` is ignored.
                                         and hunting, with its FLOW_CFG settings.
 ``presetn``     3 ``pclk`` cycles       Returns every register to its reset value   An APB access may start in the first
@@ -228,7 +245,7 @@ two ``pclk`` edges for ``rst_core_n`` and four ``clk_core`` edges for
 ``blk_valid`` are low, and while ``presetn`` is low, ``apb_pready``,
 ``apb_pslverr`` and ``irq`` are low. Neither reset alone raises ``irq``. The
 decryption pipeline's credit logic must be reset with ``rst_core_n``, so that
-both ends restart with 8 credits. While ``test_mode`` is high, the
+both ends restart with 6 credits (8 in release 1.0). While ``test_mode`` is high, the
 synchronizers hold both resets inactive and a low reset port resets nothing.
 
 What was simulated:
@@ -288,20 +305,25 @@ Power
 -----
 
 Power on the sustained workload (bench run ``workload``, 88.2 us) at tt,
-1.80 V, 25 C, from the sign-off power check with the run's activity, make
-signoff at 14ade90:
+1.80 V, 25 C, from the sign-off power check with the run's activity, at
+5743ac6 on release 1.1 (release 1.0 at 84752ab gives 92.73 mW as well):
 
 ==========================  ========  =============================================
 Part                        mW        Note
 ==========================  ========  =============================================
-Memories                    78.9      estimate: 2.9 mW each from their Liberty plus
-                                      5 mW each, the specification's estimate
+Memories                    49.9      estimate: 5 mW each, the specification's
+                                      figure, of which their Liberty gives 2.9 mW
+                                      and the limits add 2.1 mW
 Clock trees                 14.3
 Other cells                 28.5      internal and switching, without glitches
 Leakage                     0.1
-Total                       121.7     estimate, since the memories are; about 68 mA
-                                      a rail
+Total                       92.7      estimate, since the memories are; about
+                                      52 mA a rail
 ==========================  ========  =============================================
+
+Release 1.0 was signed off at 121.7 mW, when the limits added 5 mW to each
+memory on top of its Liberty figure and so counted 7.9 mW a memory against
+the specification's 5 mW.
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
@@ -309,9 +331,11 @@ left out.
 Views
 -----
 
-``make views`` writes the views that the chip's flow reads into
-``build/flow/views/``, from the final layout, and checks each of them.
-``make signoff`` runs it too. The timing models and parasitics are written
+``make ECO=1 views`` writes the views that the chip's flow reads into
+``build/eco/views/``, from release 1.1's final layout, and checks each of
+them. ``make views`` does the same for release 1.0 into
+``build/flow/views/``, and ``make signoff`` builds and checks both. The two
+releases' views differ only in the changed cells and their wires. The timing models and parasitics are written
 for the corners ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
 
 =============  ==============================  ================================================
@@ -395,7 +419,9 @@ and back-to-back segments, and took 1,000 words per 1,000 cycles. Of its 519
 contention-free cipher blocks the worst took 9 cycles (flow 39, segment 926,
 word in cycle 4,004, beat in cycle 4,013), against 8 in the plan's pipeline.
 These come from the sign-off's own bench run of the case, whose gate-level
-runs on the synthesized and final netlists passed as well.
+runs on the synthesized and final netlists passed as well. Release 1.1's
+bench, with a partner of six entries that returns each credit in the cycle
+after its beat, measured the same rate and 9 cycles (sign-off at 5743ac6).
 
 The withdrawn 512x32 memory is taken out of the kit's copy before synthesis.
 The check reads each netlist as text and each GDS through KLayout's cell list,
@@ -432,8 +458,8 @@ Figures                               Command and file
 ====================================  =============================================================
 Outline, pins                         ``make pin-table``: build/flow/checks/pins.txt
 Supply straps                         ``flow/grid.tcl``; pins of the final DEF
-IR drop, every strap fed              ``make signoff``: the ir check in the sign-off report
-IR drop, strap ends                   ``make ir-edge``: build/flow/checks/ir_edge/ir_edge.txt
+IR drop, strap ends                   ``make signoff``: the ir check in the sign-off report
+IR drop, strap ends, layout tool      ``make ir-edge``: build/flow/checks/ir_edge/ir_edge.txt
 Insertion delays                      ``make port-clocks``: build/flow/checks/port_clocks_CORNER.txt
 Port skew, clock slew                 ``make signoff``: the clocks check in the sign-off report
 Reset check, scan shift               ``make reset-check``, ``make scan-shift``
@@ -441,7 +467,8 @@ Chains                                ``make place``: build/flow/place/chains.tx
 Power                                 ``make signoff``: the power check in the sign-off report
 Block latency                         ``make signoff``: bench run ``workload`` in the sign-off report
 Worst hold path                       ``make worst-paths``: build/flow/checks/worst_paths_MODE_CORNER.txt
-Views and their checks                ``make views``: build/flow/views/ and its checks/ folder
+Views and their checks                ``make ECO=1 views``: build/eco/views/ and its checks/ folder
+Release 1.1 ECO                       ``make eco``: build/eco/route/cells.txt and nets.txt
 Withdrawn memory                      ``make signoff``: build/flow/checks/withdrawn_final.ok
 ====================================  =============================================================
 

@@ -452,7 +452,7 @@ through a two-stage synchronizer in their own domain.
 ==============  ======================  =======================================================
 Reset           Minimum length          Why
 ==============  ======================  =======================================================
-``rst_core_n``   3 ``clk_core`` cycles    the register file's synchronizers must see the core's
+``rst_core_n``  3 ``clk_core`` cycles   the register file's synchronizers must see the core's
                                         busy and enable fall (two ``pclk`` edges)
 ``presetn``     3 ``pclk`` cycles       the core's synchronizers must see every enable fall, so
                                         that every flow is flushed (four core edges)

@@ -21,6 +21,9 @@ sign-off, RTL freeze        b058b43  GDS               +1.575  0.000  +0.061  1 
 make signoff, clean clone   6a8f41f  GDS               +1.575  0.000  +0.061  1          0      5.580
 make signoff, clean clone   14ade90  GDS               +1.905  0.000  +0.023  2          0      5.580
 release 1.0, clean clone    006b386  GDS               +1.905  0.000  +0.023  2          0      5.580
+sign-off, 1.0, new limits   84752ab  GDS               +1.905  0.000  +0.023  2          0      5.580
+ECO 1.1, first trial        0a49455  GDS (ECO)         +1.905  0.000  +0.023  n/a        n/a    5.580
+ECO 1.1, sign-off           5743ac6  GDS (ECO)         +1.905  0.000  +0.023  n/a        0      5.580
 ==========================  =======  ================  ======  =====  ======  =========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out
@@ -48,3 +51,6 @@ Records:
   paths and the report lines by class.
 * signoff.csv: the sign-off figures that the record check holds later runs
   to, written by ``make signoff SIGNOFF_ARGS=--record`` at 14ade90.
+* eco_1_1.rst: the release 1.1 ECO on release 1.0's database: the gate
+  change, the nets routed again, the frozen check and its goals, timing
+  before and after, and the sign-off of both releases with the new limits.

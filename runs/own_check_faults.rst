@@ -56,3 +56,28 @@ and the constraints set none. A weak or broken clock branch alone therefore
 passes the report, and only the sign-off command's clocks check (slew at
 most 150 ps at tt) judges the tree. The fault adds a limit that the built
 tree misses (clk_core reaches 0.411 ns at ss) instead of damaging the tree.
+
+Checks added with release 1.1
+-----------------------------
+
+Three more checks came with release 1.1. Two have faults in the sign-off
+configurations, and the faults check of the runs at 5743ac6 caught both
+(13 of 13 in ``signoff/lungfish_ura.toml``, 1 of 1 in
+``signoff/lungfish_ura_eco.toml``):
+
+===================  =====================================  ================================  ==========================================
+Fault                Damage                                 Check                             Message
+===================  =====================================  ================================  ==========================================
+strap_ends_missing   VPWR's met5 straps taken out of the    ``scripts/strap_end_sources.py``  supply net VPWR has 79200 stripes but none
+                     final DEF                                                                on met5
+eco_patch_stale      release 1.0's ``ura_pkg.sv`` changed   ``make eco-source``               eco/release_1_1.patch does not apply to
+                     under the ECO patch's context                                            the copy
+===================  =====================================  ================================  ==========================================
+
+The ECO stage (``eco/eco.tcl``) stops when a query finds no cell or more than
+one, or when a credit flop is not of the type it expects. It has no fault
+entry, since a damaged database needs a layout tool session to make. It was
+run once by hand on the ECO's own final database, whose credit flops are
+already swapped, and stopped at its first query::
+
+  Error: eco.tcl, 181 eco: u_east.credits\[1\]$_DFFE_PP1P_ is a sky130_fd_sc_hd__sdfstp_1, not a sky130_fd_sc_hd__sdfrtp_1

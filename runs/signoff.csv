@@ -12,8 +12,26 @@ lungfish_ura,exceptions,12
 lungfish_ura,hold_slack_ns,0.022968
 lungfish_ura,max_delays_ns,33.333
 lungfish_ura,period_ns,13.333
-lungfish_ura,power_mw,121.735
+lungfish_ura,power_mw,92.7346
 lungfish_ura,setup_slack_ns,1.90529
 lungfish_ura,synth_cells,36346
 lungfish_ura,timed_endpoints,54757
 lungfish_ura,wire_length_um,2.74007e+06
+lungfish_ura_eco,bench_block_latency_max_cycles,9
+lungfish_ura_eco,bench_cycles,6615
+lungfish_ura_eco,bench_input_words_per_kcycle,1000
+lungfish_ura_eco,bench_short_segment_latency_max_cycles,10
+lungfish_ura_eco,bench_short_segment_words_per_kcycle,1000
+lungfish_ura_eco,cell_area_um2,590938
+lungfish_ura_eco,core_area_um2,5.57964e+06
+lungfish_ura_eco,die_area_um2,5.68009e+06
+lungfish_ura_eco,excepted_endpoints,6682
+lungfish_ura_eco,exceptions,12
+lungfish_ura_eco,hold_slack_ns,0.022968
+lungfish_ura_eco,max_delays_ns,33.333
+lungfish_ura_eco,period_ns,13.333
+lungfish_ura_eco,power_mw,92.729
+lungfish_ura_eco,setup_slack_ns,1.90529
+lungfish_ura_eco,synth_cells,36309
+lungfish_ura_eco,timed_endpoints,54757
+lungfish_ura_eco,wire_length_um,2.74016e+06
