@@ -394,7 +394,7 @@ $(STRAP_END_SOURCES): $(FINAL).def scripts/strap_end_sources.py
 OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/worst_paths.ok $(BUILD)/checks/port_clocks.ok \
   $(BUILD)/checks/pins.txt $(if $(ECO),,$(BUILD)/checks/floorplan.ok) $(BUILD)/checks/withdrawn_final.ok \
   scan-shift reset-check views ir-edge
-signoff: $(FINAL_GDS) $(VIEWS) $(STRAP_END_SOURCES) $(if $(ECO),$(ECO_SOURCE)/design.json)
+signoff: $(NETLIST) $(FINAL_GDS) $(VIEWS) $(STRAP_END_SOURCES) $(if $(ECO),$(ECO_SOURCE)/design.json)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -403,9 +403,10 @@ signoff: $(FINAL_GDS) $(VIEWS) $(STRAP_END_SOURCES) $(if $(ECO),$(ECO_SOURCE)/de
 	$(if $(ECO),,$(MAKE) --no-print-directory ECO=1 signoff || status=1;) \
 	exit $$status
 
-# release 1.1: the ECO's final database and GDS
+# release 1.1: the patched copy's synthesis, which only the equivalence
+# checks read, and the ECO's final database and GDS
 eco:
-	$(MAKE) --no-print-directory ECO=1 gds
+	$(MAKE) --no-print-directory ECO=1 synth gds
 
 eco-source:
 	$(MAKE) --no-print-directory ECO=1 build/eco/src/design.json

@@ -132,7 +132,7 @@ run.
 | Static IR drop | within 3% per rail | 0.223% (VPWR, 4.01 mV) and 0.227% (VGND, 4.09 mV), fed at both ends of every met5 strap | sign-off ir | met |
 | Power | reported | 92.7 mW, 49.9 mW of it the memories' estimate on the workload | sign-off power | reported |
 | DRC and LVS | clean | no DRC marker (236 rules and the density rules), no LVS fault (memories not checked inside) | sign-off drc, lvs | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 control | 28 of 30 (3 more proved equivalent), 19 of 20; survivors 16, 18 and 92 as in release 1.0 | sign-off mutants on the patched RTL | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 control | 28 of 30 (3 more proved equivalent), 19 of 20; survivors 16, 18 and 92 as in release 1.0, while 29, a survivor there, was proved equivalent here | sign-off mutants on the patched RTL | met |
 | Coverage | 90% lines and branches | 100% lines, 98.9% branches | sign-off coverage on the patched RTL | met |
 | Scan, reset, clocks, withdrawn memory | as release 1.0 | shift simulation clean over 2,872 shifts in 8 chains; no X on 9 control outputs; clock report passes; no withdrawn memory in netlist or GDS | `make ECO=1 scan-shift reset-check clock-report`, `scripts/check_withdrawn_macro.py` | met |
 | Hand-off views | built from the ECO's database and checked | all built, each passes its own check | `make ECO=1 views` | met |
