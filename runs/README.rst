@@ -24,6 +24,7 @@ release 1.0, clean clone    006b386  GDS               +1.905  0.000  +0.023  2 
 sign-off, 1.0, new limits   84752ab  GDS               +1.905  0.000  +0.023  2          0      5.580
 ECO 1.1, first trial        0a49455  GDS (ECO)         +1.905  0.000  +0.023  n/a        n/a    5.580
 ECO 1.1, sign-off           5743ac6  GDS (ECO)         +1.905  0.000  +0.023  n/a        0      5.580
+release 1.1, clean clone    5488a42  GDS and ECO       +1.905  0.000  +0.023  2          0      5.580
 ==========================  =======  ================  ======  =====  ======  =========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out

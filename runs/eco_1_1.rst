@@ -204,6 +204,22 @@ the build folder with both releases passed 3 GB and the faults' copies lacked
 the large files. With ``needs`` listed for each fault, a run of the faults
 check alone at 5743ac6 caught all 13.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone at 5488a42 built and
+signed off both releases, with every project check and the views of both,
+and exited 0 after 67 minutes. The sign-off command ended::
+
+  SIGNOFF PASS lungfish_ura: 31 passed; not applicable: frozen, rebuilt, levels
+  SIGNOFF PASS lungfish_ura_eco: 32 passed; not applicable: rebuilt, levels
+
+The record check of each held every figure within 2% of runs/signoff.csv,
+and the ECO's frozen figures were again 6 cells added, 3 removed and 22 nets
+rerouted. A first release run at ceda48d passed release 1.0 and then stopped
+at release 1.1's size and equiv checks, because ``make signoff`` did not yet
+build the patched copy's synthesis in a clean clone; 5488a42 adds it.
+
 Pictures
 --------
 

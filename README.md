@@ -56,7 +56,9 @@ of it on the workload, so the limits now add 2.1 mW a macro where they had
 added 5 mW. The sign-off ir check is now fed at both ends of every met5 strap,
 where the chip's grid can reach the straps, instead of along their whole
 length. Both rows come from the sign-off command on release 1.0's layout at
-84752ab, whose other figures equal the release run's.
+84752ab, whose other figures equal the release run's. The release 1.1 run at
+5488a42 signed off release 1.0 again with these limits and the release bars
+(SIGNOFF PASS, 31 checks, 13 of 13 faults) and gave the same figures.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -110,9 +112,19 @@ RTL and layout scripts:
 the ECO on its database and signs that off with every project check and the
 hand-off views. The record is runs/eco_1_1.rst.
 
+Release 1.1 is commit 5488a42. On a clean clone at that commit,
+`make signoff SIGNOFF_ARGS=--release` rebuilt release 1.0 from synthesis to
+GDS and signed it off (SIGNOFF PASS, 31 checks with the release bars, 13 of
+13 faults, the record check), ran every project check of it, built the ECO on
+its database and signed that off too (SIGNOFF PASS, 32 checks with the
+release bars, the frozen check and the ECO goals among them), ran every
+project check of release 1.1 and built and checked its hand-off views. `make`
+exited 0 after 67 minutes. Every figure of both reports equals the figures
+below. `signoff/pending` is empty.
+
 Figures come from the sign-off command on the ECO's layout at 5743ac6 and
 from `make ECO=1` targets on the same layout, unless the row names another
-run.
+run. The release run at 5488a42 gave the same layout and figures.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -137,7 +149,7 @@ run.
 | Scan, reset, clocks, withdrawn memory | as release 1.0 | shift simulation clean over 2,872 shifts in 8 chains; no X on 9 control outputs; clock report passes; no withdrawn memory in netlist or GDS | `make ECO=1 scan-shift reset-check clock-report`, `scripts/check_withdrawn_macro.py` | met |
 | Hand-off views | built from the ECO's database and checked | all built, each passes its own check | `make ECO=1 views` | met |
 | Own checks seen to fail | each project check fails on a bad input | 1 of 1 (`eco_patch_stale`); the ECO stage's own stop seen once by hand | sign-off faults | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (rebuilt, levels and record not applicable: the run wrote the record) | sign-off command on `signoff/lungfish_ura_eco.toml` | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks with the release bars | `make signoff SIGNOFF_ARGS=--release` at 5488a42 | met |
 
 ## Documents
 
