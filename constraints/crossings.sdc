@@ -6,7 +6,7 @@
 # clock, so it has settled before a synchronized qualifier lets it be used.
 
 # Held data and synchronizer inputs from the register file settle within one clk_core period.
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core] 13.333
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core] $core_period
 # The synchronizers resolve the pclk-to-clk_core crossings, so hold is not checked there.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 

@@ -1,7 +1,8 @@
 # Functional mode
 
 # clocks
-create_clock -name clk_core -period 13.333 [get_ports clk_core]
+source constraints/core_period.sdc
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

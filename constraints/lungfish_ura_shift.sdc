@@ -14,6 +14,7 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/environment.sdc
+source constraints/core_period.sdc
 
 source /opt/signoff/sdc.tcl
 source constraints/scan.sdc
