@@ -18,9 +18,35 @@ ifdef ECO
 BUILD = build/eco
 KIT_DIR = $(RELEASE_1_0)/kit
 ECO_SOURCE = $(BUILD)/src
+SOURCE_PATCHES = $(ECO_PATCH)
 RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
 endif
+
+# Release 2.0, the 90 MHz grade: release 1.1's function synthesized and laid
+# out afresh with clk_core at 11.111 ns. GRADE=90mhz selects its build folder,
+# its copy of the RTL and bench (release 1.1's patch, then the grade's own if
+# there is one) whose design description gives clk_core 11.111 ns, the period
+# of the constraints, and its sign-off configuration. Nothing else differs.
+GRADE_PATCH = eco/grade_90mhz.patch
+ifdef GRADE
+ifneq ($(GRADE),90mhz)
+$(error GRADE=$(GRADE) is not a grade of this design; the one grade is 90mhz)
+endif
+ifdef ECO
+$(error ECO and GRADE select different releases; give one)
+endif
+BUILD = build/g90
+KIT_DIR = $(RELEASE_1_0)/kit
+ECO_SOURCE = $(BUILD)/src
+SOURCE_PATCHES = $(ECO_PATCH) $(wildcard $(GRADE_PATCH))
+SOURCE_ARGS = --clock clk_core=$(GRADE_PERIOD_NS)
+RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_$(GRADE).toml
+CORE_PERIOD_NS = $(GRADE_PERIOD_NS)
+export CORE_PERIOD_NS
+endif
+GRADE_PERIOD_NS = 11.111
 ifndef RTL_FILES
 RTL_FILES := $(DESIGN_FILES)
 endif
@@ -43,7 +69,7 @@ FINAL = $(BUILD)/final/$(DESIGN_NAME)
 FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
 FINAL_GDS = $(FINAL).gds
 
-.PHONY: eco eco-source eco-endpoints function-eco setup synth floorplan place timing-place ci-flow ci function bench model \
+.PHONY: eco eco-source eco-endpoints function-eco function-grade setup synth floorplan place timing-place ci-flow ci function bench model \
   cts route final gds clock-report worst-paths pin-table port-clocks ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
@@ -162,6 +188,15 @@ $(CTS_DB): $(BUILD)/signatures/cts.sha
 	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) PLACE_DB=$(PLACE_DB) $(LAYOUT) flow/cts.tcl)
 	@grep '^cts ' $(@D)/log.txt
 
+# The patched copy of the RTL and bench of release 1.1 and of the grade
+ifdef ECO_SOURCE
+BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+$(BUILD)/signatures/eco_source.sha: $(SOURCE_PATCHES) design.json scripts/eco_source.py $(DESIGN_FILES) $(BENCH_SOURCES) FORCE
+	$(sign)
+$(RTL_FILES) $(ECO_SOURCE)/design.json &: $(BUILD)/signatures/eco_source.sha
+	python3 scripts/eco_source.py $(SOURCE_PATCHES) $(ECO_SOURCE) $(SOURCE_ARGS)
+endif
+
 ifndef ECO
 # global routing, antennas and detailed routing
 $(BUILD)/signatures/route.sha: $(CTS_DB) flow/config.mk flow/kit.tcl flow/route.tcl $(CONSTRAINTS) FORCE
@@ -170,14 +205,8 @@ $(ROUTE_DB): $(BUILD)/signatures/route.sha
 	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) CTS_DB=$(CTS_DB) $(LAYOUT) flow/route.tcl)
 	@grep '^global route \|Number of violations\|Found .* violations' $(@D)/log.txt | tail -8
 else
-# Release 1.1: the patched copy of the RTL and bench, and the ECO on release
-# 1.0's final database in place of the stages up to routing
-BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-$(BUILD)/signatures/eco_source.sha: $(ECO_PATCH) design.json scripts/eco_source.py $(DESIGN_FILES) $(BENCH_SOURCES) FORCE
-	$(sign)
-$(RTL_FILES) $(ECO_SOURCE)/design.json &: $(BUILD)/signatures/eco_source.sha
-	python3 scripts/eco_source.py $(ECO_PATCH) $(ECO_SOURCE)
-
+# Release 1.1: the ECO on release 1.0's final database in place of the stages
+# up to routing
 START_DB = $(RELEASE_1_0)/final/$(DESIGN_NAME).odb
 $(START_DB) $(RELEASE_1_0)/place/chains.txt: FORCE
 	$(MAKE) --no-print-directory ECO= $@
@@ -394,13 +423,14 @@ $(STRAP_END_SOURCES): $(FINAL).def scripts/strap_end_sources.py
 OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/worst_paths.ok $(BUILD)/checks/port_clocks.ok \
   $(BUILD)/checks/pins.txt $(if $(ECO),,$(BUILD)/checks/floorplan.ok) $(BUILD)/checks/withdrawn_final.ok \
   scan-shift reset-check views ir-edge
-signoff: $(NETLIST) $(FINAL_GDS) $(VIEWS) $(STRAP_END_SOURCES) $(if $(ECO),$(ECO_SOURCE)/design.json)
+signoff: $(NETLIST) $(FINAL_GDS) $(VIEWS) $(STRAP_END_SOURCES) $(if $(ECO_SOURCE),$(ECO_SOURCE)/design.json)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
-	$(if $(ECO),,$(MAKE) --no-print-directory ECO=1 signoff || status=1;) \
+	$(if $(ECO)$(GRADE),,$(MAKE) --no-print-directory ECO=1 signoff || status=1;) \
+	$(if $(ECO)$(GRADE),,$(MAKE) --no-print-directory GRADE=90mhz signoff || status=1;) \
 	exit $$status
 
 # release 1.1: the patched copy's synthesis, which only the equivalence
@@ -418,9 +448,11 @@ ci: function ci-flow
 function:
 	signoff run signoff/$(DESIGN_NAME).toml -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 	$(MAKE) --no-print-directory ECO=1 function-eco
+	$(MAKE) --no-print-directory GRADE=90mhz function-grade
 
-function-eco: $(ECO_SOURCE)/design.json
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants --out build/signoff-function-eco
+# the function checks of release 1.1 (ECO=1) or of the grade (GRADE=90mhz)
+function-eco function-grade: $(ECO_SOURCE)/design.json
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants --out build/signoff-function-$(notdir $(BUILD))
 
 # every bench run in the simulator, for work on the RTL
 BENCH_DIR = build/bench

@@ -16,6 +16,15 @@ synth = "$build/synth/lungfish_ura.v"
 def = "$build/final/lungfish_ura.def"
 gds = "$build/final/lungfish_ura.gds"
 
+# The modes, at the constraints' default clk_core period of 13.333 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/lungfish_ura_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lungfish_ura_shift.sdc"]
+
 # Faults of the project's own checks (make signoff after the sign-off command).
 # needs names the large built files that a fault's copy must carry, since
 # the build folder with both releases is over 3 GB.

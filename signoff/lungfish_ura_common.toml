@@ -28,14 +28,6 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
-[[mode]]
-name = "func"
-sdc = ["constraints/lungfish_ura_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lungfish_ura_shift.sdc"]
-
 # The run-time LEF adds ANTENNAGATEAREA 0.06 to every input pin, which the
 # kit's LEF lacks.
 [[macro]]

@@ -17,6 +17,15 @@ synth = "$build/synth/lungfish_ura.v"
 def = "$build/final/lungfish_ura.def"
 gds = "$build/final/lungfish_ura.gds"
 
+# The modes, at the constraints' default clk_core period of 13.333 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/lungfish_ura_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lungfish_ura_shift.sdc"]
+
 [frozen]
 start = "$release_1_0/final/lungfish_ura.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
