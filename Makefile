@@ -386,12 +386,17 @@ $(BUILD)/checks/port_clocks.ok: $(BUILD)/signatures/port_clocks.sha
 # run's power table; IR_POWER names another run's.
 IR_POWER ?= build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))/power/instances.tsv
 # Added to each memory's own Liberty power (2.9 mW), as power.macro_mw of the
-# sign-off limits is, to make up the 5 mW estimate.
+# sign-off limits is, to make up the 5 mW estimate. The 90 MHz grade sets each
+# memory to the 6 mW estimate at that clock instead.
 MEMORY_POWER_ESTIMATE_MW = 2.1
+MEMORY_POWER = MACRO_ESTIMATE_MW=$(MEMORY_POWER_ESTIMATE_MW)
+ifdef GRADE
+MEMORY_POWER = MACRO_TOTAL_MW=6
+endif
 ir-edge: $(FINAL).odb scripts/ir_edge.tcl
 	@rm -rf $(BUILD)/checks/ir_edge
 	$(call run_stage,$(BUILD)/checks/ir_edge.log,DB=$(FINAL).odb POWER=$(IR_POWER) OUT=$(BUILD)/checks/ir_edge \
-	  MACRO_ESTIMATE_MW=$(MEMORY_POWER_ESTIMATE_MW) $(LAYOUT) scripts/ir_edge.tcl)
+	  $(MEMORY_POWER) $(LAYOUT) scripts/ir_edge.tcl)
 	@cat $(BUILD)/checks/ir_edge/ir_edge.txt
 
 # The scan shift simulation and the four-state reset check have targets of

@@ -27,7 +27,7 @@ files = design["files"] + design["bench"]["files"] + design["bench"].get("data",
 for name in files:
     target = dest / name
     target.parent.mkdir(parents=True, exist_ok=True)
-    shutil.copy2(name, target)
+    shutil.copy(name, target)
 
 patched = []
 for patch in args.patches:

@@ -1,6 +1,6 @@
 # Static IR drop with the met5 straps fed only at their ends on the block's edge
 
-foreach name {DB POWER OUT KIT_DIR MACRO_ESTIMATE_MW} {
+foreach name {DB POWER OUT KIT_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "ir_edge: $name is not set" }
 }
 foreach name {DB POWER} {
@@ -46,7 +46,17 @@ set header [gets $table]
 if {[lrange [split $header \t] 0 1] ne {instance cell} || [lindex [split $header \t] end] ne "total_w"} {
   error "ir_edge: $::env(POWER) is not a table of instance, cell, ..., total_w"
 }
-set macro_extra [expr {$::env(MACRO_ESTIMATE_MW) * 1e-3}]
+# MACRO_TOTAL_MW replaces the table value (the 90 MHz grade's 6 mW a memory);
+# MACRO_ESTIMATE_MW is added to it.
+if {[info exists ::env(MACRO_TOTAL_MW)]} {
+  set macro_total [expr {$::env(MACRO_TOTAL_MW) * 1e-3}]
+  set macro_note [format "memories %.1f mW each" $::env(MACRO_TOTAL_MW)]
+} elseif {[info exists ::env(MACRO_ESTIMATE_MW)]} {
+  set macro_extra [expr {$::env(MACRO_ESTIMATE_MW) * 1e-3}]
+  set macro_note [format "memories +%.1f mW each" $::env(MACRO_ESTIMATE_MW)]
+} else {
+  error "ir_edge: neither MACRO_TOTAL_MW nor MACRO_ESTIMATE_MW is set"
+}
 set total 0.0
 set powered 0
 set macros 0
@@ -60,7 +70,7 @@ while {[gets $table line] >= 0} {
   set name [lindex $fields 0]
   set power [lindex $fields end]
   if {[lindex $fields 1] eq $sram} {
-    set power [expr {$power + $macro_extra}]
+    set power [expr {[info exists macro_total] ? $macro_total : $power + $macro_extra}]
     incr macros
   }
   if {$power <= 0.0} continue
@@ -74,8 +84,7 @@ close $table
 if {$powered == 0 || $macros != 10} {
   error "ir_edge: power table gives $powered instances with power and $macros memories (10 expected)"
 }
-puts [format "ir_edge: %d instances, %.2f mW, memories %d with %.1f mW each added" \
-  $powered [expr {$total * 1e3}] $macros $::env(MACRO_ESTIMATE_MW)]
+puts [format "ir_edge: %d instances, %.2f mW, %d %s" $powered [expr {$total * 1e3}] $macros $macro_note]
 
 # one source at each end of every met5 strap of the net's pins
 proc strap_ends {net_name volts file_name} {
@@ -113,8 +122,7 @@ proc strap_ends {net_name volts file_name} {
 
 set report [open $out/ir_edge.txt w]
 puts $report "static IR drop, met5 straps fed at their ends only"
-puts $report [format "workload power %.2f mW (%s), memories +%.1f mW each" \
-  [expr {$total * 1e3}] $::env(POWER) $::env(MACRO_ESTIMATE_MW)]
+puts $report [format "workload power %.2f mW (%s), %s" [expr {$total * 1e3}] $::env(POWER) $macro_note]
 foreach {net volts} [list VPWR $supply VGND 0.0] {
   set straps [strap_ends $net $volts $out/$net.sources]
   # ground stays at 0 V

@@ -40,8 +40,13 @@ if {$mode eq "func"} {
     [list "blk_credit in hold" min [list -from [get_ports blk_credit]]]
 }
 
-# Budgets inside the block, from the specification and the architecture
-set budgets {"payload read" 10.9 "blk_data out setup" 4.6 "blk_credit in setup" 4.6}
+# Budgets inside the block, from the specification and the architecture. The
+# payload read starts at the falling edge and needs 4.23 ns after it; the east
+# ports keep what the 8.7 ns outside leaves of the period.
+set core_period [get_property [get_clocks clk_core] period]
+set east_inside [expr {$core_period - 8.7}]
+set budgets [list "payload read" [expr {$core_period / 2.0 + 4.233}] \
+  "blk_data out setup" $east_inside "blk_credit in setup" $east_inside]
 
 # The worst path of a section, reported in full with its clock branches
 proc worst_path_report {check options} {
@@ -192,7 +197,7 @@ foreach section $sections {
     $arrival $skew $data $cells $cell $cell_share $wire $wire_share $dominant]
   if {$mode eq "func" && [dict exists $budgets $name]} {
     set inside [expr {$capture_edge - abs($external)}]
-    puts $report [format "  takes %.3f of the %.3f ns inside the block (budget %.1f ns)" \
+    puts $report [format "  takes %.3f of the %.3f ns inside the block (budget %.2f ns)" \
       [expr {$inside - $slack}] $inside [dict get $budgets $name]]
   }
 }
