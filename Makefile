@@ -44,13 +44,17 @@ SOURCE_ARGS = --clock clk_core=$(GRADE_PERIOD_NS)
 RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_$(GRADE).toml
 CORE_PERIOD_NS = $(GRADE_PERIOD_NS)
-export CORE_PERIOD_NS
+EAST_TARGET_NS = 1.8
+export CORE_PERIOD_NS EAST_TARGET_NS
 endif
 GRADE_PERIOD_NS = 11.111
 ifndef RTL_FILES
 RTL_FILES := $(DESIGN_FILES)
 endif
-CONSTRAINTS = $(wildcard constraints/*.sdc)
+# The constraints, and the settings that make passes to them and to the
+# stages in the environment, which a stage's signature must see too
+STAGE_ENVIRONMENT = $(BUILD)/signatures/environment.txt
+CONSTRAINTS = $(wildcard constraints/*.sdc) $(STAGE_ENVIRONMENT)
 KIT_VIEWS = $(KIT_DIR)/sram/macros.txt \
   $(KIT_DIR)/sram/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
   $(KIT_DIR)/sram/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
@@ -104,6 +108,11 @@ define run_stage
 	@echo "$(1)"
 	@$(2) > $(1) 2>&1 || { tail -30 $(1); exit 1; }
 endef
+
+$(STAGE_ENVIRONMENT): FORCE
+	@mkdir -p $(@D)
+	@echo "CORE_PERIOD_NS=$(CORE_PERIOD_NS) EAST_TARGET_NS=$(EAST_TARGET_NS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # kit copy without the withdrawn memory
 $(dir $(KIT_DIR))signatures/setup.sha: flow/setup_kit.sh FORCE

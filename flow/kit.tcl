@@ -116,6 +116,20 @@ proc read_constraints {file} {
   if {[regexp {WARNING|not found|does nothing} $messages]} {
     error "constraints $file: a command matched nothing or was dropped"
   }
+  east_target $file
+}
+
+# The 90 MHz grade leaves 2.411 ns inside the block at the east ports. Its
+# layout aims them at EAST_TARGET_NS by moving the port delays out by the
+# difference, so that repair keeps the rest of the budget in hand there. The
+# committed constraints, which sign-off reads, keep the specification's 8.7 ns.
+proc east_target {file} {
+  if {![info exists ::env(EAST_TARGET_NS)] || ![string match *_func.sdc $file]} return
+  set outside [at_mean_arrival clk_core]
+  set delay [expr {[get_property [get_clocks clk_core] period] - $::env(EAST_TARGET_NS)}]
+  set east_outputs [get_ports {blk_valid blk_first blk_last blk_abort blk_clear blk_data* blk_flow* blk_keyseq* blk_bytes*}]
+  set_output_delay {*}$outside -max $delay $east_outputs
+  set_input_delay {*}$outside -max $delay [get_ports blk_credit]
 }
 
 proc macro_instances {} {
