@@ -180,11 +180,12 @@ $(BUILD)/checks/withdrawn_final.ok: $(FINAL).v $(FINAL_GDS) scripts/check_withdr
 	@touch $@
 
 # early sign-off: constraints and taps on the placed design
-$(BUILD)/signatures/early.sha: $(PLACED_DEF) $(CONSTRAINTS) design.json $(wildcard signoff/*.toml) FORCE
+$(BUILD)/signatures/early.sha: $(PLACED_DEF) $(CONSTRAINTS) design.json $(if $(ECO_SOURCE),$(ECO_SOURCE)/design.json) \
+  $(wildcard signoff/*.toml) FORCE
 	$(sign)
 $(BUILD)/checks/early.ok: $(BUILD)/signatures/early.sha
 	@mkdir -p $(@D)
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -D sources=signoff/no_layout.toml --early $(PLACED_DEF) --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D sources=signoff/no_layout.toml --early $(PLACED_DEF) --out $(BUILD)/early
 	@touch $@
 
 # The stages from the clock tree on run on more threads; CI stops before them.
@@ -455,9 +456,10 @@ eco:
 eco-source:
 	$(MAKE) --no-print-directory ECO=1 build/eco/src/design.json
 
-# landing checks: the function checks of the sign-off command on both
-# releases, then the flow
+# landing checks: the function checks of the sign-off command on every
+# release, then the flow of release 1.0 and of the grade to placement
 ci: function ci-flow
+	$(MAKE) --no-print-directory GRADE=90mhz ci-flow
 
 function:
 	signoff run signoff/$(DESIGN_NAME).toml -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants --out build/signoff-function

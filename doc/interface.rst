@@ -500,3 +500,28 @@ port, release sequencer and descriptor memory, were model-checked; the rules
 and the cases that the models found are in the Lungfish-URA reorder protocol
 models document. Outside these, requests of different flows are independent and their order at
 the output follows the order in which their segments were decided.
+
+The 90 MHz grade
+----------------
+
+Release 2.0 is a faster grade of release 1.1 for chips that run the MAC core
+at 90 MHz. Its function, ports and registers are those of release 1.1 (six
+credits, ID 0x55524102). Only the timing below differs.
+
+==============================  =====================  =====================
+Item                            Releases 1.0 and 1.1   Release 2.0
+==============================  =====================  =====================
+``clk_core``                    75 MHz (13.333 ns)     90 MHz (11.111 ns)
+``pclk``                        50 MHz                 50 MHz
+west ports, outside the block   6.0 ns                 6.0 ns
+east ports, outside the block   8.7 ns                 8.7 ns
+``rst_core_n`` minimum          3 ``clk_core`` cycles  4 ``clk_core`` cycles
+                                (40 ns)                (44.4 ns)
+``GAP_TICK`` reset value        13.7 us                11.4 us
+==============================  =====================  =====================
+
+The reset still has to hold for two ``pclk`` edges, which takes four core
+cycles at 90 MHz. ``GAP_TICK`` counts core cycles, so its reset value of
+1,024 gives a shorter tick at 90 MHz. Software should write the value for its
+clock at start-up, while every flow is disabled and idle, as for any change
+of ``GAP_TICK``.
