@@ -5,6 +5,9 @@ LAYOUT_THREADS = 4
 LAYOUT = laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 EQUIVALENCE = tools/equivalence.sh
 
+# two-state testbench runs (make bench)
+BENCH = tools/bench_two_state.sh
+
 # options of the layout tool's own, which the layout scripts take from here
 export LAYOUT_HOOKS = tools/layout.tcl
 
