@@ -454,22 +454,15 @@ function:
 function-eco function-grade: $(ECO_SOURCE)/design.json
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants --out build/signoff-function-$(notdir $(BUILD))
 
-# every bench run in the simulator, for work on the RTL
-BENCH_DIR = build/bench
-BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+# every bench run in the simulator, two-state, for work on the RTL. The
+# sources, runs and clk_core's period come from the design description of
+# the release that make builds.
+BENCH_DESIGN = $(if $(ECO_SOURCE),$(ECO_SOURCE)/design.json,design.json)
+BENCH_DIR = $(if $(ECO_SOURCE),$(BUILD)/bench,build/bench)
+BENCH_RUNS =
 
-bench:
-	@mkdir -p $(BENCH_DIR)
-	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-	  --cc --main --exe --Mdir $(BENCH_DIR)/obj --prefix Vbench -o bench --top-module lungfish_ura_tb \
-	  --x-initial unique --x-assign unique --output-split-cfuncs 1000 $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
-	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(BENCH_DIR)/build.log 2>&1
-	@status=0; for run in $(BENCH_RUNS); do \
-	  $(BENCH_DIR)/obj/bench +test=$$run +period_ns=13.333 > $(BENCH_DIR)/$$run.log 2>&1; \
-	  echo "$$run: $$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -n 1)"; \
-	  grep -q '^BENCH PASS' $(BENCH_DIR)/$$run.log || status=1; \
-	done; exit $$status
+bench: $(BENCH_DESIGN)
+	$(BENCH) $(BENCH_DIR) $(BENCH_DESIGN) $(BENCH_RUNS)
 
 # Murphi models of the reorder protocol, outside CI
 model:

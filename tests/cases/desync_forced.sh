@@ -13,16 +13,19 @@ if cmp -s rtl/ura_aligner.sv "$out/rtl/ura_aligner.sv"; then
   exit 1
 fi
 
-files=$(python3 -c 'import json, sys; d = json.load(open("design.json")); out = sys.argv[1]; print(" ".join([out + "/" + f if f.startswith("rtl/") else f for f in d["files"]] + d["bench"]["files"]))' "$out")
-verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-  --cc --main --exe --Mdir "$out/obj" --prefix Vbench -o bench --top-module lungfish_ura_tb \
-  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 $files > "$out/build.log" 2>&1 || { tail "$out/build.log"; exit 1; }
-make -s -C "$out/obj" -f Vbench.mk -j 3 OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0 >> "$out/build.log" 2>&1 || { tail "$out/build.log"; exit 1; }
+# design description of the copy
+python3 - "$out" <<'COPY' || exit 1
+import json, sys
+out = sys.argv[1]
+design = json.load(open("design.json"))
+design["files"] = [f"{out}/{name}" if name.startswith("rtl/") else name for name in design["files"]]
+json.dump(design, open(f"{out}/design.json", "w"), indent=2)
+COPY
 
-"$out/obj/bench" +test=frames +period_ns=13.333 > "$out/frames.log" 2>&1
+make --no-print-directory bench BENCH_DESIGN="$out/design.json" BENCH_DIR="$out/bench" BENCH_RUNS=frames > "$out/bench.txt" 2>&1
 status=$?
-grep -m 3 -E "Assertion failed|BENCH" "$out/frames.log"
-if [ $status -ne 0 ] && grep -q "ura_aligner.sv:[0-9]*: Assertion failed" "$out/frames.log"; then
+grep -E "^frames: " "$out/bench.txt" || tail "$out/bench.txt"
+if [ $status -ne 0 ] && grep -q "^frames: .*assertion failed at [^ ]*ura_aligner.sv:[0-9]*$" "$out/bench.txt"; then
   echo "desync_forced: the run failed on the desync assertion, as it must"
   exit 0
 fi

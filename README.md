@@ -208,7 +208,7 @@ Other targets:
 | `make port-clocks`, `make pin-table` | clock insertion at the port registers and memory clock pins per corner, and the pins by side |
 | `make ir-edge` | static IR drop with the met5 straps fed only at their ends, from the last sign-off run's power (an estimate) |
 | `make scan-shift`, `make reset-check` | the two gate-level simulations of the final netlist |
-| `make bench`, `make bench-sim` | every bench run, two-state and four-state |
+| `make bench`, `make bench-sim` | every bench run, two-state and four-state (`make ECO=1 bench` and `make GRADE=90mhz bench` run the patched copy at its own clock period) |
 | `make model` | the two Murphi models of reorder and release (outside CI) |
 | `make eco` | release 1.1: the ECO on release 1.0's final database, to GDS, in `build/eco` |
 | `make ECO=1 TARGET` | any target above on release 1.1 (for example `make ECO=1 views`, `make ECO=1 worst-paths`) |
@@ -250,8 +250,8 @@ fail; release 1.1's views go through the same checks.
 
 The project needs the installed sign-off command `signoff` (its verdict is
 the project's sign-off), a synthesis tool, a place-and-route tool that takes
-OpenROAD's commands, a four-state simulator, an equivalence checker,
-OpenROAD, Verilator, Yosys, KLayout and rumur. The tools, their versions and
+OpenROAD's commands, a simulator with two-state and four-state runs, an
+equivalence checker, OpenROAD, Verilator, Yosys, KLayout and rumur. The tools, their versions and
 which one runs each step are listed in [tools/README.rst](tools/README.rst).
 
 ## Open items and known weaknesses
