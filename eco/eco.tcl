@@ -76,16 +76,65 @@ proc net_value {net values depth} {
   if {[string match {*__*df*} $master] || [string match {*__*dl*} $master] || [[$inst getMaster] isBlock]} {
     return ""
   }
-  set lib_pin [lindex [get_lib_pins */$master/[[$driver getMTerm] getName]] 0]
-  set function [get_property $lib_pin function]
-  if {$function eq ""} { return "" }
-  set expression [string map {* " && " + " || " ! " !" & " && " | " || "} $function]
+  set expression [liberty_expression $driver]
+  if {$expression eq ""} { return "" }
   foreach iterm [input_terms $inst] {
     set value [net_value [$iterm getNet] $values [expr {$depth - 1}]]
     if {$value eq ""} { return "" }
     set expression [regsub -all "\\m[[$iterm getMTerm] getName]\\M" $expression $value]
   }
   return [expr "($expression) ? 1 : 0"]
+}
+
+# Liberty function of an output pin as a Tcl expression of its input pins
+proc liberty_expression {driver} {
+  set master [[[$driver getInst] getMaster] getName]
+  set lib_pin [lindex [get_lib_pins */$master/[[$driver getMTerm] getName]] 0]
+  set function [get_property $lib_pin function]
+  if {$function eq ""} { return "" }
+  return [string map {* " && " + " || " ! " !" & " && " | " || "} $function]
+}
+
+# As net_value, but an input that is none of the given nets may take either
+# value where the gate's result does not depend on it
+proc settled_value {net values depth} {
+  set name [$net getName]
+  if {[dict exists $values $name]} { return [dict get $values $name] }
+  if {$depth == 0} { return "" }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { return "" }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match {*__*df*} $master] || [string match {*__*dl*} $master] || [[$inst getMaster] isBlock]} {
+    return ""
+  }
+  set expression [liberty_expression $driver]
+  if {$expression eq ""} { return "" }
+  set unknown {}
+  foreach iterm [input_terms $inst] {
+    set pin [[$iterm getMTerm] getName]
+    set value [settled_value [$iterm getNet] $values [expr {$depth - 1}]]
+    if {$value eq ""} {
+      lappend unknown $pin
+    } else {
+      set expression [regsub -all "\\m$pin\\M" $expression $value]
+    }
+  }
+  set results {}
+  for {set case 0} {$case < (1 << [llength $unknown])} {incr case} {
+    set trial $expression
+    set index 0
+    foreach pin $unknown {
+      set trial [regsub -all "\\m$pin\\M" $trial [expr {($case >> $index) & 1}]]
+      incr index
+    }
+    lappend results [expr "($trial) ? 1 : 0"]
+  }
+  if {[llength [lsort -unique $results]] != 1} { return "" }
+  return [lindex $results 0]
 }
 
 # Truth table of a net over the credit count's 16 values, "" where it
@@ -223,6 +272,108 @@ touch $ceiling
 $increment_term disconnect
 $increment_term connect $below_ceiling
 puts "eco: [[$increment_term getInst] getName]/[[$increment_term getMTerm] getName] moved from [$ceiling getName] to the compare with 6"
+
+# Credit update against the patched RTL
+# The count resets to 6, a returned credit raises it only below 6, and a
+# sent beat spends one unless a credit returns in the same cycle.
+proc rtl_credits_next {count returned send} {
+  if {$send} {
+    return [expr {$returned ? $count : ($count - 1) & 15}]
+  }
+  return [expr {($returned && $count != 6) ? ($count + 1) & 15 : $count}]
+}
+
+set reset_value 0
+foreach bit {0 1 2 3} bit_net $credit_nets {
+  if {[[[driver_of $bit_net] getMaster] getName] eq "${cell_prefix}sdfstp_1"} {
+    incr reset_value [expr {1 << $bit}]
+  }
+}
+if {$reset_value != 6} {
+  error "eco: the credit flops reset the count to $reset_value, not 6"
+}
+
+set next_nets {}
+foreach bit_net $credit_nets {
+  lappend next_nets [[[driver_of $bit_net] findITerm D] getNet]
+}
+
+# The send decision is the one net that, with the count and the returned
+# credit, decides every next-value bit. Buffers and inverters in front of
+# the D pins are followed back to the gate that makes it.
+proc cone_nets {net depth} {
+  set nets [list $net]
+  if {$depth == 0 || [catch {driver_of $net} inst]} { return $nets }
+  set master [[$inst getMaster] getName]
+  if {[string match {*__*df*} $master] || [string match {*__*dl*} $master] || [[$inst getMaster] isBlock]} {
+    return $nets
+  }
+  foreach iterm [input_terms $inst] {
+    lappend nets {*}[cone_nets [$iterm getNet] [expr {$depth - 1}]]
+  }
+  return $nets
+}
+
+set candidates {}
+foreach next_net $next_nets {
+  foreach net [cone_nets $next_net 8] {
+    if {$net ni $candidates && $net ni $credit_nets && $net ne $credit_return && $net ni $next_nets} {
+      lappend candidates $net
+    }
+  }
+}
+set send_nets {}
+foreach net $candidates {
+  set values [dict create [$credit_return getName] 0 [$net getName] 0]
+  foreach bit_net $credit_nets { dict set values [$bit_net getName] 0 }
+  set decided 1
+  foreach next_net $next_nets {
+    if {[net_value $next_net $values 12] eq ""} { set decided 0 }
+  }
+  if {!$decided} continue
+  while {![catch {driver_of $net} inst] && [regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$net ni $send_nets} { lappend send_nets $net }
+}
+if {[llength $send_nets] != 1} {
+  error "eco: [llength $send_nets] nets act as the send decision of the credit count, expected 1"
+}
+set send_net [lindex $send_nets 0]
+
+# No beat is sent at a count of 0 without a returned credit, whatever the
+# queue holds, which gives the level of the send net that means no send.
+set values [dict create [$credit_return getName] 0]
+foreach bit_net $credit_nets { dict set values [$bit_net getName] 0 }
+set idle_level [settled_value $send_net $values 8]
+if {$idle_level eq ""} {
+  error "eco: [$send_net getName] does not settle at a count of 0 without a returned credit"
+}
+
+set differences {}
+for {set case 0} {$case < 64} {incr case} {
+  set count [expr {$case & 15}]
+  set returned [expr {($case >> 4) & 1}]
+  set send [expr {($case >> 5) & 1}]
+  set values [dict create [$credit_return getName] $returned [$send_net getName] [expr {$send ? !$idle_level : $idle_level}]]
+  foreach bit {0 1 2 3} bit_net $credit_nets {
+    dict set values [$bit_net getName] [expr {($count >> $bit) & 1}]
+  }
+  set next 0
+  foreach bit {0 1 2 3} next_net $next_nets {
+    set value [net_value $next_net $values 12]
+    if {$value eq ""} { error "eco: bit $bit of the next credit count depends on more than the count, return and send" }
+    incr next [expr {$value << $bit}]
+  }
+  set expected [rtl_credits_next $count $returned $send]
+  if {$next != $expected} {
+    lappend differences "count $count, return $returned, send $send: gates give $next, RTL $expected"
+  }
+}
+if {[llength $differences]} {
+  error "eco: the credit update differs from the RTL in [llength $differences] of 64 cases:\n[join $differences \n]"
+}
+puts "eco: credit update equals the RTL in 64 of 64 cases (reset 6, send decision [$send_net getName])"
 
 # ID read term
 # It is the one net that sets every read data bit that only the ID word

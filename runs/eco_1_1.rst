@@ -44,13 +44,8 @@ The gate change
 ---------------
 
 The 1.0 netlist shares the compare with 8 between the increment and the next
-value of bit 3, where it also serves the decrement from 8. An exhaustive
-evaluation of the 1.0 netlist's credit update (four count bits, the returned
-credit and the send decision, 64 cases) was done by hand while deriving the
-change. With the compare replaced for both loads, a count of 8 that sends
-without a return went to 15 instead of 7. With only the increment moved to
-the new compare, all 64 cases equal the patched RTL. The sign-off command's
-equiv and rtl checks then proved the routed result (below).
+value of bit 3, where it also serves the decrement from 8. Only the
+increment takes the new compare with 6, and the decrement keeps the old one.
 
 =======  ==================================================  =========  ===============
 Change   Cell                                                Type       Place, um
@@ -72,6 +67,50 @@ positions and their clock leaf. The compare moved 5.4 um from the increment
 gate to the nearest free sites, and the two ID gates 2.7 um from their
 registers. No cell was resized or moved, and no cell of release 1.0 other
 than the three flops was removed.
+
+Credit update check
+-------------------
+
+Once the new gates are in, the stage checks the credit update. It
+evaluates the next value of the count through the Liberty functions of the
+cells for every case of its inputs (four count bits, the returned credit and
+the send decision, 64 cases) and compares each with the patched RTL, in
+which a sent beat spends a credit unless one returns in the same cycle, and
+a returned credit raises the count only below 6. It also reads the reset
+value, 6, from the types of the four flops. A case that differs stops the
+stage with a list of the cases. The send decision is taken as the one net
+that decides every next-value bit together with the count and the returned
+credit (``u_east._0013_``, behind two buffers and an inverter), and its
+level for no send is the one it settles at with a count of 0 and no returned
+credit, whatever the queue holds. On release 1.0's final database::
+
+  eco: u_east._3713_/B moved from u_east._1837_ to the compare with 6
+  eco: credit update equals the RTL in 64 of 64 cases (reset 6, send decision u_east._0013_)
+
+A copy of the stage that moved both loads of the old compare to the new one
+stopped at this step, as a count of 8 that sends without a return went to
+15::
+
+  eco: the credit update differs from the RTL in 1 of 64 cases:
+  count 8, return 0, send 1: gates give 15, RTL 7
+
+The step only reads the database. The stage was run on the same copy of
+release 1.0's final database before and after the step was added, with
+``make ECO=1 LAYOUT_THREADS=4 -o build/flow/final/lungfish_ura.odb
+build/eco/route/route.odb``, and a DEF was written from each routed
+database. All four results were equal byte for byte:
+
+====================  ============  ============
+File                  Before        After
+====================  ============  ============
+``route.odb``         6215e9a339    6215e9a339
+DEF of ``route.odb``  fe0b294698    fe0b294698
+``cells.txt``         4b8b93b55b    4b8b93b55b
+``nets.txt``          47a5e96b4e    47a5e96b4e
+====================  ============  ============
+
+The hashes are SHA-1. Each run took about 16 s on 4 threads. The sign-off
+command's equiv and rtl checks then proved the routed result (below).
 
 Nets routed again
 -----------------

@@ -100,9 +100,11 @@ RTL and layout scripts:
 - `eco/eco.tcl` is the ECO stage. It finds the credit flops, the ceiling
   compare, the increment and the ID read term by query, swaps three flops
   between reset and set types, adds one compare gate and two read data gates,
-  places only those with every other cell locked, and routes only the nets
-  whose pins changed or moved. The final stage of release 1.0 then puts the
-  fill back and writes the views.
+  and checks the credit count's next value against the patched RTL in all
+  64 cases of its inputs. It then places only the new cells with every
+  other cell locked, and routes only the nets whose pins changed or moved.
+  The final stage of release 1.0 then puts the fill back and writes the
+  views.
 - `signoff/lungfish_ura_eco.toml` signs it off with the same limits, the
   patched copy as its design, the patched copy's synthesis for the
   equivalence check, a `[frozen]` table against release 1.0's final DEF, and
@@ -322,13 +324,13 @@ which one runs each step are listed in [tools/README.rst](tools/README.rst).
   gate, and the goal was raised to 25, the trial's count; the ECO reroutes
   22 (runs/eco_1_1.rst). The router's reroute of neighbours cannot be
   bounded before it runs.
-- Release 1.1's ECO derives its gate change by hand, checked while it was
-  derived by an exhaustive evaluation of the old netlist's credit update
-  (not kept as a script), and proved by the sign-off command's equiv and rtl
-  checks. The ECO stage stops on a database whose credit flops are not of
-  release 1.0's types, which was seen once by hand on the ECO's own
-  database (runs/own_check_faults.rst), but no fault entry runs it on a
-  damaged database.
+- Release 1.1's ECO stage evaluates only the credit update against the
+  patched RTL, over the 64 cases of the count, the returned credit and the
+  send decision, and takes the send decision as it finds it. The ID read
+  gates, and the send decision itself, are covered by the sign-off command's
+  equiv and rtl checks on the routed result and by the bench's register
+  reads. The ECO stage's stop on a database whose credit flops are not of
+  release 1.0's types has no fault entry yet.
 - The power-on core reset at the start of each bench run gets no census of
   the six credits; the census runs after every core reset inside the runs
   (`core_reset`, `counters`, `both_resets`) and in the `credits` case.
