@@ -69,7 +69,7 @@ FINAL = $(BUILD)/final/$(DESIGN_NAME)
 FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
 FINAL_GDS = $(FINAL).gds
 
-.PHONY: eco eco-source eco-endpoints function-eco function-grade setup synth floorplan place timing-place ci-flow ci function bench model \
+.PHONY: eco eco-source eco-endpoints layout-case function-eco function-grade setup synth floorplan place timing-place ci-flow ci function bench model \
   cts route final gds clock-report worst-paths pin-table port-clocks ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
@@ -463,6 +463,12 @@ BENCH_RUNS =
 
 bench: $(BENCH_DESIGN)
 	$(BENCH) $(BENCH_DIR) $(BENCH_DESIGN) $(BENCH_RUNS)
+
+# one layout session on a script of tests/cases/, for the faults that damage
+# a built database
+layout-case:
+	@test -n "$(CASE)" || { echo "layout-case: no CASE script given"; exit 1; }
+	$(LAYOUT) $(CASE)
 
 # Murphi models of the reorder protocol, outside CI
 model:

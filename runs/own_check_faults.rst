@@ -60,8 +60,8 @@ tree misses (clk_core reaches 0.411 ns at ss) instead of damaging the tree.
 Checks added with release 1.1
 -----------------------------
 
-Three more checks came with release 1.1. Two have faults in the sign-off
-configurations, and the faults check of the runs at 5743ac6 caught both
+Three more checks came with release 1.1. The faults of the first two were
+caught by the faults check of the runs at 5743ac6
 (13 of 13 in ``signoff/lungfish_ura.toml``, 1 of 1 in
 ``signoff/lungfish_ura_eco.toml``):
 
@@ -74,10 +74,42 @@ eco_patch_stale      release 1.0's ``ura_pkg.sv`` changed   ``make eco-source`` 
                      under the ECO patch's context                                            the copy
 ===================  =====================================  ================================  ==========================================
 
-The ECO stage (``eco/eco.tcl``) stops when a query finds no cell or more than
-one, or when a credit flop is not of the type it expects. It has no fault
-entry, since a damaged database needs a layout tool session to make. It was
-run once by hand on the ECO's own final database, whose credit flops are
-already swapped, and stopped at its first query::
+The third, the ECO stage (``eco/eco.tcl``), stops when a query finds no
+cell or more than one, when a credit flop is not of the type it expects, or
+when the credit update of the new gates differs from the patched RTL. Its
+fault ``eco_credit_flop_type`` in ``signoff/lungfish_ura_eco.toml`` damages
+the copy's release 1.0 final database in a layout session
+(``tests/cases/credit_flop_swapped.tcl``, run by ``make layout-case``).
+Credit bit 1 keeps its name, place and nets but moves from the reset type to
+the set type. The command runs the ECO stage alone, with ``-o`` and ``-W`` on
+its signature, since make would otherwise rebuild release 1.0 in the copy
+first, as its constraints have changed since that build::
 
-  Error: eco.tcl, 181 eco: u_east.credits\[1\]$_DFFE_PP1P_ is a sky130_fd_sc_hd__sdfstp_1, not a sky130_fd_sc_hd__sdfrtp_1
+  signoff run signoff/lungfish_ura_eco.toml -D build=build/eco -D sources=signoff/no_layout.toml --only faults --out build/so-faults-eco
+
+  PASS  faults       2 of 2 items passed, 27 s
+
+The ``-D sources`` setting stands in for the strap-end feed points, which
+only a final DEF of the ECO gives and the faults check does not read. On the
+clean copy the stage ran to the end::
+
+  eco: credit update equals the RTL in 64 of 64 cases (reset 6, send decision u_east._0013_)
+  eco: 21 nets routed again
+
+and on the damaged copy it stopped at its first query::
+
+  credit_flop_swapped: u_east.credits\[1\]$_DFFE_PP0P_ is now a sky130_fd_sc_hd__sdfstp_1
+  eco: u_east.credits\[1\]$_DFFE_PP0P_ is a sky130_fd_sc_hd__sdfstp_1, not a sky130_fd_sc_hd__sdfrtp_1
+
+====================  ================================  =========  ==========================================
+Fault                 Damage                            Check      Message
+====================  ================================  =========  ==========================================
+eco_credit_flop_type  credit bit 1 of release 1.0's     ECO stage  ``u_east.credits\[1\]$_DFFE_PP0P_`` is a
+                      final database on a set flop                 sky130_fd_sc_hd__sdfstp_1, not a
+                                                                   sky130_fd_sc_hd__sdfrtp_1
+====================  ================================  =========  ==========================================
+
+The fault's copy needs release 1.0's final database, which its ``needs``
+lists. The stop on a credit update that differs has no fault entry. It was
+seen on a copy of the stage that moved both loads of the old compare (the
+ECO record, Credit update check).

@@ -63,3 +63,13 @@ name = "eco_patch_stale"
 patch = "tests/cases/eco_patch_stale.patch"
 command = "make eco-source"
 says = "does not apply to the copy"
+
+# The ECO stage stops on a start database whose credit flops are not of the
+# types it swaps. -o and -W on its signature run the stage alone on the
+# database as it stands, since make would otherwise rebuild release 1.0 first.
+[[fault]]
+name = "eco_credit_flop_type"
+build = "make --no-print-directory layout-case CASE=tests/cases/credit_flop_swapped.tcl"
+command = "make --no-print-directory ECO=1 LAYOUT_THREADS=4 -o build/eco/signatures/eco.sha -W build/eco/signatures/eco.sha build/eco/route/route.odb"
+says = "is a sky130_fd_sc_hd__sdfstp_1, not a sky130_fd_sc_hd__sdfrtp_1"
+needs = ["build/flow/final/lungfish_ura.odb"]

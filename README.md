@@ -150,7 +150,7 @@ run. The release run at 5488a42 gave the same layout and figures.
 | Coverage | 90% lines and branches | 100% lines, 98.9% branches | sign-off coverage on the patched RTL | met |
 | Scan, reset, clocks, withdrawn memory | as release 1.0 | shift simulation clean over 2,872 shifts in 8 chains; no X on 9 control outputs; clock report passes; no withdrawn memory in netlist or GDS | `make ECO=1 scan-shift reset-check clock-report`, `scripts/check_withdrawn_macro.py` | met |
 | Hand-off views | built from the ECO's database and checked | all built, each passes its own check | `make ECO=1 views` | met |
-| Own checks seen to fail | each project check fails on a bad input | 1 of 1 (`eco_patch_stale`); the ECO stage's own stop seen once by hand | sign-off faults | met |
+| Own checks seen to fail | each project check fails on a bad input | 2 of 2 (`eco_patch_stale`, and `eco_credit_flop_type` on a start database with a credit flop of the wrong type); the stage's credit update check stopped a copy of the stage that moved both loads of the old compare | `signoff run signoff/lungfish_ura_eco.toml --only faults` (Faults of the project's own checks); the ECO stage (ECO record, Credit update check) | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks with the release bars | `make signoff SIGNOFF_ARGS=--release` at 5488a42 | met |
 
 ## Documents
@@ -329,8 +329,7 @@ which one runs each step are listed in [tools/README.rst](tools/README.rst).
   send decision, and takes the send decision as it finds it. The ID read
   gates, and the send decision itself, are covered by the sign-off command's
   equiv and rtl checks on the routed result and by the bench's register
-  reads. The ECO stage's stop on a database whose credit flops are not of
-  release 1.0's types has no fault entry yet.
+  reads.
 - The power-on core reset at the start of each bench run gets no census of
   the six credits; the census runs after every core reset inside the runs
   (`core_reset`, `counters`, `both_resets`) and in the `credits` case.
