@@ -73,7 +73,7 @@ FINAL = $(BUILD)/final/$(DESIGN_NAME)
 FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
 FINAL_GDS = $(FINAL).gds
 
-.PHONY: eco eco-source eco-endpoints function-eco function-grade setup synth floorplan place timing-place ci-flow ci function bench model \
+.PHONY: eco eco-source eco-endpoints layout-case function-eco function-grade setup synth floorplan place timing-place ci-flow ci function bench model \
   cts route final gds clock-report worst-paths pin-table port-clocks ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
@@ -470,22 +470,21 @@ function:
 function-eco function-grade: $(ECO_SOURCE)/design.json
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants --out build/signoff-function-$(notdir $(BUILD))
 
-# every bench run in the simulator, for work on the RTL
-BENCH_DIR = build/bench
-BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+# every bench run in the simulator, two-state, for work on the RTL. The
+# sources, runs and clk_core's period come from the design description of
+# the release that make builds.
+BENCH_DESIGN = $(if $(ECO_SOURCE),$(ECO_SOURCE)/design.json,design.json)
+BENCH_DIR = $(if $(ECO_SOURCE),$(BUILD)/bench,build/bench)
+BENCH_RUNS =
 
-bench:
-	@mkdir -p $(BENCH_DIR)
-	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-	  --cc --main --exe --Mdir $(BENCH_DIR)/obj --prefix Vbench -o bench --top-module lungfish_ura_tb \
-	  --x-initial unique --x-assign unique --output-split-cfuncs 1000 $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
-	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(BENCH_DIR)/build.log 2>&1
-	@status=0; for run in $(BENCH_RUNS); do \
-	  $(BENCH_DIR)/obj/bench +test=$$run +period_ns=13.333 > $(BENCH_DIR)/$$run.log 2>&1; \
-	  echo "$$run: $$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -n 1)"; \
-	  grep -q '^BENCH PASS' $(BENCH_DIR)/$$run.log || status=1; \
-	done; exit $$status
+bench: $(BENCH_DESIGN)
+	$(BENCH) $(BENCH_DIR) $(BENCH_DESIGN) $(BENCH_RUNS)
+
+# one layout session on a script of tests/cases/, for the faults that damage
+# a built database
+layout-case:
+	@test -n "$(CASE)" || { echo "layout-case: no CASE script given"; exit 1; }
+	$(LAYOUT) $(CASE)
 
 # Murphi models of the reorder protocol, outside CI
 model:

@@ -100,9 +100,11 @@ RTL and layout scripts:
 - `eco/eco.tcl` is the ECO stage. It finds the credit flops, the ceiling
   compare, the increment and the ID read term by query, swaps three flops
   between reset and set types, adds one compare gate and two read data gates,
-  places only those with every other cell locked, and routes only the nets
-  whose pins changed or moved. The final stage of release 1.0 then puts the
-  fill back and writes the views.
+  and checks the credit count's next value against the patched RTL in all
+  64 cases of its inputs. It then places only the new cells with every
+  other cell locked, and routes only the nets whose pins changed or moved.
+  The final stage of release 1.0 then puts the fill back and writes the
+  views.
 - `signoff/lungfish_ura_eco.toml` signs it off with the same limits, the
   patched copy as its design, the patched copy's synthesis for the
   equivalence check, a `[frozen]` table against release 1.0's final DEF, and
@@ -148,7 +150,7 @@ run. The release run at 5488a42 gave the same layout and figures.
 | Coverage | 90% lines and branches | 100% lines, 98.9% branches | sign-off coverage on the patched RTL | met |
 | Scan, reset, clocks, withdrawn memory | as release 1.0 | shift simulation clean over 2,872 shifts in 8 chains; no X on 9 control outputs; clock report passes; no withdrawn memory in netlist or GDS | `make ECO=1 scan-shift reset-check clock-report`, `scripts/check_withdrawn_macro.py` | met |
 | Hand-off views | built from the ECO's database and checked | all built, each passes its own check | `make ECO=1 views` | met |
-| Own checks seen to fail | each project check fails on a bad input | 1 of 1 (`eco_patch_stale`); the ECO stage's own stop seen once by hand | sign-off faults | met |
+| Own checks seen to fail | each project check fails on a bad input | 2 of 2 (`eco_patch_stale`, and `eco_credit_flop_type` on a start database with a credit flop of the wrong type); the stage's credit update check stopped a copy of the stage that moved both loads of the old compare | `signoff run signoff/lungfish_ura_eco.toml --only faults` (Faults of the project's own checks); the ECO stage (ECO record, Credit update check) | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks with the release bars | `make signoff SIGNOFF_ARGS=--release` at 5488a42 | met |
 
 ## Documents
@@ -208,7 +210,7 @@ Other targets:
 | `make port-clocks`, `make pin-table` | clock insertion at the port registers and memory clock pins per corner, and the pins by side |
 | `make ir-edge` | static IR drop with the met5 straps fed only at their ends, from the last sign-off run's power (an estimate) |
 | `make scan-shift`, `make reset-check` | the two gate-level simulations of the final netlist |
-| `make bench`, `make bench-sim` | every bench run, two-state and four-state |
+| `make bench`, `make bench-sim` | every bench run, two-state and four-state (`make ECO=1 bench` and `make GRADE=90mhz bench` run the patched copy at its own clock period) |
 | `make model` | the two Murphi models of reorder and release (outside CI) |
 | `make eco` | release 1.1: the ECO on release 1.0's final database, to GDS, in `build/eco` |
 | `make ECO=1 TARGET` | any target above on release 1.1 (for example `make ECO=1 views`, `make ECO=1 worst-paths`) |
@@ -250,8 +252,8 @@ fail; release 1.1's views go through the same checks.
 
 The project needs the installed sign-off command `signoff` (its verdict is
 the project's sign-off), a synthesis tool, a place-and-route tool that takes
-OpenROAD's commands, a four-state simulator, an equivalence checker,
-OpenROAD, Verilator, Yosys, KLayout and rumur. The tools, their versions and
+OpenROAD's commands, a simulator with two-state and four-state runs, an
+equivalence checker, OpenROAD, Verilator, Yosys, KLayout and rumur. The tools, their versions and
 which one runs each step are listed in [tools/README.rst](tools/README.rst).
 
 ## Open items and known weaknesses
@@ -322,13 +324,12 @@ which one runs each step are listed in [tools/README.rst](tools/README.rst).
   gate, and the goal was raised to 25, the trial's count; the ECO reroutes
   22 (runs/eco_1_1.rst). The router's reroute of neighbours cannot be
   bounded before it runs.
-- Release 1.1's ECO derives its gate change by hand, checked while it was
-  derived by an exhaustive evaluation of the old netlist's credit update
-  (not kept as a script), and proved by the sign-off command's equiv and rtl
-  checks. The ECO stage stops on a database whose credit flops are not of
-  release 1.0's types, which was seen once by hand on the ECO's own
-  database (runs/own_check_faults.rst), but no fault entry runs it on a
-  damaged database.
+- Release 1.1's ECO stage evaluates only the credit update against the
+  patched RTL, over the 64 cases of the count, the returned credit and the
+  send decision, and takes the send decision as it finds it. The ID read
+  gates, and the send decision itself, are covered by the sign-off command's
+  equiv and rtl checks on the routed result and by the bench's register
+  reads.
 - The power-on core reset at the start of each bench run gets no census of
   the six credits; the census runs after every core reset inside the runs
   (`core_reset`, `counters`, `both_resets`) and in the `credits` case.
