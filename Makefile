@@ -45,8 +45,10 @@ RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_$(GRADE).toml
 CORE_PERIOD_NS = $(GRADE_PERIOD_NS)
 EAST_TARGET_NS = 1.8
-export CORE_PERIOD_NS EAST_TARGET_NS
+export CORE_PERIOD_NS
 endif
+# the east port aim of the grade, for the stages that place and repair only
+STAGE_AIMS = $(if $(EAST_TARGET_NS),EAST_TARGET_NS=$(EAST_TARGET_NS))
 GRADE_PERIOD_NS = 11.111
 ifndef RTL_FILES
 RTL_FILES := $(DESIGN_FILES)
@@ -73,7 +75,7 @@ FINAL = $(BUILD)/final/$(DESIGN_NAME)
 FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
 FINAL_GDS = $(FINAL).gds
 
-.PHONY: eco eco-source eco-endpoints layout-case function-eco function-grade setup synth floorplan place timing-place ci-flow ci function bench model \
+.PHONY: eco eco-source eco-endpoints layout-case function-eco function-grade grade-budget setup synth floorplan place timing-place ci-flow ci function bench model \
   cts route final gds clock-report worst-paths pin-table port-clocks ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
@@ -131,14 +133,14 @@ $(BUILD)/signatures/floorplan.sha: $(NETLIST) flow/config.mk flow/kit.tcl flow/f
   flow/macros.tcl flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl $(CONSTRAINTS) FORCE
 	$(sign)
 $(FLOORPLAN_DB): $(BUILD)/signatures/floorplan.sha
-	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) NETLIST=$(NETLIST) $(LAYOUT) flow/floorplan.tcl)
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) NETLIST=$(NETLIST) $(STAGE_AIMS) $(LAYOUT) flow/floorplan.tcl)
 
 # global placement, scan chains, repair and legalization
 $(BUILD)/signatures/place.sha: $(FLOORPLAN_DB) flow/config.mk flow/kit.tcl flow/place.tcl \
   flow/scan_stitch.tcl $(CONSTRAINTS) FORCE
 	$(sign)
 $(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(BUILD)/signatures/place.sha
-	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) FLOORPLAN_DB=$(FLOORPLAN_DB) $(LAYOUT) flow/place.tcl)
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) FLOORPLAN_DB=$(FLOORPLAN_DB) $(STAGE_AIMS) $(LAYOUT) flow/place.tcl)
 
 # timing after placement
 $(BUILD)/signatures/timing.sha: $(PLACE_DB) flow/kit.tcl flow/timing.tcl $(CONSTRAINTS) FORCE
@@ -195,7 +197,7 @@ $(CTS_DB) $(ROUTE_DB) $(FINAL_VIEWS) $(BUILD)/checks/clocks.ok: LAYOUT_THREADS =
 $(BUILD)/signatures/cts.sha: $(PLACE_DB) flow/config.mk flow/kit.tcl flow/cts.tcl $(CONSTRAINTS) FORCE
 	$(sign)
 $(CTS_DB): $(BUILD)/signatures/cts.sha
-	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) PLACE_DB=$(PLACE_DB) $(LAYOUT) flow/cts.tcl)
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) PLACE_DB=$(PLACE_DB) $(STAGE_AIMS) $(LAYOUT) flow/cts.tcl)
 	@grep '^cts ' $(@D)/log.txt
 
 # The patched copy of the RTL and bench of release 1.1 and of the grade
@@ -212,7 +214,7 @@ ifndef ECO
 $(BUILD)/signatures/route.sha: $(CTS_DB) flow/config.mk flow/kit.tcl flow/route.tcl $(CONSTRAINTS) FORCE
 	$(sign)
 $(ROUTE_DB): $(BUILD)/signatures/route.sha
-	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) CTS_DB=$(CTS_DB) $(LAYOUT) flow/route.tcl)
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) CTS_DB=$(CTS_DB) $(STAGE_AIMS) $(LAYOUT) flow/route.tcl)
 	@grep '^global route \|Number of violations\|Found .* violations' $(@D)/log.txt | tail -8
 else
 # Release 1.1: the ECO on release 1.0's final database in place of the stages
@@ -370,6 +372,15 @@ $(BUILD)/checks/worst_paths.ok: $(BUILD)/signatures/worst_paths.sha
 	  cat $(@D)/worst_paths_$${mode}_$$corner.txt; \
 	done; done; exit $$status
 	@touch $@
+
+# The 90 MHz grade's budget: a final layout (release 1.1's with ECO=1) timed
+# at ss with the grade's period, every endpoint under 0.3 ns listed
+grade-budget: $(FINAL_VIEWS)
+	@mkdir -p $(BUILD)/checks
+	$(call run_stage,$(BUILD)/checks/grade_budget.log,CORE_PERIOD_NS=$(GRADE_PERIOD_NS) DB=$(FINAL).odb \
+	  SPEF=$(FINAL)_ss_100C_1v60.spef REPORT=$(BUILD)/checks/grade_budget.txt $(LAYOUT) scripts/grade_budget.tcl)
+	@grep '^#' $(BUILD)/checks/grade_budget.txt
+	@sed -n '/^## worst slack by kind/,$$p' $(BUILD)/checks/grade_budget.txt
 
 # pins of the final layout by side, for the integration notes
 $(BUILD)/checks/pins.txt: $(FINAL).def scripts/pin_table.py

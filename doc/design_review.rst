@@ -256,6 +256,86 @@ case that was sized for eight credits.
        bytes), which gives the same layout of beats with either figure.
      - ``frames``: ``keyseq_wait``
 
+The 90 MHz grade
+----------------
+
+The plan for the 90 MHz grade (release 2.0) was reviewed against the
+requirements and the implemented block, looking for failures in operation,
+at limits and mode changes, and against the budgets. These are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 25 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - A full-cycle path loses 2.222 ns at 11.111 ns and a memory read only
+       1.111 ns. Release 1.0's worst path is a memory read at +1.905 ns, so
+       a full-cycle path with between +1.905 and +2.222 ns fails, and the
+       plan had no figure for them.
+     - Release 1.1's routed database is timed at ss with the grade's
+       constraints first, every negative endpoint is listed, and any RTL
+       change is decided from that list.
+     - runs/grade_90mhz.rst, Budget: 13 endpoints of one aligner cone, worst
+       -0.200 ns; the grade's layout closes them without an RTL change
+       (sign-off slack check of the grade)
+   * - G2
+     - serious
+     - The patched copy's design description gives ``clk_core`` 13.333 ns,
+       so the bench, coverage, mutants, gate-level runs and the power
+       workload of the grade would run at 75 MHz, and the 1.8:1 clock ratio
+       would never be simulated.
+     - The grade has its own description with ``clk_core`` at 11.111 ns,
+       named by its sign-off configuration.
+     - The grade's design, bench and gatesim checks at 11.111 ns, with every
+       bench run (enable and busy, counter reads, each reset alone) against
+       ``pclk`` at 50 MHz; ``make GRADE=90mhz bench``
+   * - G3
+     - serious
+     - A retimed RTL patch cannot pass the register-matched equivalence
+       check, and a whole-block RTL-to-RTL proof gave no verdict before.
+     - A retiming is proved on the changed unit alone against its release
+       1.1 version, with depth and time limit stated; every patch also
+       passes the bench, coverage and mutants at 11.111 ns.
+     - No patch was needed (runs/grade_90mhz.rst), so the grade's RTL is
+       release 1.1's and its equiv and rtl checks compare the netlists with
+       it directly
+   * - G4
+     - minor
+     - ``rst_core_n``'s minimum of 3 ``clk_core`` cycles is 40 ns at 75 MHz
+       but 33.3 ns at 90 MHz, which may cover only one ``pclk`` edge.
+     - The grade's minimum is 4 cycles (44.4 ns), in its part of the
+       interface specification.
+     - Interface specification, The 90 MHz grade. The bench's core reset
+       cases still hold the reset for 3 cycles (33.3 ns at 90 MHz), and the
+       bench is locked, so that check is open (tb/pending)
+   * - G5
+     - minor
+     - ``GAP_TICK`` must change with the clock, but it can be written only
+       while every flow is disabled and idle.
+     - Software sets it for the clock at start-up.
+     - Integration notes, The 90 MHz grade; interface specification
+   * - G6
+     - minor
+     - The locked 2.1 mW a memory plus its Liberty figure gives about 5.6 mW
+       a memory at 90 MHz, not the scaled 6 mW.
+     - The README says which figure its power row reports; the notes and
+       the strap-end IR estimate use 6 mW.
+     - README, Release 2.0; integration notes, The 90 MHz grade;
+       ``make GRADE=90mhz ir-edge``
+   * - G7
+     - minor
+     - The floorplan check allows at most 46% placed utilization on the
+       fixed outline, and release 1.0 placed at 45.3%, so the grade can add
+       only about 39,000 um2 of cells.
+     - Budget stated in the plan.
+     - Floorplan check of the grade: 45.5%
+
 Surviving mutants
 -----------------
 

@@ -120,9 +120,10 @@ proc read_constraints {file} {
 }
 
 # The 90 MHz grade leaves 2.411 ns inside the block at the east ports. Its
-# layout aims them at EAST_TARGET_NS by moving the port delays out by the
-# difference, so that repair keeps the rest of the budget in hand there. The
-# committed constraints, which sign-off reads, keep the specification's 8.7 ns.
+# floorplan, placement, tree and routing stages aim them at EAST_TARGET_NS by
+# moving the port delays out by the difference, so that repair keeps the rest
+# of the budget in hand there. Every other session, the hand-off constraints
+# and sign-off keep the specification's 8.7 ns.
 proc east_target {file} {
   if {![info exists ::env(EAST_TARGET_NS)] || ![string match *_func.sdc $file]} return
   set outside [at_mean_arrival clk_core]
@@ -130,6 +131,11 @@ proc east_target {file} {
   set east_outputs [get_ports {blk_valid blk_first blk_last blk_abort blk_clear blk_data* blk_flow* blk_keyseq* blk_bytes*}]
   set_output_delay {*}$outside -max $delay $east_outputs
   set_input_delay {*}$outside -max $delay [get_ports blk_credit]
+
+  # Sign-off's mean-arrival register for the port budgets arrived 0.04 ns
+  # before the flow's at ff, and blk_credit's hold kept only 12 ps there, so
+  # its hold repair allows 0.05 ns more.
+  set_input_delay {*}$outside -min -0.05 [get_ports blk_credit]
 }
 
 proc macro_instances {} {
