@@ -17,4 +17,4 @@ RESET_CHECK = tools/reset_check.sh $(BUILD)/checks/reset_check $(FINAL).v
 
 # every bench run in the four-state simulator
 bench-sim:
-	tools/bench.sh build/bench-sim
+	tools/bench.sh $(BENCH_DIR)-sim $(BENCH_DESIGN)
