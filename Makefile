@@ -490,6 +490,7 @@ BENCH_RUNS =
 
 bench: $(BENCH_DESIGN)
 	$(BENCH) $(BENCH_DIR) $(BENCH_DESIGN) $(BENCH_RUNS)
+bench-sim: $(BENCH_DESIGN)
 
 # one layout session on a script of tests/cases/, for the faults that damage
 # a built database
