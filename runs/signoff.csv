@@ -17,6 +17,24 @@ lungfish_ura,setup_slack_ns,1.90529
 lungfish_ura,synth_cells,36346
 lungfish_ura,timed_endpoints,54757
 lungfish_ura,wire_length_um,2.74007e+06
+lungfish_ura_90mhz,bench_block_latency_max_cycles,9
+lungfish_ura_90mhz,bench_cycles,6695
+lungfish_ura_90mhz,bench_input_words_per_kcycle,1000
+lungfish_ura_90mhz,bench_short_segment_latency_max_cycles,10
+lungfish_ura_90mhz,bench_short_segment_words_per_kcycle,1000
+lungfish_ura_90mhz,cell_area_um2,593752
+lungfish_ura_90mhz,core_area_um2,5.57964e+06
+lungfish_ura_90mhz,die_area_um2,5.68009e+06
+lungfish_ura_90mhz,excepted_endpoints,6778
+lungfish_ura_90mhz,exceptions,12
+lungfish_ura_90mhz,hold_slack_ns,0.034787
+lungfish_ura_90mhz,max_delays_ns,31.111
+lungfish_ura_90mhz,period_ns,11.111
+lungfish_ura_90mhz,power_mw,105.395
+lungfish_ura_90mhz,setup_slack_ns,0.466805
+lungfish_ura_90mhz,synth_cells,37058
+lungfish_ura_90mhz,timed_endpoints,54757
+lungfish_ura_90mhz,wire_length_um,2.80242e+06
 lungfish_ura_eco,bench_block_latency_max_cycles,9
 lungfish_ura_eco,bench_cycles,6615
 lungfish_ura_eco,bench_input_words_per_kcycle,1000
