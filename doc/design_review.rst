@@ -437,3 +437,31 @@ restore_said_every_cycle    block, both resets  900         2      undecided aft
 fault_seg_ready_high        block, both resets  600         1      a difference at ``seg_ready`` after 68 s,
                                                                    as it must be (``seg_ready`` held high)
 ==========================  ==================  ==========  =====  ==========================================
+
+The 90 MHz grade's survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs the unchanged bench at 11.111 ns against ``pclk`` at 20 ns.
+Its mutant check (sign-off at ddae62d) draws the same mutants as release 1.1
+and leaves 16, 18 and 92, as above, and two more that the bench catches at
+75 MHz. The bench is locked for the grade, so neither can get a better case
+there, and both stand as known weaknesses of the bench at 90 MHz.
+
+Mutant 4 leaves ``u_regfile.counter_request`` without reset. From a start of
+all ones the request then stands at 1 after the power-on reset while the
+core's acknowledge is reset to 0, and the core answers this phantom request
+once its reset is released. At 75 MHz every one of the twelve runs fails on
+it. At 90 MHz none does. The likeliest reason is that the faster core answers
+before the bench's first counter read, where at 75 MHz the answer meets that
+read, but we did not trace it. We repeated the twelve runs at 90 MHz with bench
+seeds 1 to 5 and with start states of zeros, ones and random values (seeds 1
+to 3 of the simulator): none failed. A case that reads a counter at once
+after a power-on reset would catch it at either clock.
+
+Mutant 103 holds ``u_aligner.hold_valid`` at 0 where it selects the item's
+discontinuity flag, so the parse stage takes the flag of the word read from
+the memory instead of the one in the hold register. The ``gap`` run catches
+it at 75 MHz. At 90 MHz the APB writes that set the gap take more core cycles,
+so the segments fall differently on the hold register. The ``gap`` run with
+bench seeds 2 and 4 fails at 90 MHz (18 and 19 errors), and seeds 1, 3 and 5
+pass. The bench's own plusargs run seed 1.
