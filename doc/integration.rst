@@ -15,6 +15,8 @@ ECO on release 1.0's routed database (eight credits, ID 0x55524101): three
 flops changed type and three gates were added, and no other cell moved, so
 the outline, pins, supplies, clock trees, scan chains and timing below hold
 for both releases. The ECO and its figures are recorded in runs/eco_1_1.rst.
+Release 2.0 is the same function at 90 MHz, laid out afresh on the same
+outline and pins (`The 90 MHz grade`_).
 
 Every figure names the run it comes from. Unless a table says otherwise, that
 is ``make signoff`` at 14ade90 on a clean clone. Its RTL is the one frozen at
@@ -432,6 +434,76 @@ and GDS (``withdrawn_final.ok``). At 14ade90 the run found no reference in
 the final netlist or GDS, and the check of the hand-off GDS found no cell of
 that memory either (see `Views`_).
 
+The 90 MHz grade
+----------------
+
+Release 2.0 is release 1.1's function for a chip that runs ``clk_core`` at
+90 MHz (11.111 ns), laid out afresh from its own synthesis. Its outline, pins,
+pin order, memory places, supply grid and scan chains are release 1.0's, and
+the sign-off's frozen check holds the first four to release 1.0's final DEF.
+Everything else in these notes holds for it except what follows. Its figures
+come from ``make GRADE=90mhz signoff SIGNOFF_ARGS=--record`` at ddae62d.
+
+The neighbours keep their port delays in nanoseconds, so the block's share
+of the east ports falls from 4.633 ns to 2.411 ns and of the west ports from
+7.333 ns to 5.111 ns. The worst east output takes 1.650 ns of its 2.411 ns
+(sign-off slack +0.761 ns at ss) and ``blk_credit`` 1.753 ns in the layout
+tool's timing. The APB side is unchanged.
+
+Insertion delay at 90 MHz from the clock port, in ns, as mean (earliest to
+latest), as in `Clocks`_ (``make GRADE=90mhz port-clocks``):
+
+=======================  =======================  =======================  =======================
+Clock pins               ss, 1.60 V, 100 C        tt, 1.80 V, 25 C         ff, 1.95 V, -40 C
+=======================  =======================  =======================  =======================
+``clk_core``, all flops  2.686 (2.571 to 2.830)   1.480 (1.413 to 1.545)   0.989 (0.942 to 1.026)
+west port registers      2.672 (2.638 to 2.680)   1.478 (1.461 to 1.482)   0.985 (0.969 to 0.988)
+east port registers      2.667 (2.628 to 2.686)   1.488 (1.455 to 1.500)   1.003 (0.976 to 1.011)
+memory ``clk0`` (write)  2.760 (2.551 to 3.108)   1.525 (1.402 to 1.718)   1.017 (0.930 to 1.139)
+memory ``clk1`` (read)   2.624 (2.499 to 2.812)   1.444 (1.373 to 1.549)   0.963 (0.910 to 1.029)
+``pclk``, all flops      2.623 (2.575 to 2.657)   1.448 (1.411 to 1.460)   0.976 (0.945 to 0.990)
+south port registers     2.624 (2.575 to 2.657)   1.449 (1.411 to 1.460)   0.976 (0.945 to 0.989)
+=======================  =======================  =======================  =======================
+
+The sign-off clock check gave mean arrivals of 2.723, 1.520 and 1.019 ns for
+``clk_core`` and 2.679, 1.495 and 1.008 ns for ``pclk`` at ss, tt and ff,
+port registers within 0.153 ns of them, and 111 ps of clock slew at tt.
+
+``rst_core_n`` must stay low for 4 ``clk_core`` cycles (44.4 ns), since it
+still has to cover two ``pclk`` edges. ``GAP_TICK`` counts core cycles, so its
+reset value of 1,024 gives 11.4 us at 90 MHz where it gave 13.7 us at 75 MHz.
+Software must write the tick for its clock at start-up, while every flow is
+disabled and idle, as every change of ``GAP_TICK`` requires.
+
+Power on the sustained workload rises with the clock:
+
+==========================  ========  =============================================
+Part                        mW        Note
+==========================  ========  =============================================
+Memories, as signed off     55.6      estimate: the memories' Liberty gives
+                                      3.46 mW each at 90 MHz and the limits add
+                                      2.1 mW, 5.56 mW a memory
+Clock trees                 16.1
+Other cells                 33.6      internal and switching, without glitches
+Leakage                     0.1
+Total, as signed off        105.4     the sign-off power figure
+Total, memories at 6 mW     109.8     the specification's 5 mW scaled to 90 MHz,
+                                      which these notes take as the estimate
+==========================  ========  =============================================
+
+The sign-off power figure, 105.4 mW, and its ir check (0.262%, 4.72 mV, fed
+at the strap ends) count 5.56 mW a memory, 0.44 mW short of the 6 mW
+estimate. ``make GRADE=90mhz ir-edge`` sets each memory to 6 mW, 109.8 mW in
+all, and gives 0.389% on ``VPWR`` (7.00 mV) and 0.382% on ``VGND`` (6.87 mV),
+both at payload bank 5, within the 3% limit.
+
+``make GRADE=90mhz views`` writes the grade's views into ``build/g90/views/``,
+with the timing models at 90 MHz, one corner a session, and checks them as in
+`Views`_. In the run at ddae62d every view check passed: the models' 12
+figures agree with static timing within 17.1 ps at every corner, and the
+hand-off constraints give the flow's worst slack in both modes at all three
+corners.
+
 What was not checked
 --------------------
 
@@ -470,6 +542,7 @@ Worst hold path                       ``make worst-paths``: build/flow/checks/wo
 Views and their checks                ``make ECO=1 views``: build/eco/views/ and its checks/ folder
 Release 1.1 ECO                       ``make eco``: build/eco/route/cells.txt and nets.txt
 Withdrawn memory                      ``make signoff``: build/flow/checks/withdrawn_final.ok
+The 90 MHz grade                      the same targets with ``GRADE=90mhz``, in build/g90/
 ====================================  =============================================================
 
 In make signoff at 14ade90 the sign-off command failed at its faults check
