@@ -25,6 +25,10 @@ sign-off, 1.0, new limits   84752ab  GDS               +1.905  0.000  +0.023  2 
 ECO 1.1, first trial        0a49455  GDS (ECO)         +1.905  0.000  +0.023  n/a        n/a    5.580
 ECO 1.1, sign-off           5743ac6  GDS (ECO)         +1.905  0.000  +0.023  n/a        0      5.580
 release 1.1, clean clone    5488a42  GDS and ECO       +1.905  0.000  +0.023  2          0      5.580
+grade budget on 1.1, 90MHz  84a74bd  GDS (timed)       -0.200  -1.30  n/a     n/a        n/a    5.580
+90 MHz grade, 1st layout    977b1dc  GDS               +0.308  0.000  +0.030  n/a        n/a    5.580
+90 MHz grade, 2nd layout    f90f83c  GDS               +0.454  0.000  +0.012  1          0      5.580
+90 MHz grade, sign-off      ddae62d  GDS               +0.467  0.000  +0.035  6          0      5.580
 ==========================  =======  ================  ======  =====  ======  =========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out
@@ -52,6 +56,9 @@ Records:
   paths and the report lines by class.
 * signoff.csv: the sign-off figures that the record check holds later runs
   to, written by ``make signoff SIGNOFF_ARGS=--record`` at 14ade90.
+* grade_90mhz.rst: the 90 MHz grade: the budget on release 1.1's database,
+  three layouts with their cause and fix, the worst paths per mode and corner
+  and the sign-off report by class.
 * eco_1_1.rst: the release 1.1 ECO on release 1.0's database: the gate
   change, the nets routed again, the frozen check and its goals, timing
   before and after, and the sign-off of both releases with the new limits.

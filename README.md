@@ -10,11 +10,13 @@ and hands the BPI+ decryption pipeline (east) whole frames as clear beats and
 descriptor memory and the residual memory. The 512x32 macro of the earlier
 plan is withdrawn from the kit and is not used.
 
-There are two releases. Release 1.0 sends beats against 8 credits. Release
+There are three releases. Release 1.0 sends beats against 8 credits. Release
 1.1 sends them against 6, for a decryption pipeline whose input queue holds
 six beats, and its ID register reads version 2. Release 1.1 is an ECO on
 release 1.0's routed database: six cells added and three removed, with every
-other cell in place. The hand-off views come from release 1.1.
+other cell in place. Release 2.0 is release 1.1's function at 90 MHz, laid
+out afresh on the same outline and pins. The 75 MHz hand-off views come from
+release 1.1 and the 90 MHz ones from release 2.0.
 
 ![Routed layout: macros in grey, cells coloured by unit](doc/figures/placement.png)
 
@@ -153,6 +155,58 @@ run. The release run at 5488a42 gave the same layout and figures.
 | Own checks seen to fail | each project check fails on a bad input | 2 of 2 (`eco_patch_stale`, and `eco_credit_flop_type` on a start database with a credit flop of the wrong type); the stage's credit update check stopped a copy of the stage that moved both loads of the old compare | `signoff run signoff/lungfish_ura_eco.toml --only faults` (Faults of the project's own checks); the ECO stage (ECO record, Credit update check) | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks with the release bars | `make signoff SIGNOFF_ARGS=--release` at 5488a42 | met |
 
+## Release 2.0: the 90 MHz grade
+
+Release 2.0 is release 1.1's function (six credits, ID 0x55524102) for a chip
+that runs `clk_core` at 90 MHz. It is synthesized at 11.111 ns and laid out
+afresh with release 1.0's scripts on release 1.0's outline, pins, pin order
+and memory places. Its RTL and bench are release 1.1's patched copy, which
+needed no change of its own. Only these settings differ, all keyed on
+`GRADE=90mhz`:
+
+- the build folder `build/g90`, with its own copy of the RTL and bench whose
+  design description gives `clk_core` 11.111 ns, so that every bench run,
+  the gate-level runs and the power workload run at 90 MHz against `pclk` at
+  50 MHz;
+- the constraints' `clk_core` period (`CORE_PERIOD_NS`, 13.333 ns by default),
+  which the crossing and reset bounds follow;
+- an aim of 1.8 ns for the east ports in the layout stages, where the
+  constraints give the block 2.411 ns;
+- `signoff/lungfish_ura_90mhz.toml`, with the same locked limits, a goal of
+  `period_ns` at most 11.111 and release 1.0's ports, pins, pin order and
+  outline frozen.
+
+Releases 1.0 and 1.1 rebuild to the same DEFs as before these changes. The
+budget, the three layouts and the report lines are in runs/grade_90mhz.rst.
+
+Figures come from `make GRADE=90mhz signoff SIGNOFF_ARGS=--record` at
+ddae62d (sign-off command and every project check), unless the row names
+another run.
+
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| `clk_core` period, func, ss | at most 11.111 ns, 0.4 ns setup and 0.05 ns hold uncertainty | 11.111 ns | sign-off goals, sdc | met |
+| Setup and hold, recovery, removal, gating, both modes, every corner | no negative slack | setup +0.467 ns at ss (`u_tracker.scan_flow[5]` to the descriptor entries), hold +0.035 ns at ff (`apb_pwdata[11]` to its register) | sign-off slack | met |
+| Budget before layout | every negative endpoint of release 1.1 at 11.111 ns listed | 13 endpoints of one aligner cone, worst -0.200 ns; none left after the grade's synthesis and layout | `make ECO=1 grade-budget`, runs/grade_90mhz.rst | met |
+| East outputs | 2.411 ns inside the block; aim 1.8 ns | 1.650 ns (sign-off slack +0.761 ns at `blk_flow[1]`); 1.785 ns in the layout tool's timing | sign-off slack, `scripts/grade_budget.tcl` | met |
+| `blk_credit` input | 2.411 ns inside the block | 1.753 ns used (layout tool) | `make GRADE=90mhz worst-paths` | met |
+| Outline | release 1.0's die, pin order and memory places; die at most 5,680,100 um2 | 5,680,088 um2; ports, pins, pin order and outline equal to release 1.0's | sign-off frozen and goals | met |
+| Utilization | 45%, at most 46% placed | 45.5% placed, 45.9% routed | floorplan check, sign-off placement | met |
+| Input rate, sustained workload at 90 MHz | at least 1,000 words per 1,000 cycles | 1,000 | bench `workload`, sign-off goal | met |
+| Block latency at 90 MHz | at most 11 cycles | 9 cycles | bench `workload`, sign-off goal | met |
+| Cells | counted; ceiling 72,000 | 37,048 (synthesis 37,058) | sign-off size | met |
+| Clocks, electrical, routing, antenna | as locked | all pass; port registers within 0.153 ns of the mean; clock slew 111 ps at tt; 0 router and 0 antenna violations | sign-off clocks, electrical, routing, antenna | met |
+| DRC and LVS | clean | no DRC marker, no LVS fault (memories not checked inside) | sign-off drc, lvs | met |
+| Static IR drop, strap-end feed | within 3% per rail | 0.262% (4.72 mV) in the sign-off ir check, with 5.56 mW a memory; 0.389% (7.00 mV) with 6 mW a memory | sign-off ir; `make GRADE=90mhz ir-edge` | met |
+| Power | reported | 105.4 mW as signed off, memories at 5.56 mW each (their Liberty's 3.46 mW and the locked 2.1 mW); 109.8 mW with the memories at the 6 mW estimate | sign-off power; `make GRADE=90mhz ir-edge` | reported |
+| Equivalence | the grade's netlists equal to its RTL | proved (equiv and rtl) | sign-off equiv, rtl; CI | met |
+| Mutants at 90 MHz | 26 of 30, 14 of 20 control | 27 of 30 (3 more proved equivalent), 18 of 20; survivors 4 and 103 besides release 1.1's 16, 18 and 92 | sign-off mutants | met |
+| Coverage at 90 MHz | 90% lines and branches | 100% lines, 98.9% branches | sign-off coverage | met |
+| Reset minimum | 4 `clk_core` cycles (44.4 ns), in the interface specification | stated; the locked bench's core reset cases hold 3 cycles (33.3 ns) and pass, so the minimum itself is not exercised | interface specification; `tb/pending` | open |
+| Scan, reset check, withdrawn memory | as release 1.0 | 8 chains of 1,403 to 1,404 flops, shift clean over 2,872 shifts; no X on 9 control outputs; no withdrawn memory in netlist or GDS | `make GRADE=90mhz scan-shift reset-check`, withdrawn-memory check | met |
+| Hand-off views | GDS, LEF, Liberty at 90 MHz per corner, netlists, SPEF, SDC per mode | all built, each passes its own check; models within 17.1 ps of static timing | `make GRADE=90mhz views` | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off at ddae62d | met |
+
 ## Documents
 
 | Document | Contents |
@@ -161,8 +215,8 @@ run. The release run at 5488a42 gave the same layout and figures.
 | [doc/interface.rst](doc/interface.rst) | ports, segment and frame formats, beats, registers, counters, resets |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with the test or run behind each |
 | [doc/models.rst](doc/models.rst) | the Murphi models of reorder and release, and what they decided |
-| [doc/integration.rst](doc/integration.rst) | for the chip's top level: outline, pins, supplies and IR drop, clocks, resets, scan, power, the two results |
-| [runs/](runs/) | the table of runs, the RTL freeze with its outline, and a record of each run that decided something, the release 1.1 ECO among them |
+| [doc/integration.rst](doc/integration.rst) | for the chip's top level: outline, pins, supplies and IR drop, clocks, resets, scan, power, the 90 MHz grade, the two results |
+| [runs/](runs/) | the table of runs, the RTL freeze with its outline, and a record of each run that decided something, the release 1.1 ECO and the 90 MHz grade among them |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 
 ## Building and testing
@@ -172,11 +226,13 @@ The test command, which CI runs from a clean checkout:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on release 1.0 and on release 1.1's patched copy, then synthesis, floorplan and global placement with the flow's own
-checks, the equivalence check of the placed netlist against the RTL, the
-early sign-off on the placed DEF, the floorplan and scan check, and the check
-that the withdrawn memory is in no netlist. It took 11.7 minutes at 5743ac6,
-with two sign-off runs on the same machine.
+checks on release 1.0, on release 1.1's patched copy and on the 90 MHz
+grade's copy (at 11.111 ns), then, for release 1.0 and for the grade,
+synthesis, floorplan and global placement with the flow's own checks, the
+equivalence check of the placed netlist against the RTL, the early sign-off
+on the placed DEF, the floorplan and scan check, and the check that the
+withdrawn memory is in no netlist. It took 11.7 minutes at 5743ac6, before
+the grade was added.
 
 `make signoff` rebuilds release 1.0 from synthesis to GDS and runs the
 sign-off command on it, then the project's own checks: the clock tree report
@@ -188,8 +244,10 @@ it builds and checks the hand-off views. It then does the same for release
 1.1 with `ECO=1`: the patched copy, its synthesis, the ECO stage on release
 1.0's final database, the final stage, GDS, views, the sign-off command with
 `signoff/lungfish_ura_eco.toml`, and every project check but the floorplan
-check, whose objects the ECO's frozen check holds. Release 1.0 alone took 28
-minutes at 14ade90.
+check, whose objects the ECO's frozen check holds. Last it builds the 90 MHz
+grade with `GRADE=90mhz` from synthesis to GDS, signs it off with
+`signoff/lungfish_ura_90mhz.toml` and runs every project check and the views
+on it. Release 1.0 alone took 28 minutes at 14ade90.
 
 The sign-off command's faults check puts each case of `tests/cases/` (a
 damaged netlist, DEF or GDS, or a constraint that the layout misses) into a
@@ -216,15 +274,19 @@ Other targets:
 | `make ECO=1 TARGET` | any target above on release 1.1 (for example `make ECO=1 views`, `make ECO=1 worst-paths`) |
 | `make ECO=1 eco-endpoints` | setup and hold at the registers that the ECO changed, in both releases |
 | `make eco-source` | the patched copy of the RTL and bench in `build/eco/src` |
+| `make GRADE=90mhz TARGET` | any target above on the 90 MHz grade, in `build/g90` (for example `make GRADE=90mhz gds`, `make GRADE=90mhz signoff`) |
+| `make ECO=1 grade-budget` | release 1.1's routed database timed at ss with the grade's 11.111 ns period, every endpoint within 0.3 ns listed |
 
 `build/` holds all results; make it a link to a local disk.
 
 ## Hand-off views
 
-The views for chip integration are release 1.1's: `make ECO=1 views` writes
-them into `build/eco/views/` from the ECO's final layout, and checks each one.
-`make views` does the same for release 1.0 into `build/flow/views/`.
-`make signoff` builds and checks both.
+The views for chip integration at 75 MHz are release 1.1's: `make ECO=1
+views` writes them into `build/eco/views/` from the ECO's final layout, and
+checks each one. `make views` does the same for release 1.0 into
+`build/flow/views/`, and `make GRADE=90mhz views` for the 90 MHz grade into
+`build/g90/views/`, with its timing models at 90 MHz. `make signoff` builds
+and checks all three.
 
 | View | File | Check |
 |---|---|---|
@@ -265,7 +327,19 @@ which one runs each step are listed in [tools/README.rst](tools/README.rst).
   inside them. Metal density is judged by the kit's density deck, which
   bounds each metal from above over the whole die and has no minimum and no
   windows, so minimum density is left to the chip's fill.
-- Hold at the fast corner has 23 ps to spare (61 ps before the skid buffer
+- The 90 MHz grade's reset minimum of 4 core cycles (44.4 ns) is stated in
+  the interface specification, but the locked bench's core reset cases hold
+  the reset for 3 cycles, 33.3 ns at 90 MHz. They pass, and no case applies
+  the minimum itself. The item stands in `tb/pending`.
+- At 90 MHz the unchanged bench leaves two mutants that it catches at
+  75 MHz: an unreset counter request (4) and the hold register's flag select
+  held off (103, caught by the `gap` run with bench seeds 2 and 4). The bench
+  is locked for the grade, so neither has a better case (design review, The
+  90 MHz grade's survivors).
+- The grade's hold at ff has 35 ps, and `blk_credit`'s 50 ps more hold
+  allowance in its layout stages rests on one seen difference of 0.04 ns
+  between the flow's and sign-off's mean-arrival register.
+- Release 1.0's hold at the fast corner has 23 ps to spare (61 ps before the skid buffer
   was removed), on `apb_pwdata[8]` into its register. The data path is three
   cells, and the capture flop's pclk leaf arrives late against the mean
   arrival that the port's zero minimum input delay is measured from, so the
