@@ -37,8 +37,10 @@ stage then makes the change, places the new cells with every other cell
 locked, deletes the wires of each net whose pins changed or moved, finishes
 incremental global routing, routes in detail and checks antennas. The final
 stage of release 1.0 (``flow/final.tcl``) puts the fill back and writes the
-database, DEF, netlist, parasitics and timing. The ECO stage took about a
-minute and a half on 8 threads, and the final stage and GDS three more.
+database, DEF, netlist, parasitics and timing. In the rebuild at 61e103a
+the ECO stage took about ten seconds on 8 threads and the final stage about
+fifteen, by the dates of their logs, and both DEFs came out equal to the
+signed-off ones.
 
 The gate change
 ---------------
