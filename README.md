@@ -205,7 +205,7 @@ another run.
 | Reset minimum | 4 `clk_core` cycles (44.4 ns), in the interface specification | stated; the locked bench's core reset cases hold 3 cycles (33.3 ns) and pass, so the minimum itself is not exercised | interface specification; `tb/pending` | open |
 | Scan, reset check, withdrawn memory | as release 1.0 | 8 chains of 1,403 to 1,404 flops, shift clean over 2,872 shifts; no X on 9 control outputs; no withdrawn memory in netlist or GDS | `make GRADE=90mhz scan-shift reset-check`, withdrawn-memory check | met |
 | Hand-off views | GDS, LEF, Liberty at 90 MHz per corner, netlists, SPEF, SDC per mode | all built, each passes its own check; models within 17.1 ps of static timing | `make GRADE=90mhz views` | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off at ddae62d | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with the release bars at 2ebf9ff on the same build, SIGNOFF PASS, 31 checks, the record check among them | sign-off at ddae62d and 2ebf9ff | met |
 
 ## Documents
 
@@ -231,8 +231,9 @@ grade's copy (at 11.111 ns), then, for release 1.0 and for the grade,
 synthesis, floorplan and global placement with the flow's own checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off
 on the placed DEF, the floorplan and scan check, and the check that the
-withdrawn memory is in no netlist. It took 11.7 minutes at 5743ac6, before
-the grade was added.
+withdrawn memory is in no netlist. It took 17.0 minutes at f1177a8 on a
+clean clone with an empty HOME, beside a sign-off run of the grade on the
+same machine (11.7 minutes at 5743ac6, before the grade was added).
 
 `make signoff` rebuilds release 1.0 from synthesis to GDS and runs the
 sign-off command on it, then the project's own checks: the clock tree report
