@@ -29,6 +29,7 @@ grade budget on 1.1, 90MHz  84a74bd  GDS (timed)       -0.200  -1.30  n/a     n/
 90 MHz grade, 1st layout    977b1dc  GDS               +0.308  0.000  +0.030  n/a        n/a    5.580
 90 MHz grade, 2nd layout    f90f83c  GDS               +0.454  0.000  +0.012  1          0      5.580
 90 MHz grade, sign-off      ddae62d  GDS               +0.467  0.000  +0.035  6          0      5.580
+release 2.0, clean clone    f67052a  GDS, ECO, grade   +0.467  0.000  +0.035  6          0      5.580
 ==========================  =======  ================  ======  =====  ======  =========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out

@@ -204,6 +204,23 @@ Cells of the grade's routed layout by unit, drawn as for release 1.0
 (``scripts/layout_picture.py``). The units sit where they sat in release
 1.0, with the aligner (cyan) a little wider.
 
+Release run
+-----------
+
+On a clean clone at f67052a, ``make signoff SIGNOFF_ARGS=--release`` built
+and signed off releases 1.0, 1.1 and the grade in one run of 100 minutes, and
+every project check and view check of the three passed. The grade's part
+ended::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lungfish_ura_90mhz: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.0 gave ``SIGNOFF PASS lungfish_ura: 31 passed`` and release 1.1
+``SIGNOFF PASS lungfish_ura_eco: 32 passed`` in the same run, with their
+record checks, so their figures did not move with the grade's settings.
+
 Not done
 --------
 

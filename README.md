@@ -179,6 +179,18 @@ needed no change of its own. Only these settings differ, all keyed on
 Releases 1.0 and 1.1 rebuild to the same DEFs as before these changes. The
 budget, the three layouts and the report lines are in runs/grade_90mhz.rst.
 
+Release 2.0 is commit f67052a. On a clean clone at that commit, with an
+empty HOME, `make signoff SIGNOFF_ARGS=--release` rebuilt and signed off all
+three releases with the release bars: release 1.0 (SIGNOFF PASS, 31 checks,
+13 of 13 faults, the record check), release 1.1 as the ECO on its database
+(SIGNOFF PASS, 32 checks, the frozen check, the ECO goals, 2 of 2 faults, the
+record check) and the 90 MHz grade (SIGNOFF PASS, 31 checks, the frozen check,
+the period goal, the record check). Every project check and the hand-off
+views of each passed, and `make` exited 0 after 100 minutes. Every figure of
+the three reports equals the recorded ones. `tb/pending` holds one item, the
+grade's reset length below, which is the project's own and not a check of the
+sign-off command.
+
 Figures come from `make GRADE=90mhz signoff SIGNOFF_ARGS=--record` at
 ddae62d (sign-off command and every project check), unless the row names
 another run.
@@ -205,7 +217,7 @@ another run.
 | Reset minimum | 4 `clk_core` cycles (44.4 ns), in the interface specification | stated; the locked bench's core reset cases hold 3 cycles (33.3 ns) and pass, so the minimum itself is not exercised | interface specification; `tb/pending` | open |
 | Scan, reset check, withdrawn memory | as release 1.0 | 8 chains of 1,403 to 1,404 flops, shift clean over 2,872 shifts; no X on 9 control outputs; no withdrawn memory in netlist or GDS | `make GRADE=90mhz scan-shift reset-check`, withdrawn-memory check | met |
 | Hand-off views | GDS, LEF, Liberty at 90 MHz per corner, netlists, SPEF, SDC per mode | all built, each passes its own check; models within 17.1 ps of static timing | `make GRADE=90mhz views` | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with the release bars at 2ebf9ff on the same build, SIGNOFF PASS, 31 checks, the record check among them | sign-off at ddae62d and 2ebf9ff | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the release bars, with releases 1.0 and 1.1 in the same run | `make signoff SIGNOFF_ARGS=--release` at f67052a | met |
 
 ## Documents
 
