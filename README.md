@@ -243,9 +243,10 @@ grade's copy (at 11.111 ns), then, for release 1.0 and for the grade,
 synthesis, floorplan and global placement with the flow's own checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off
 on the placed DEF, the floorplan and scan check, and the check that the
-withdrawn memory is in no netlist. It took 17.0 minutes at f1177a8 on a
-clean clone with an empty HOME, beside a sign-off run of the grade on the
-same machine (11.7 minutes at 5743ac6, before the grade was added).
+withdrawn memory is in no netlist. It took 15.4 minutes at e8930a5 on a
+clean clone with an empty HOME and the machine to itself, and 17.0 minutes
+at f1177a8 beside a sign-off run of the grade (11.7 minutes at 5743ac6,
+before the grade was added).
 
 `make signoff` rebuilds release 1.0 from synthesis to GDS and runs the
 sign-off command on it, then the project's own checks: the clock tree report
