@@ -47,6 +47,28 @@ CORE_PERIOD_NS = $(GRADE_PERIOD_NS)
 EAST_TARGET_NS = 1.8
 export CORE_PERIOD_NS
 endif
+# Release 1.2, the low-power build: release 1.1's function at 75 MHz with
+# clock gates at the memory ports and on the register groups of the units
+# that had none, laid out afresh on release 1.0's floorplan. LOW_POWER=1
+# selects its build folder, its copy of the RTL and bench (release 1.1's
+# patch, then its own), and its sign-off configuration. Its layout stages
+# see LOW_POWER in the environment, for the placement of the memory gates.
+LOW_POWER_PATCH = eco/release_1_2.patch
+ifdef LOW_POWER
+ifneq ($(LOW_POWER),1)
+$(error LOW_POWER=$(LOW_POWER) is not a setting of this design; give LOW_POWER=1)
+endif
+ifneq ($(ECO)$(GRADE),)
+$(error LOW_POWER, ECO and GRADE select different releases; give one)
+endif
+BUILD = build/lp
+KIT_DIR = $(RELEASE_1_0)/kit
+ECO_SOURCE = $(BUILD)/src
+SOURCE_PATCHES = $(ECO_PATCH) $(LOW_POWER_PATCH)
+RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_low_power.toml
+export LOW_POWER
+endif
 # the east port aim of the grade, for the stages that place and repair only
 STAGE_AIMS = $(if $(EAST_TARGET_NS),EAST_TARGET_NS=$(EAST_TARGET_NS))
 GRADE_PERIOD_NS = 11.111
@@ -75,7 +97,7 @@ FINAL = $(BUILD)/final/$(DESIGN_NAME)
 FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
 FINAL_GDS = $(FINAL).gds
 
-.PHONY: eco eco-source eco-endpoints layout-case function-eco function-grade grade-budget setup synth floorplan place timing-place ci-flow ci function bench model \
+.PHONY: eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power grade-budget setup synth floorplan place timing-place ci-flow ci function bench model \
   cts route final gds clock-report worst-paths pin-table port-clocks ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
@@ -113,7 +135,7 @@ endef
 
 $(STAGE_ENVIRONMENT): FORCE
 	@mkdir -p $(@D)
-	@echo "CORE_PERIOD_NS=$(CORE_PERIOD_NS) EAST_TARGET_NS=$(EAST_TARGET_NS)" > $@.new
+	@echo "CORE_PERIOD_NS=$(CORE_PERIOD_NS) EAST_TARGET_NS=$(EAST_TARGET_NS)$(if $(LOW_POWER), LOW_POWER=$(LOW_POWER))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # kit copy without the withdrawn memory
@@ -476,9 +498,11 @@ function:
 	signoff run signoff/$(DESIGN_NAME).toml -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 	$(MAKE) --no-print-directory ECO=1 function-eco
 	$(MAKE) --no-print-directory GRADE=90mhz function-grade
+	$(MAKE) --no-print-directory LOW_POWER=1 function-low-power
 
-# the function checks of release 1.1 (ECO=1) or of the grade (GRADE=90mhz)
-function-eco function-grade: $(ECO_SOURCE)/design.json
+# the function checks of release 1.1 (ECO=1), of the grade (GRADE=90mhz) or
+# of release 1.2 (LOW_POWER=1)
+function-eco function-grade function-low-power: $(ECO_SOURCE)/design.json
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants --out build/signoff-function-$(notdir $(BUILD))
 
 # every bench run in the simulator, two-state, for work on the RTL. The
