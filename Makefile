@@ -97,7 +97,7 @@ FINAL = $(BUILD)/final/$(DESIGN_NAME)
 FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
 FINAL_GDS = $(FINAL).gds
 
-.PHONY: eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power grade-budget setup synth floorplan place timing-place ci-flow ci function bench model \
+.PHONY: eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power grade-budget power-budget setup synth floorplan place timing-place ci-flow ci function bench model \
   cts route final gds clock-report worst-paths pin-table port-clocks ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
@@ -441,6 +441,15 @@ ir-edge: $(FINAL).odb scripts/ir_edge.tcl
 	$(call run_stage,$(BUILD)/checks/ir_edge.log,DB=$(FINAL).odb POWER=$(IR_POWER) OUT=$(BUILD)/checks/ir_edge \
 	  $(MEMORY_POWER) $(LAYOUT) scripts/ir_edge.tcl)
 	@cat $(BUILD)/checks/ir_edge/ir_edge.txt
+
+# Power of the final layout by unit and kind, from a sign-off run's power
+# table and workload activity; POWER_RUN names the run's folder.
+POWER_RUN ?= build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
+power-budget: $(FINAL).v scripts/power_budget.py
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/power_budget.py $(FINAL).v $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl \
+	  --rst > $(BUILD)/checks/power_budget.txt
+	@cat $(BUILD)/checks/power_budget.txt
 
 # The scan shift simulation and the four-state reset check have targets of
 # their own, with commands from tools/; without a command a sign-off run fails
