@@ -35,8 +35,11 @@ release 2.0, clean clone    f67052a  GDS, ECO, grade   +0.467  0.000  +0.035  6 
 The synthesis slack is before any repair, with a 64-way row-write fan-out
 left unbuffered, and is not a timing figure of the design (see
 first_synthesis.rst). Hold at placement is at the slow corner with ideal
-clocks. Routed slacks are the sign-off command's; overflow is the global
-router's after its repair, in gcell edges, before detailed routing.
+clocks. Routed slacks are the sign-off command's. Overflow is the count in
+gcell edges that the global router printed before its last extra pass, not
+its final figure. The final congestion reports of release 1.0 as built now
+and of the grade, read again from their logs, show no overflow on any layer.
+The logs of earlier rows were not kept.
 
 Records:
 

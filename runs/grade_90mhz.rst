@@ -122,6 +122,18 @@ by ``scripts/grade_budget.tcl`` and ``make worst-paths`` on the layout tool's
 parasitics. Sign-off, which extracts its own, gives the third layout's worst
 east output +0.761 ns of slack, which is 1.650 ns used.
 
+Global routing of the third layout ended with no overflow. Its final
+congestion report in ``build/g90/route/log.txt`` gives 0 on every layer,
+against 12.7% of the tracks used. The figure of 6 gcell edges that was
+recorded earlier is the count that the global router printed before its
+fourth and last extra pass, which cleared them. Release 1.0's route has the
+same pattern (2 edges before the last pass, none in the final report). The
+router's tightest area is (1697, 869) to (1725, 897) um, at 115% of what
+detailed routing can fill, with 0.3% of the die over 100%. It is the
+south-west corner of the residual memory, where the faces of its port pins
+meet, as at release 1.0's middle memories. Detailed routing ended with 0
+violations there.
+
 Worst paths
 -----------
 

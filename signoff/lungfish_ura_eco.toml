@@ -65,11 +65,16 @@ command = "make eco-source"
 says = "does not apply to the copy"
 
 # The ECO stage stops on a start database whose credit flops are not of the
-# types it swaps. -o and -W on its signature run the stage alone on the
-# database as it stands, since make would otherwise rebuild release 1.0 first.
+# types it swaps. The copy carries release 1.0's stage outputs beside their
+# signatures, so make first brings release 1.0 up to date from the sources
+# as they stand, and only the damaged start database is new to the ECO.
 [[fault]]
 name = "eco_credit_flop_type"
 build = "make --no-print-directory layout-case CASE=tests/cases/credit_flop_swapped.tcl"
-command = "make --no-print-directory ECO=1 LAYOUT_THREADS=4 -o build/eco/signatures/eco.sha -W build/eco/signatures/eco.sha build/eco/route/route.odb"
+command = "make --no-print-directory ECO=1 LAYOUT_THREADS=4 build/eco/route/route.odb"
 says = "is a sky130_fd_sc_hd__sdfstp_1, not a sky130_fd_sc_hd__sdfrtp_1"
-needs = ["build/flow/final/lungfish_ura.odb"]
+needs = ["build/flow/synth/lungfish_ura.v", "build/flow/floorplan/floorplan.odb", "build/flow/place/place.odb",
+  "build/flow/place/placed.def", "build/flow/place/placed.v", "build/flow/cts/cts.odb", "build/flow/route/route.odb",
+  "build/flow/final/lungfish_ura.odb", "build/flow/final/lungfish_ura.def", "build/flow/final/lungfish_ura.v",
+  "build/flow/final/lungfish_ura_ss_100C_1v60.spef", "build/flow/final/lungfish_ura_tt_025C_1v80.spef",
+  "build/flow/final/lungfish_ura_ff_n40C_1v95.spef"]
