@@ -436,6 +436,11 @@ MEMORY_POWER = MACRO_ESTIMATE_MW=$(MEMORY_POWER_ESTIMATE_MW)
 ifdef GRADE
 MEMORY_POWER = MACRO_TOTAL_MW=6
 endif
+# Release 1.2's gated memories take 2.1 to 2.7 mW each as signed off, so its
+# estimate sets each memory to the 5 mW of the specification.
+ifdef LOW_POWER
+MEMORY_POWER = MACRO_TOTAL_MW=5
+endif
 ir-edge: $(FINAL).odb scripts/ir_edge.tcl
 	@rm -rf $(BUILD)/checks/ir_edge
 	$(call run_stage,$(BUILD)/checks/ir_edge.log,DB=$(FINAL).odb POWER=$(IR_POWER) OUT=$(BUILD)/checks/ir_edge \
@@ -486,8 +491,9 @@ signoff: $(NETLIST) $(FINAL_GDS) $(VIEWS) $(STRAP_END_SOURCES) $(if $(ECO_SOURCE
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
-	$(if $(ECO)$(GRADE),,$(MAKE) --no-print-directory ECO=1 signoff || status=1;) \
-	$(if $(ECO)$(GRADE),,$(MAKE) --no-print-directory GRADE=90mhz signoff || status=1;) \
+	$(if $(ECO)$(GRADE)$(LOW_POWER),,$(MAKE) --no-print-directory ECO=1 signoff || status=1;) \
+	$(if $(ECO)$(GRADE)$(LOW_POWER),,$(MAKE) --no-print-directory GRADE=90mhz signoff || status=1;) \
+	$(if $(ECO)$(GRADE)$(LOW_POWER),,$(MAKE) --no-print-directory LOW_POWER=1 signoff || status=1;) \
 	exit $$status
 
 # release 1.1: the patched copy's synthesis, which only the equivalence

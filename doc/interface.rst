@@ -525,3 +525,32 @@ cycles at 90 MHz. ``GAP_TICK`` counts core cycles, so its reset value of
 1,024 gives a shorter tick at 90 MHz. Software should write the value for its
 clock at start-up, while every flow is disabled and idle, as for any change
 of ``GAP_TICK``.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with its clocks gated to save power. Its
+function, ports, registers and port timing are those of release 1.1 (six
+credits, ID 0x55524102, ``clk_core`` at 75 MHz), and nothing changes at the
+ports. While ``scan_en`` is high every clock gate is open, so scan shift is
+as in release 1.1.
+
+Inside the block each port of the ten memories has its own clock gate, and
+the register groups of the reader, east interface, descriptors, counters,
+payload control and intake load through gates of their own. The memories
+follow one rule, which the implementation must keep:
+
+* A memory port's clock runs in every cycle in which the port is selected
+  and in the cycle after it. Every access is thus followed by a rising edge
+  that samples the chip select high, before that port's clock may stop.
+* The flop that holds a port's gate open for that cycle resets to open, so
+  a core reset that comes in the middle of an access also ends with such an
+  edge.
+
+The macro turns a port's wordline on while its clock is low and its
+registered chip select is set, and precharges the bitlines only while the
+clock is high. A port whose clock stopped right after an access would stay
+on its last row, and a write on the other port into that row would fight
+it. Words 0 and 8 of a payload slot share a row of their bank, so this case
+occurs in normal operation. An assertion in the memory wrapper checks the
+rule in every testbench run.
