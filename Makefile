@@ -98,7 +98,7 @@ FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$
 FINAL_GDS = $(FINAL).gds
 
 .PHONY: eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power grade-budget power-budget setup synth floorplan place timing-place ci-flow ci function bench model \
-  cts route final gds clock-report worst-paths pin-table port-clocks ir-edge scan-shift reset-check signoff FORCE \
+  cts route final gds clock-report worst-paths pin-table port-clocks memory-skew ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
 setup: $(KIT_VIEWS)
@@ -159,7 +159,7 @@ $(FLOORPLAN_DB): $(BUILD)/signatures/floorplan.sha
 
 # global placement, scan chains, repair and legalization
 $(BUILD)/signatures/place.sha: $(FLOORPLAN_DB) flow/config.mk flow/kit.tcl flow/place.tcl \
-  flow/scan_stitch.tcl $(CONSTRAINTS) FORCE
+  flow/scan_stitch.tcl $(if $(LOW_POWER),flow/memory_gates.tcl) $(CONSTRAINTS) FORCE
 	$(sign)
 $(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(BUILD)/signatures/place.sha
 	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) FLOORPLAN_DB=$(FLOORPLAN_DB) $(STAGE_AIMS) $(LAYOUT) flow/place.tcl)
@@ -424,6 +424,38 @@ $(BUILD)/checks/port_clocks.ok: $(BUILD)/signatures/port_clocks.sha
 	done
 	@touch $@
 
+# Clock skew from each memory clock pin to the registers at its port, one
+# corner a session, against release 1.1's final layout at the same corner,
+# with the payload read. MEMORY_SKEW_REFERENCE names another build's final
+# views of release 1.1.
+ifdef LOW_POWER
+RELEASE_1_1_FINAL = build/eco/final/$(DESIGN_NAME)
+MEMORY_SKEW_REFERENCE ?= $(RELEASE_1_1_FINAL)
+MEMORY_SKEW_VIEWS = $(MEMORY_SKEW_REFERENCE).odb $(foreach corner,$(CORNERS),$(MEMORY_SKEW_REFERENCE)_$(corner).spef)
+ifeq ($(MEMORY_SKEW_REFERENCE),$(RELEASE_1_1_FINAL))
+$(MEMORY_SKEW_VIEWS) &: FORCE
+	$(MAKE) --no-print-directory LOW_POWER= ECO=1 final
+endif
+$(BUILD)/signatures/memory_skew.sha: $(FINAL_VIEWS) $(MEMORY_SKEW_VIEWS) scripts/memory_skew.tcl $(CONSTRAINTS) FORCE
+	$(sign)
+$(BUILD)/checks/memory_skew.ok: $(BUILD)/signatures/memory_skew.sha
+	@mkdir -p $(@D)
+	@rm -f $@
+	@status=0; for corner in $(CORNERS); do \
+	  reference=$(@D)/memory_skew_release_1_1_$$corner; \
+	  DB=$(MEMORY_SKEW_REFERENCE).odb CORNER=$$corner SPEF=$(MEMORY_SKEW_REFERENCE)_$$corner.spef REPORT=$$reference.txt \
+	    $(LAYOUT) scripts/memory_skew.tcl > $$reference.log 2>&1 || { tail -5 $$reference.log; status=1; continue; }; \
+	  DB=$(FINAL).odb CORNER=$$corner SPEF=$(FINAL)_$$corner.spef REFERENCE=$$reference.txt REPORT=$(@D)/memory_skew_$$corner.txt \
+	    $(LAYOUT) scripts/memory_skew.tcl > $(@D)/memory_skew_$$corner.log 2>&1 || { tail -5 $(@D)/memory_skew_$$corner.log; status=1; }; \
+	  cat $(@D)/memory_skew_$$corner.txt; \
+	done; exit $$status
+	@touch $@
+memory-skew: $(BUILD)/checks/memory_skew.ok
+else
+memory-skew:
+	@echo "memory-skew: the memory clock gates are in release 1.2 only; give LOW_POWER=1"; exit 1
+endif
+
 # Static IR drop with the met5 straps fed only at their ends, an estimate for
 # the chip's grid. It takes the workload power of each instance from a sign-off
 # run's power table; IR_POWER names another run's.
@@ -484,7 +516,7 @@ $(STRAP_END_SOURCES): $(FINAL).def scripts/strap_end_sources.py
 # runs on release 1.0 only.
 OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/worst_paths.ok $(BUILD)/checks/port_clocks.ok \
   $(BUILD)/checks/pins.txt $(if $(ECO),,$(BUILD)/checks/floorplan.ok) $(BUILD)/checks/withdrawn_final.ok \
-  scan-shift reset-check views ir-edge
+  scan-shift reset-check views ir-edge $(if $(LOW_POWER),$(BUILD)/checks/memory_skew.ok)
 signoff: $(NETLIST) $(FINAL_GDS) $(VIEWS) $(STRAP_END_SOURCES) $(if $(ECO_SOURCE),$(ECO_SOURCE)/design.json)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
@@ -505,9 +537,10 @@ eco-source:
 	$(MAKE) --no-print-directory ECO=1 build/eco/src/design.json
 
 # landing checks: the function checks of the sign-off command on every
-# release, then the flow of release 1.0 and of the grade to placement
+# release, then the flow of releases 1.0, 2.0 and 1.2 to placement
 ci: function ci-flow
 	$(MAKE) --no-print-directory GRADE=90mhz ci-flow
+	$(MAKE) --no-print-directory LOW_POWER=1 ci-flow
 
 function:
 	signoff run signoff/$(DESIGN_NAME).toml -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants --out build/signoff-function

@@ -26,10 +26,39 @@ detailed_placement
 # flops' mean arrival, at both ends, and made the whole tree 0.8 ns deeper.
 # The twenty clock pins are therefore taken off clk_core here and hung on
 # the flops' tree once it is built (memory branches below).
+# In the low-power build each pin hangs on its port's clock gate, which the
+# placement stage put at the pin. There the gates' clock inputs come off
+# clk_core instead, so that the builder leaves the gates out of the tree and
+# every branch ends at a gate.
+set low_power [expr {[info exists ::env(LOW_POWER)] && $::env(LOW_POWER) eq "1"}]
+set gate_pins [dict create]
 set memory_pins {}
 foreach memory [macro_instances] {
   foreach name {clk0 clk1} {
     set pin [$memory findITerm $name]
+    if {$low_power} {
+      set gate ""
+      foreach load [[$pin getNet] getITerms] {
+        if {[$load isOutputSignal]} { set gate [$load getInst] }
+      }
+      if {$gate eq "" || ![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]]} {
+        error "cts: [$memory getName]/$name is not driven by a clock gate"
+      }
+      set clock_pin [$gate findITerm CLK]
+      lassign [$pin getAvgXY] found pin_x pin_y
+      lassign [$clock_pin getAvgXY] found gate_x gate_y
+      set distance [ord::dbu_to_microns [expr {abs($gate_x - $pin_x) + abs($gate_y - $pin_y)}]]
+      if {$distance > 25} {
+        error [format "cts: clock gate %s is %.0f um from %s/%s" [$gate getName] $distance [$memory getName] $name]
+      }
+      if {[$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getName] ne "clk_core"} {
+        error "cts: [$gate getName]/CLK is not on clk_core"
+      }
+      $clock_pin disconnect
+      lappend memory_pins $clock_pin
+      dict set gate_pins [$gate getName] "[$memory getName]/$name"
+      continue
+    }
     if {[[$pin getNet] getName] ne "clk_core"} {
       error "cts: [$memory getName]/$name is not on clk_core"
     }
@@ -128,6 +157,47 @@ foreach pin $memory_pins {
   if {$inverted eq ""} { set inverted 0 }
   set tap_kind [expr {$inverted ? "clkinv" : "clkbuf"}]
 
+  # low-power build: the gate at the pin ends the branch
+  if {$low_power} {
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__${tap_kind}_8] clk_memory_tap_$index]
+    set branch [odb::dbNet_create $block clk_memory_branch_$index]
+    $branch setSigType CLOCK
+    [$tap findITerm A] connect $tapped
+    [$tap findITerm [expr {$inverted ? "Y" : "X"}]] connect $branch
+    $pin connect $branch
+    $tap setLocation {*}[$feeder getLocation]
+    $tap setPlacementStatus PLACED
+    set gate [$pin getInst]
+
+    # The nearest leaf can hang on a late part of the tree, which the gate,
+    # slower than the driver it replaces, makes later still. Two more starts
+    # are therefore kept for the sizing below: the nearest untapped tree nets
+    # of the same parity, at most 500 um farther than the nearest leaf.
+    set starts [list [list $tapped $feeder]]
+    set others [dict create]
+    foreach entry $leaves {
+      lassign $entry leaf_x leaf_y net
+      if {![llength [dict get $above [$net getName]]]} continue
+      lassign [dict get $above [$net getName]] other_feeder other_net
+      set name [$other_net getName]
+      if {[dict exists $taps_on $name]} continue
+      set other_inverted [lindex [dict get $above $name] 2]
+      if {$other_inverted eq ""} { set other_inverted 0 }
+      if {$other_inverted != $inverted} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {![dict exists $others $name] || $distance < [lindex [dict get $others $name] 0]} {
+        dict set others $name [list $distance $other_net $other_feeder]
+      }
+    }
+    foreach other [lrange [lsort -real -index 0 [dict values $others]] 0 1] {
+      lassign $other distance other_net other_feeder
+      if {$distance <= $best_distance + 500000} { lappend starts [list $other_net $other_feeder] }
+    }
+    lappend memory_branches [list $tap $tap_kind $gate [dict get $gate_pins [$gate getName]] $starts]
+    incr index
+    continue
+  }
+
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__${tap_kind}_8] clk_memory_tap_$index]
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] clk_memory_driver_$index]
   set branch [odb::dbNet_create $block clk_memory_branch_$index]
@@ -162,11 +232,55 @@ proc mean_flop_arrival {clock} {
   expr {$sum / $count}
 }
 set mean [mean_flop_arrival clk_core]
+set started_on [dict create]
 foreach entry $memory_branches {
   lassign $entry tap tap_kind driver pin_name
   set tap_cell [get_cells [$tap getName]]
   set driver_cell [get_cells [$driver getName]]
   set pin [get_pins $pin_name]
+
+  # The gate takes the driver's place, so its own delay is in the arrival.
+  # The start nearest the mean is kept, and another branch's start is skipped.
+  if {$low_power} {
+    set best ""
+    set start_index 0
+    foreach start [lindex $entry 4] {
+      lassign $start net beside
+      if {$start_index == 0 || ![dict exists $started_on [$net getName]]} {
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $net
+        $tap setLocation {*}[$beside getLocation]
+        estimate_parasitics -placement
+        foreach tap_size {4 8 16} {
+          replace_cell $tap_cell sky130_fd_sc_hd__${tap_kind}_$tap_size
+          foreach gate_size {1 2 4} {
+            replace_cell $driver_cell sky130_fd_sc_hd__sdlclkp_$gate_size
+            set gap [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+            if {$best eq "" || $gap < $best_gap} {
+              set best [list $start_index $tap_size $gate_size]
+              set best_gap $gap
+            }
+          }
+        }
+      }
+      incr start_index
+    }
+    lassign $best start_index tap_size gate_size
+    lassign [lindex $entry 4 $start_index] net beside
+    dict set started_on [$net getName] 1
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $net
+    $tap setLocation {*}[$beside getLocation]
+    estimate_parasitics -placement
+    replace_cell $tap_cell sky130_fd_sc_hd__${tap_kind}_$tap_size
+    replace_cell $driver_cell sky130_fd_sc_hd__sdlclkp_$gate_size
+    set_dont_touch [list $tap_cell $driver_cell]
+    puts [format "memory branch %s: start %d of %d, tap %s_%d, gate sdlclkp_%d, arrival at ss %.3f ns (%+.3f)" \
+      $pin_name [expr {$start_index + 1}] [llength [lindex $entry 4]] $tap_kind $tap_size $gate_size \
+      [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] - $mean}]]
+    continue
+  }
+
   set best ""
   foreach tap_size {4 8 16} {
     replace_cell $tap_cell sky130_fd_sc_hd__${tap_kind}_$tap_size
@@ -183,6 +297,10 @@ foreach entry $memory_branches {
   replace_cell $tap_cell sky130_fd_sc_hd__${tap_kind}_$tap_size
   replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_$driver_size
   set_dont_touch [list $tap_cell $driver_cell]
+}
+if {$low_power} {
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # pclk root delay
