@@ -71,6 +71,10 @@ export LOW_POWER
 endif
 # the east port aim of the grade, for the stages that place and repair only
 STAGE_AIMS = $(if $(EAST_TARGET_NS),EAST_TARGET_NS=$(EAST_TARGET_NS))
+# release 1.2's payload read budget, for the repair after the tree and on the
+# global routes
+PAYLOAD_READ_NS = 10.9
+REPAIR_AIMS = $(STAGE_AIMS) $(if $(LOW_POWER),PAYLOAD_READ_NS=$(PAYLOAD_READ_NS))
 GRADE_PERIOD_NS = 11.111
 ifndef RTL_FILES
 RTL_FILES := $(DESIGN_FILES)
@@ -97,7 +101,7 @@ FINAL = $(BUILD)/final/$(DESIGN_NAME)
 FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
 FINAL_GDS = $(FINAL).gds
 
-.PHONY: eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power grade-budget power-budget setup synth floorplan place timing-place ci-flow ci function bench model \
+.PHONY: eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power grade-budget power-budget unit-equivalence setup synth floorplan place timing-place ci-flow ci function bench model \
   cts route final gds clock-report worst-paths pin-table port-clocks memory-skew ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
@@ -135,7 +139,7 @@ endef
 
 $(STAGE_ENVIRONMENT): FORCE
 	@mkdir -p $(@D)
-	@echo "CORE_PERIOD_NS=$(CORE_PERIOD_NS) EAST_TARGET_NS=$(EAST_TARGET_NS)$(if $(LOW_POWER), LOW_POWER=$(LOW_POWER))" > $@.new
+	@echo "CORE_PERIOD_NS=$(CORE_PERIOD_NS) EAST_TARGET_NS=$(EAST_TARGET_NS)$(if $(LOW_POWER), LOW_POWER=$(LOW_POWER) PAYLOAD_READ_NS=$(PAYLOAD_READ_NS))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # kit copy without the withdrawn memory
@@ -216,10 +220,11 @@ $(BUILD)/checks/early.ok: $(BUILD)/signatures/early.sha
 $(CTS_DB) $(ROUTE_DB) $(FINAL_VIEWS) $(BUILD)/checks/clocks.ok: LAYOUT_THREADS = 8
 
 # clock trees, memory branches, pclk root delay, repair after the tree
-$(BUILD)/signatures/cts.sha: $(PLACE_DB) flow/config.mk flow/kit.tcl flow/cts.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/signatures/cts.sha: $(PLACE_DB) flow/config.mk flow/kit.tcl flow/cts.tcl \
+  $(if $(LOW_POWER),flow/memory_ports.tcl flow/memory_skew_release_1_1.txt) $(CONSTRAINTS) FORCE
 	$(sign)
 $(CTS_DB): $(BUILD)/signatures/cts.sha
-	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) PLACE_DB=$(PLACE_DB) $(STAGE_AIMS) $(LAYOUT) flow/cts.tcl)
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) PLACE_DB=$(PLACE_DB) $(REPAIR_AIMS) $(LAYOUT) flow/cts.tcl)
 	@grep '^cts ' $(@D)/log.txt
 
 # The patched copy of the RTL and bench of release 1.1 and of the grade
@@ -236,7 +241,7 @@ ifndef ECO
 $(BUILD)/signatures/route.sha: $(CTS_DB) flow/config.mk flow/kit.tcl flow/route.tcl $(CONSTRAINTS) FORCE
 	$(sign)
 $(ROUTE_DB): $(BUILD)/signatures/route.sha
-	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) CTS_DB=$(CTS_DB) $(STAGE_AIMS) $(LAYOUT) flow/route.tcl)
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) CTS_DB=$(CTS_DB) $(REPAIR_AIMS) $(LAYOUT) flow/route.tcl)
 	@grep '^global route \|Number of violations\|Found .* violations' $(@D)/log.txt | tail -8
 else
 # Release 1.1: the ECO on release 1.0's final database in place of the stages
@@ -436,7 +441,8 @@ ifeq ($(MEMORY_SKEW_REFERENCE),$(RELEASE_1_1_FINAL))
 $(MEMORY_SKEW_VIEWS) &: FORCE
 	$(MAKE) --no-print-directory LOW_POWER= ECO=1 final
 endif
-$(BUILD)/signatures/memory_skew.sha: $(FINAL_VIEWS) $(MEMORY_SKEW_VIEWS) scripts/memory_skew.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/signatures/memory_skew.sha: $(FINAL_VIEWS) $(MEMORY_SKEW_VIEWS) scripts/memory_skew.tcl flow/memory_ports.tcl \
+  $(CONSTRAINTS) FORCE
 	$(sign)
 $(BUILD)/checks/memory_skew.ok: $(BUILD)/signatures/memory_skew.sha
 	@mkdir -p $(@D)
@@ -479,6 +485,15 @@ ir-edge: $(FINAL).odb scripts/ir_edge.tcl
 	  $(MEMORY_POWER) $(LAYOUT) scripts/ir_edge.tcl)
 	@cat $(BUILD)/checks/ir_edge/ir_edge.txt
 
+# Sequential proofs of release 1.2's changed units against release 1.1, on
+# copies made from the patches as they stand. Each proof has its own time
+# limit (BUDGET_S, 1800 s), and the table is in build/unit-proof/units/summary.txt.
+UNIT_PROOF_DIR = build/unit-proof
+unit-equivalence:
+	python3 scripts/eco_source.py $(ECO_PATCH) $(UNIT_PROOF_DIR)/release_1_1
+	python3 scripts/eco_source.py $(ECO_PATCH) $(LOW_POWER_PATCH) $(UNIT_PROOF_DIR)/release_1_2
+	$(UNIT_EQUIVALENCE) $(UNIT_PROOF_DIR)/units $(UNIT_PROOF_DIR)/release_1_1 $(UNIT_PROOF_DIR)/release_1_2
+
 # Power of the final layout by unit and kind, from a sign-off run's power
 # table and workload activity; POWER_RUN names the run's folder.
 POWER_RUN ?= build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
@@ -516,7 +531,7 @@ $(STRAP_END_SOURCES): $(FINAL).def scripts/strap_end_sources.py
 # runs on release 1.0 only.
 OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/worst_paths.ok $(BUILD)/checks/port_clocks.ok \
   $(BUILD)/checks/pins.txt $(if $(ECO),,$(BUILD)/checks/floorplan.ok) $(BUILD)/checks/withdrawn_final.ok \
-  scan-shift reset-check views ir-edge $(if $(LOW_POWER),$(BUILD)/checks/memory_skew.ok)
+  scan-shift reset-check views ir-edge $(if $(LOW_POWER),$(BUILD)/checks/memory_skew.ok unit-equivalence)
 signoff: $(NETLIST) $(FINAL_GDS) $(VIEWS) $(STRAP_END_SOURCES) $(if $(ECO_SOURCE),$(ECO_SOURCE)/design.json)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
