@@ -233,6 +233,45 @@ proc mean_flop_arrival {clock} {
 }
 set mean [mean_flop_arrival clk_core]
 set started_on [dict create]
+
+# release 1.1's skews from each memory pin to its port's registers, and the
+# clock arrivals of those registers here
+if {$low_power} {
+  source flow/memory_ports.tcl
+  set reference_skews [dict create]
+  set file [open flow/memory_skew_release_1_1.txt]
+  foreach line [split [read $file] \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 8 && [regexp {/clk[01]$} [lindex $fields 0]]} {
+      dict set reference_skews [lindex $fields 0] [list [lrange $fields 3 4] [lrange $fields 6 7]]
+    }
+  }
+  close $file
+  if {[dict size $reference_skews] != 20} { error "cts: [dict size $reference_skews] memory pins in flow/memory_skew_release_1_1.txt, 20 expected" }
+
+  proc memory_port_registers {pin_name} {
+    regexp {^(.*)/clk([01])$} $pin_name -> memory_name port
+    lassign [port_pins [[ord::get_db_block] findInst [string map {\\ {}} $memory_name]] $port] inputs outputs
+    list [port_registers $inputs launch] [port_registers $outputs capture]
+  }
+
+  # largest distance of the pin's launch and capture skews from release 1.1's
+  proc skew_gap {pin_name arrival registers} {
+    global reference_skews
+    if {![dict exists $reference_skews $pin_name]} { error "cts: no skews of release 1.1 for $pin_name" }
+    set gap 0.0
+    foreach group $registers base [dict get $reference_skews $pin_name] {
+      if {![llength $group]} continue
+      set arrivals [lmap name $group { get_property [clock_pin_of [get_cells $name]] arrival_max_rise }]
+      set skews [list [expr {$arrival - [tcl::mathfunc::max {*}$arrivals]}] [expr {$arrival - [tcl::mathfunc::min {*}$arrivals]}]]
+      foreach value $skews reference $base {
+        if {![string is double -strict $reference]} { error "cts: release 1.1 gives no skew for $pin_name" }
+        set gap [expr {max($gap, abs($value - $reference))}]
+      }
+    }
+    return $gap
+  }
+}
 foreach entry $memory_branches {
   lassign $entry tap tap_kind driver pin_name
   set tap_cell [get_cells [$tap getName]]
@@ -240,8 +279,12 @@ foreach entry $memory_branches {
   set pin [get_pins $pin_name]
 
   # The gate takes the driver's place, so its own delay is in the arrival.
-  # The start nearest the mean is kept, and another branch's start is skipped.
+  # Each branch is sized for the skews between its pin and the registers at
+  # its port that release 1.1's layout has, and another branch's start is
+  # skipped. The mean alone left the write port of bank 1 0.215 ns off
+  # release 1.1's skew to its registers once routed.
   if {$low_power} {
+    set port_registers [memory_port_registers $pin_name]
     set best ""
     set start_index 0
     foreach start [lindex $entry 4] {
@@ -255,7 +298,7 @@ foreach entry $memory_branches {
           replace_cell $tap_cell sky130_fd_sc_hd__${tap_kind}_$tap_size
           foreach gate_size {1 2 4} {
             replace_cell $driver_cell sky130_fd_sc_hd__sdlclkp_$gate_size
-            set gap [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+            set gap [skew_gap $pin_name [get_property $pin arrival_max_rise] $port_registers]
             if {$best eq "" || $gap < $best_gap} {
               set best [list $start_index $tap_size $gate_size]
               set best_gap $gap
@@ -275,9 +318,10 @@ foreach entry $memory_branches {
     replace_cell $tap_cell sky130_fd_sc_hd__${tap_kind}_$tap_size
     replace_cell $driver_cell sky130_fd_sc_hd__sdlclkp_$gate_size
     set_dont_touch [list $tap_cell $driver_cell]
-    puts [format "memory branch %s: start %d of %d, tap %s_%d, gate sdlclkp_%d, arrival at ss %.3f ns (%+.3f)" \
+    puts [format "memory branch %s: start %d of %d, tap %s_%d, gate sdlclkp_%d, arrival at ss %.3f ns (%+.3f), skews %.3f off release 1.1's" \
       $pin_name [expr {$start_index + 1}] [llength [lindex $entry 4]] $tap_kind $tap_size $gate_size \
-      [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] - $mean}]]
+      [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] - $mean}] \
+      [skew_gap $pin_name [get_property $pin arrival_max_rise] $port_registers]]
     continue
   }
 

@@ -117,6 +117,17 @@ proc read_constraints {file} {
     error "constraints $file: a command matched nothing or was dropped"
   }
   east_target $file
+  payload_read_target $file
+}
+
+# Release 1.2's payload read, from a bank's read data pins to the read data
+# register, must keep within its budget of 10.9 ns of the period. Its tree and
+# routing stages hold those paths to PAYLOAD_READ_NS with a maximum delay, so
+# that their repair keeps the budget. No other session sees it.
+proc payload_read_target {file} {
+  if {![info exists ::env(PAYLOAD_READ_NS)] || ![string match *_func.sdc $file]} return
+  set_max_delay $::env(PAYLOAD_READ_NS) -through [get_pins u_payload.g_bank*.u_bank.u_macro/dout1*] \
+    -to [get_pins u_payload.read_data*/D]
 }
 
 # The 90 MHz grade leaves 2.411 ns inside the block at the east ports. Its
