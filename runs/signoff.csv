@@ -53,3 +53,21 @@ lungfish_ura_eco,setup_slack_ns,1.90529
 lungfish_ura_eco,synth_cells,36309
 lungfish_ura_eco,timed_endpoints,54757
 lungfish_ura_eco,wire_length_um,2.74016e+06
+lungfish_ura_low_power,bench_block_latency_max_cycles,9
+lungfish_ura_low_power,bench_cycles,6615
+lungfish_ura_low_power,bench_input_words_per_kcycle,1000
+lungfish_ura_low_power,bench_short_segment_latency_max_cycles,10
+lungfish_ura_low_power,bench_short_segment_words_per_kcycle,1000
+lungfish_ura_low_power,cell_area_um2,584937
+lungfish_ura_low_power,core_area_um2,5.57964e+06
+lungfish_ura_low_power,die_area_um2,5.68009e+06
+lungfish_ura_low_power,excepted_endpoints,6714
+lungfish_ura_low_power,exceptions,12
+lungfish_ura_low_power,hold_slack_ns,0.027503
+lungfish_ura_low_power,max_delays_ns,33.333
+lungfish_ura_low_power,period_ns,13.333
+lungfish_ura_low_power,power_mw,57.3118
+lungfish_ura_low_power,setup_slack_ns,1.93244
+lungfish_ura_low_power,synth_cells,35029
+lungfish_ura_low_power,timed_endpoints,54961
+lungfish_ura_low_power,wire_length_um,2.75212e+06

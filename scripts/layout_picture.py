@@ -1,7 +1,8 @@
-"""Placement picture for the README: macros, and cells coloured by unit or by clock domain.
+"""Placement picture for the README: macros, and cells coloured by unit or by clock domain,
+or the clock gates with the memory branches.
 
 Drawn from a DEF of the flow.
-Usage: python scripts/layout_picture.py [--clocks] DEF PNG
+Usage: python scripts/layout_picture.py [--clocks | --gates] DEF PNG
 """
 import argparse
 import re
@@ -24,6 +25,9 @@ THROUGH_PINS = {"X", "Y", "GCLK"}
 parser = argparse.ArgumentParser()
 parser.add_argument("--clocks", action="store_true",
                     help="colour flops by clock domain (clk_core, pclk), other cells grey")
+parser.add_argument("--gates", action="store_true",
+                    help="draw the memory port gates (black), the other clock gates (red) and each memory branch "
+                         "from its tap to its gate (blue) over grey cells")
 parser.add_argument("def_file")
 parser.add_argument("png")
 arguments = parser.parse_args()
@@ -83,9 +87,13 @@ macro_layer = layout.layer(1, 0)
 other_layer = layout.layer(2, 0)
 top.shapes(die_layer).insert(db.Box(*die))
 
+GATE_KINDS = ["memory port gates", "register gates", "memory branches"]
+GATE_COLOURS = ["#000000", "#e6194b", "#4363d8"]
 if arguments.clocks:
     domains = clock_domains()
     names, colours = CLOCKS, CLOCK_COLOURS
+elif arguments.gates:
+    names, colours = GATE_KINDS, GATE_COLOURS
 else:
     names, colours = UNITS, COLOURS
 coloured_layers = [layout.layer(10 + index, 0) for index in range(len(names))]
@@ -98,7 +106,14 @@ for name, master, x, y in placed:
     if "tap" in master or "fill" in master or "decap" in master:
         continue
     layer = other_layer
-    if arguments.clocks:
+    if arguments.gates:
+        if "sdlclkp" in master:
+            kind = 0 if re.search(r"u_(write|read)_gate", name) else 1
+            half = (15 if kind == 0 else 6) * units_per_dbu
+            top.shapes(coloured_layers[kind]).insert(db.Box(x - half, y - half, x + half, y + half))
+            counts[GATE_KINDS[kind]] += 1
+            continue
+    elif arguments.clocks:
         if name in domains:
             layer = coloured_layers[CLOCKS.index(domains[name])]
             counts[domains[name]] += 1
@@ -109,6 +124,25 @@ for name, master, x, y in placed:
     top.shapes(layer).insert(db.Box(x, y, x + 4 * units_per_dbu, y + 3 * units_per_dbu))
 if arguments.clocks:
     print(", ".join(f"{clock} {counts[clock]} flops" for clock in CLOCKS))
+if arguments.gates:
+    # each memory branch from its tap to the gate that its wire feeds
+    places = {name: (x, y) for name, _, x, y in placed}
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    for block in nets.split("\n    - ")[1:]:
+        head = block.split(" + ", 1)[0]
+        if not head.startswith("clk_memory_branch_"):
+            continue
+        cells = [cell.replace("\\", "") for cell, _ in re.findall(r"\( (\S+) (\S+) \)", head)]
+        taps = [cell for cell in cells if cell.startswith("clk_memory_tap_")]
+        gates = [cell for cell in cells if re.search(r"u_(write|read)_gate", cell)]
+        if len(taps) != 1 or len(gates) != 1:
+            raise SystemExit(f"layout_picture: branch {head.split()[0]} has no single tap and gate")
+        points = [db.Point(*places[taps[0]]), db.Point(*places[gates[0]])]
+        top.shapes(coloured_layers[2]).insert(db.Path(points, 5 * units_per_dbu))
+        counts[GATE_KINDS[2]] += 1
+    if counts[GATE_KINDS[0]] == 0 or counts[GATE_KINDS[2]] == 0:
+        raise SystemExit("layout_picture: no memory port gates or branches in this layout")
+    print(", ".join(f"{kind} {counts[kind]}" for kind in GATE_KINDS))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
