@@ -336,6 +336,77 @@ at limits and mode changes, and against the budgets. These are its findings.
      - Budget stated in the plan.
      - Floorplan check of the grade: 45.5%
 
+The low-power build
+-------------------
+
+The plan for release 1.2 was reviewed in one round against the requirements,
+the whole plan and the kit's memory circuit, looking for failures in
+operation, at limits and mode changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 25 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - The macro registers its chip select on the rising edge, turns a
+       port's wordline on while its clock is low and that register is set,
+       and precharges only while the clock is high. A gate that closes right
+       after an access holds the clock low, so the port stays on its last
+       row. Words 0 and 8 of a slot share a row of bank 0: port 1 reads
+       word 0 in cycle 4 and parks there, and the write of word 8 in cycle
+       11 fights the open wordline. No Liberty arc or bench model shows it.
+     - Each port's gate stays open for one cycle after every access, with
+       one flop a port that resets to open. The rule is in the interface
+       specification (Release 1.2), and the power goals allow for the
+       doubled edges.
+     - The assertion in ``ura_sram_256x32`` in every bench run; it failed
+       the ``workload`` and ``short`` runs with the keep-open term removed.
+       The wrapper's proof against release 1.1 (``make LOW_POWER=1
+       unit-equivalence``)
+   * - P2
+     - minor
+     - The sign-off ir check sees the gated memories at 2.1 to 2.7 mW
+       each, about half of the 5 mW that the specification fixes for IR.
+     - The strap-end estimate at 5 mW a memory is release 1.2's IR result;
+       the sign-off figure stands beside it.
+     - ``make LOW_POWER=1 ir-edge`` and the README's IR row
+   * - P3
+     - minor
+     - With the macro as a black box its clock pins differ between the
+       releases, so the wrapper's proof fails at once, and the kit's model
+       (delays, X) cannot stand in.
+     - The proof uses the project's own small model of the macro
+       (``tests/proof/``) and states what it leaves out.
+     - The proof summary of ``make LOW_POWER=1 unit-equivalence``
+   * - P4
+     - minor
+     - An ``sdlclkp_1`` allows 0.099 pF and rises in about 1.7 ns into
+       0.113 pF at ss, so a gate left by global placement at the tap end of
+       a 1 mm branch breaks its slew and the memory's insertion. Global
+       placement put the gates up to 846 um from their pins.
+     - The placement stage of release 1.2 moves each memory gate onto its
+       pin, and the tree stage ends each branch at its gate.
+     - The tree stage's stop for a gate over 25 um from its pin; sign-off
+       clocks and electrical; the gates' loads of 8 to 9 fF in ``make
+       LOW_POWER=1 memory-skew``
+   * - P5
+     - minor
+     - A bound of 0.2 ns on the memory pins' insertion against release
+       1.1's is an absolute figure of another layout: a tree 0.3 ns earlier
+       at the capture flops moves the residual read by 0.5 ns while the pin
+       still complies.
+     - The bound is the skew from each memory clock pin to the registers
+       that launch its inputs and capture its data, within 0.2 ns of
+       release 1.1's.
+     - ``make LOW_POWER=1 memory-skew`` beside release 1.1's layout, which
+       fails on a database with one branch's tap shrunk
+
 Surviving mutants
 -----------------
 

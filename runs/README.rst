@@ -30,6 +30,8 @@ grade budget on 1.1, 90MHz  84a74bd  GDS (timed)       -0.200  -1.30  n/a     n/
 90 MHz grade, 2nd layout    f90f83c  GDS               +0.454  0.000  +0.012  1          0      5.580
 90 MHz grade, sign-off      ddae62d  GDS               +0.467  0.000  +0.035  6          0      5.580
 release 2.0, clean clone    f67052a  GDS, ECO, grade   +0.467  0.000  +0.035  6          0      5.580
+release 1.2, 1st layout     7fcdc7d  GDS               +1.641  0.000  +0.032  1          n/a    5.580
+release 1.2, 3rd layout     49fee01  GDS               +1.932  0.000  +0.028  2          n/a    5.580
 ==========================  =======  ================  ======  =====  ======  =========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out
@@ -60,6 +62,9 @@ Records:
   paths and the report lines by class.
 * signoff.csv: the sign-off figures that the record check holds later runs
   to, written by ``make signoff SIGNOFF_ARGS=--record`` at 14ade90.
+* low_power.rst: release 1.2: the power budget of release 1.1, the clock
+  gates, the three layouts, power by unit and kind before and after, and
+  the sign-off.
 * grade_90mhz.rst: the 90 MHz grade: the budget on release 1.1's database,
   three layouts with their cause and fix, the worst paths per mode and corner
   and the sign-off report by class.

@@ -92,3 +92,175 @@ The first group drives long, busy wires, whose own capacitance switches
 whether or not they are buffered, so fewer repeaters would save little. The
 second costs area, not power. No repair setting is changed for power, and the sign-off
 margins stay as locked (0.4 ns of uncertainty, 5% OCV).
+
+Changes
+-------
+
+Memory ports. Each port of ``ura_sram_256x32`` gets its own
+``ura_clock_gate``, open in the cycle of an access and in the cycle after it,
+so that every access is followed by an edge that samples the chip select
+high. The keep-open flop of each port resets to open. An assertion in the
+wrapper watches the gated clocks themselves and fails a bench run when a
+port's clock stops after an access. With the keep-open term taken out of the
+enable, the ``workload`` and ``short`` runs failed on it at once.
+
+Register groups. The load rate of every register group of the six ungated
+units was counted over the twelve bench runs. A group that loads in a
+minority of cycles went behind a gate opened by its load condition, about
+eight flops or more to a gate, and its load multiplexer went away:
+
+================  ======  =====  ==========================================================
+unit              flops   gated  gates and their groups (share of workload cycles open)
+================  ======  =====  ==========================================================
+reader            790     731    queue (14.2%), current segment (13.7%), pointers (4.6%),
+                                 held words (4.5%)
+east interface    748     735    four queue entries (0% on the workload), output beat (24.0%)
+descriptors       624     609    pending masks (0.9%), hold record and length (0.5%), four
+                                 entries (1.9%), stage item (0.5%), three output items (7.6%)
+counters          566     544    high halves (0%), three traffic counts (1.6% to 24.0%),
+                                 twelve event counts on one gate (0%), held word (0.2%)
+payload control   227     136    free map and count (14.4%)
+intake            164     54     header, open slot, segment end, live slot (7.6% each)
+================  ======  =====  ==========================================================
+
+Groups that load in most cycles stay on the free clock: the words-in
+counter (90.9%), the intake's landing register, the reader's current word
+and the payload's read select and data. The payload map's gate is also open
+in reset, because a two-state simulation starts with the core reset low and
+no falling edge, and the map would miss its reset to all ones. Synthesis gave
+35,039 cells (release 1.1: 36,319) with 11,248 registers, none added or
+renamed, and 244 ``sdlclkp_1`` gates (212).
+
+Layouts
+-------
+
+Global placement put the memory gates beside their enable logic, up to
+846 um from the pins, where an ``sdlclkp_1`` (0.099 pF) could not drive the
+branch. The placement stage of release 1.2 therefore moves each memory gate
+onto its macro pin (``flow/memory_gates.tcl``), and the tree stage takes the
+gates' clock inputs off ``clk_core`` in place of the macro pins, so that
+every memory branch ends at its gate. The gate is about 0.15 ns slower than
+the driver it replaces, so each branch may also start from the two nearest
+free tree nets of the same parity within 500 um more than the nearest leaf.
+Releases 1.0 and 2.0 give byte-identical tree databases with the new stage.
+
+Three layouts were made on release 1.0's floorplan, all with release 1.0's
+repair settings and the locked sign-off margins:
+
+1. Tap, start and gate (``sdlclkp`` 1, 2 or 4) sized for the pin's arrival
+   nearest the flops' mean at ss. Every power target was met, but the
+   payload read took 10.961 ns against its budget of 10.9 ns (sign-off
+   slack +2.372 ns), through a ``buf_2`` of 0.475 ns on bank 4's read data.
+2. The tree and routing stages of release 1.2 hold the paths from the
+   banks' read data pins to the read data register to 10.9 ns with a
+   maximum delay (``PAYLOAD_READ_NS``), which only their repair sees. The
+   read came to 10.877 ns, but the write port of bank 1 then ended 0.215 ns
+   off release 1.1's skew to its launch registers once routed. Its pin was
+   0.24 ns later than the flops' mean, as in the first layout, and its
+   registers a little earlier.
+3. Each branch is sized for release 1.1's skews between its pin and the
+   registers at its port (``flow/memory_skew_release_1_1.txt``, written by
+   the skew report from release 1.1's layout) instead of the mean. This
+   layout is the one signed off.
+
+==========================================  ============  ============  ============
+Figure                                      1st           2nd           3rd
+==========================================  ============  ============  ============
+setup at ss, sign-off                       +1.641 ns     not run       +1.932 ns
+hold at ff, sign-off                        +0.032 ns     not run       +0.028 ns
+payload read at ss, of 13.333 ns            10.961 ns     10.877 ns     10.754 ns
+largest memory skew change at ss            0.184 ns      0.215 ns      0.168 ns
+``power_mw``                                57.58 mW      not run       57.31 mW
+==========================================  ============  ============  ============
+
+The read and skew figures are those of ``make LOW_POWER=1 memory-skew`` on
+the final parasitics. The first layout's global route ended with one gcell
+edge over in its final congestion report, the third's with none, and both
+routed in detail with no violation. At tt and ff the third layout's skews stay within
+0.107 and 0.086 ns of release 1.1's.
+
+The tree came out deeper than release 1.1's: the flops' mean arrival at ss is
+3.99 ns against 2.69, and by the placement estimate even the earliest clock
+gate's input is reached at 2.54 ns (1.47 ns in release 1.0), with 18 levels
+against 11. A layout with the memory gates alone gave a mean of 3.47 ns, and
+one without the placement rule about the same, so this is the tree
+builder's answer to the new sinks, not the branch rule. Timing closes with it, since the port budgets
+follow the tree, and the clock tree above the gates takes 3.3 mW less than
+release 1.1's.
+
+Power
+-----
+
+Sign-off power of the third layout (``signoff run
+signoff/lungfish_ura_low_power.toml -D build=build/lp --only ... --record``,
+whose figures are the record of 49fee01), by sign-off class and by kind
+(``make LOW_POWER=1 power-budget``):
+
+==========================================  ===========  ===========  ===========
+Figure, mW                                  release 1.1  release 1.2  target
+==========================================  ===========  ===========  ===========
+``power_mw``                                92.73        57.31        66.0
+``macro_power_mw``                          49.87        25.91        27.0
+clock                                       14.28        11.50
+sequential                                  20.41        11.94
+combinational                               8.17         7.97
+clock + sequential + combinational          42.86        31.40        38.6
+==========================================  ===========  ===========  ===========
+
+=====================  ===========  ===========  ===========  ===========
+Kind                   1.1 cells    1.1 mW       1.2 cells    1.2 mW
+=====================  ===========  ===========  ===========  ===========
+memories, Liberty      10           28.88        10           4.90
+memories, limits       10           21.00        10           21.00
+free registers         6,333        20.17        3,544        11.13
+gated registers        4,896        0.23         7,705        0.80
+clock gates            192          0.40         244          0.53
+clock tree             1,027        13.10        842          9.82
+memory branches        40           0.76         20           0.87
+gated clock trees      1,243        0.02         1,459        0.27
+logic                  25,122       2.25         23,864       2.23
+repair buffers         10,136       5.92         10,192       5.73
+=====================  ===========  ===========  ===========  ===========
+
+The memory ports now run their clocks in 1.1% (descriptors) to 25.9%
+(bank 0, port 0) of cycles, a little over twice their select shares, and the
+memories' Liberty power fell from 28.88 to 4.90 mW. The six gated units went
+from 14.5 to 6.3 mW together, memories aside, and two fifths of what is
+left is the intake's repair buffers on the write data. The units that
+already had gates (aligner rows, key sequencer, tracker, register file) are
+as they were, and so are the repair buffers, whose power follows the busy
+write and read data buses. By unit:
+
+=================  ======  ===============  ================  ===========  ================  ======  ==============  ======
+unit               memory  registers, free  registers, gated  clock gates  gated clock tree  logic   repair buffers  total
+=================  ======  ===============  ================  ===========  ================  ======  ==============  ======
+u_payload            4.47             0.46              0.06         0.05              0.03    0.13            0.84    6.05
+u_aligner            0.39             3.79              0.08         0.10              0.01    0.97            0.63    5.98
+u_regfile                             3.30              0.00         0.10              0.00    0.01            0.01    3.41
+u_intake                              0.50              0.02         0.01              0.01    0.05            2.49    3.08
+u_keyseq                              1.49              0.02         0.10              0.00    0.33            0.62    2.55
+u_tracker                             1.16              0.13         0.10              0.01    0.19            0.42    2.01
+top                                   0.00                                                     0.36            0.51    0.87
+u_reader                              0.23              0.26         0.01              0.12    0.06            0.07    0.75
+u_east                                0.05              0.16         0.01              0.05    0.06            0.10    0.43
+u_descriptors        0.04             0.06              0.05         0.03              0.03    0.05            0.04    0.30
+u_counters                            0.08              0.02         0.02              0.01    0.02            0.00    0.16
+=================  ======  ===============  ================  ===========  ================  ======  ==============  ======
+
+The first layout met every power target, so no other attempt at power was
+needed. The memory skew report failed as intended on a copy of an earlier
+layout's database (memory gates alone) with bank 0's read tap shrunk from
+``clkbuf_16`` to ``clkbuf_1`` (its skew moved 1.604 ns and the payload read
+went over budget), and on a copy of the constraints with a 0.12 ns slew
+limit, which put every memory gate over it. The tree stage stopped as
+intended on a placement without the gate rule, where a gate stood 185 um
+from its pin.
+
+Layout picture
+--------------
+
+Memory port gates in black at their pins, the other clock gates in red and
+each memory branch from its tap to its gate in blue
+(``scripts/layout_picture.py --gates`` on the third layout):
+
+.. image:: ../doc/figures/low_power.png
