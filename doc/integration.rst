@@ -504,6 +504,67 @@ figures agree with static timing within 17.1 ps at every corner, and the
 hand-off constraints give the flow's worst slack in both modes at all three
 corners.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function at 75 MHz with gated clocks, laid out
+afresh on release 1.0's outline, pins, pin order and memory places, and the
+sign-off's frozen check holds the first four to release 1.0's final DEF.
+Its ports, port timing and registers are release 1.1's, and everything else
+in these notes holds for it except what follows. Its figures come from the
+sign-off of its third layout (the record of 49fee01) and from ``make
+LOW_POWER=1 port-clocks ir-edge memory-skew`` on the same layout.
+
+Each memory port's clock runs only in the cycle of an access and the cycle
+after it. That rule belongs to the block (see the interface specification,
+Release 1.2), and nothing outside it depends on it, but a chip-level ECO
+must not touch the twenty memory gates or their branches: each gate stands
+at its memory's clock pin, fed by one long branch of the tree.
+
+The tree is deeper than release 1.1's. Insertion delay from the clock port,
+in ns, as mean (earliest to latest):
+
+=======================  =======================  =======================  =======================
+Clock pins               ss, 1.60 V, 100 C        tt, 1.80 V, 25 C         ff, 1.95 V, -40 C
+=======================  =======================  =======================  =======================
+``clk_core``, all flops  3.846 (3.579 to 3.986)   2.107 (1.963 to 2.196)   1.403 (1.303 to 1.461)
+west port registers      3.802 (3.755 to 3.813)   2.088 (2.059 to 2.094)   1.396 (1.374 to 1.400)
+east port registers      3.799 (3.779 to 3.831)   2.078 (2.065 to 2.101)   1.387 (1.377 to 1.402)
+memory ``clk0`` (write)  4.010 (3.801 to 4.178)   2.214 (2.091 to 2.310)   1.477 (1.389 to 1.535)
+memory ``clk1`` (read)   3.888 (3.751 to 4.075)   2.140 (2.057 to 2.243)   1.428 (1.371 to 1.486)
+``pclk``, all flops      3.876 (3.855 to 3.900)   2.147 (2.134 to 2.161)   1.452 (1.442 to 1.465)
+south port registers     3.877 (3.855 to 3.900)   2.148 (2.134 to 2.161)   1.452 (1.442 to 1.465)
+=======================  =======================  =======================  =======================
+
+The port budgets count from these arrivals, as for the other releases, so
+the neighbours see the same port timing. The sign-off clock check gave port
+registers within 0.218 ns of the mean at ss and 113 ps of clock slew at tt.
+
+Power on the sustained workload, as signed off, is 57.3 mW:
+
+==========================  ========  =============================================
+Part                        mW        Note
+==========================  ========  =============================================
+Memories, Liberty           4.9       each port's clock runs in 1% to 26% of cycles
+Memories, limits            21.0      the locked 2.1 mW a memory
+Clock trees                 11.5
+Registers and logic         19.9      internal, switching and leakage, without
+                                      glitches
+Total, as signed off        57.3      the sign-off power figure
+==========================  ========  =============================================
+
+The gated memories take 2.1 to 2.7 mW each in that figure, about half of the
+5 mW that the specification fixes for IR analysis. The strap-end estimate
+(``make LOW_POWER=1 ir-edge``) therefore sets every memory to 5 mW, 81.4 mW
+in all, and gives 0.302% on ``VPWR`` (5.44 mV) and 0.296% on ``VGND``
+(5.33 mV), both at payload bank 5, within the 3% limit. That estimate is
+release 1.2's IR result, and the sign-off ir figure stands beside it in the
+README.
+
+``make LOW_POWER=1 views`` writes release 1.2's views into
+``build/lp/views/``, one timing model a corner, and checks them as in
+`Views`_.
+
 What was not checked
 --------------------
 
@@ -543,6 +604,7 @@ Views and their checks                ``make ECO=1 views``: build/eco/views/ and
 Release 1.1 ECO                       ``make eco``: build/eco/route/cells.txt and nets.txt
 Withdrawn memory                      ``make signoff``: build/flow/checks/withdrawn_final.ok
 The 90 MHz grade                      the same targets with ``GRADE=90mhz``, in build/g90/
+Release 1.2                           the same targets with ``LOW_POWER=1``, in build/lp/
 ====================================  =============================================================
 
 In make signoff at 14ade90 the sign-off command failed at its faults check
