@@ -265,8 +265,8 @@ layout, unless the row names another run.
 | Payload read | within 10.9 of 13.333 ns | 10.754 ns at ss, the flow's timing on the final parasitics | `make LOW_POWER=1 memory-skew` | met |
 | Input rate, latency | at least 1,000 words per 1,000 cycles, at most 11 cycles | 1,000, 9 cycles | sign-off bench and goals | met |
 | Outline and pins | release 1.0's ports, pins, pin order and outline; die at most 5,680,100 um2 | equal to release 1.0's; 5,680,088 um2 | sign-off frozen and goals | met |
-| Placed utilization | at most 46% | PLACED_UTIL | floorplan check | met |
-| Scan | 8 chains within 10%, shift clean, every gate open in `shift` | SCAN_FIGURES | `make LOW_POWER=1 scan-shift`; sign-off clocks in `shift` | met |
+| Placed utilization | at most 46% | 45.2% | floorplan check | met |
+| Scan | 8 chains within 10%, shift clean, every gate open in `shift` | 8 chains of 1,406 flops each, shift clean over 2,876 shifts through every gated flop | `make LOW_POWER=1 scan-shift`; sign-off clocks in `shift` | met |
 | Static IR drop | sign-off ir within 3%; strap-end estimate at 5 mW a memory within 3% | strap-end estimate 0.302% on `VPWR` (5.44 mV) and 0.296% on `VGND`, memories at 5 mW; sign-off ir SIGNOFF_IR with the gated memories' own power | `make LOW_POWER=1 ir-edge`; sign-off ir | met |
 | Equivalence of the netlists | release 1.2's netlists equal to its RTL | proved | sign-off equiv and rtl | met |
 | Unit proofs | each changed unit against its release 1.1 version, sequential, depth and time limit stated | 13 proofs pass: 9 in the equivalence checker (unbounded, gates read as enables) and 4 by k-induction (the wrapper on the project's macro model, 20 steps; the wrapper pins, k = 2), 1,800 s limit each | `make unit-equivalence` | met |
@@ -300,10 +300,12 @@ grade and release 1.2, synthesis, floorplan and global placement with the
 flow's own checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off
 on the placed DEF, the floorplan and scan check, and the check that the
-withdrawn memory is in no netlist. It took 15.4 minutes at e8930a5 on a
-clean clone with an empty HOME and the machine to itself, and 17.0 minutes
-at f1177a8 beside a sign-off run of the grade (11.7 minutes at 5743ac6,
-before the grade was added).
+withdrawn memory is in no netlist. It took 20.2 minutes at 49fee01 on a
+clean clone with an empty HOME, beside the release run of that commit, and
+15.4 minutes at e8930a5, before release 1.2 was added, with the machine to
+itself. CI stops at placement, so it leaves out the layout from the clock
+tree on, and with it the sign-off of the routed layouts, the memory skew
+report and the unit proofs, which `make signoff` runs.
 
 `make signoff` rebuilds release 1.0 from synthesis to GDS and runs the
 sign-off command on it, then the project's own checks: the clock tree report
