@@ -256,6 +256,69 @@ limit, which put every memory gate over it. The tree stage stopped as
 intended on a placement without the gate rule, where a gate stood 185 um
 from its pin.
 
+Unit proofs
+-----------
+
+``make unit-equivalence`` proves each unit that the patch changes against its
+release 1.1 version, from a core reset with ``scan_en`` and ``test_mode`` at
+0 (tests/proof/README.rst gives the methods and what the macro model leaves
+out). At 9665663 it took 92 s:
+
+===================  ===============================================  =========================  ======  ======
+Unit                 Method                                           Depth                      Limit   Time
+===================  ===============================================  =========================  ======  ======
+``ura_sram_256x32``  k-induction on the macro model                   unbounded, 20 steps        1800 s  21 s
+``ura_intake``       equivalence, gates read as enables               unbounded                  1800 s  1 s
+``ura_descriptors``  equivalence, wrapper as a black box; its pins    unbounded; k = 2           1800 s  3 s
+``ura_payload``      equivalence, wrapper as a black box; its pins    unbounded; k = 2           1800 s  3 s
+``ura_reader``       equivalence, gates read as enables               unbounded                  1800 s  2 s
+``ura_aligner``      equivalence, wrapper as a black box; its pins    unbounded; k = 2           1800 s  7 s
+``ura_east``         equivalence, gates read as enables               unbounded                  1800 s  1 s
+``ura_counters``     equivalence, gates read as enables               unbounded                  1800 s  1 s
+``lungfish_ura``     equivalence, wrapper as a black box; its pins    unbounded; k = 2           1800 s  52 s
+===================  ===============================================  =========================  ======  ======
+
+All thirteen proofs passed. The script failed, as it must, on three bad
+copies: a wrapper whose keep-open flop was left out (the k-induction found
+the clock rule broken at its first step), a counter gate opened on the load
+alone (the equivalence checker, ``counter_data[16]``) and a bank whose
+``rst_n`` was tied high (the pin proof). The equivalence checker found no
+relation between the two wrappers' registers, since a stopped port keeps a
+stale address in the macro, and ended with no answer, so the wrapper is
+proved by k-induction instead. The top-level comparison alone took 1,273 s
+and gave no answer on the bad counter gate, where the counters' own proof
+found it in 31 s, so the units are proved one by one.
+
+Worst paths
+-----------
+
+Sign-off slack of the third layout (the record run of 49fee01):
+
+=========  ============  =========  ===================================================
+Mode       Corner        Slack ns   Path
+=========  ============  =========  ===================================================
+func       ss setup      +1.932     ``u_aligner.u_residual.u_macro/dout1[3]`` to
+                                    ``u_keyseq.buffer[228]``
+func       ss output     +2.609     ``u_east.blk_flow[1]`` to ``blk_flow[1]``
+func       tt setup      +3.325     ``blk_credit`` to ``u_east.credit_return``
+func       ff setup      +3.667     ``blk_credit`` to ``u_east.credit_return``
+func       ss hold       +0.326     ``apb_paddr[6]`` to ``u_regfile.address_q[6]``
+func       tt hold       +0.129     ``apb_paddr[6]`` to ``u_regfile.address_q[6]``
+func       ff hold       +0.054     ``seg_data[14]`` to ``u_intake.in_data[14]``
+func       ss recovery   +4.421     core reset synchronizer to the key rows
+func       ff removal    +0.644     core reset synchronizer to ``u_descriptors.pending``
+shift      ss setup      +15.266    as in func
+shift      ff hold       +0.028     ``u_regfile.core_busy[3]`` to its busy synchronizer
+=========  ============  =========  ===================================================
+
+The worst setup path is release 1.1's, the residual memory's read into the
+key sequencer's buffer (+1.905 ns there). The worst hold is a crossing from
+``clk_core`` to ``pclk`` in the shift mode, where the tester drives both
+clocks from one source. The pclk root's delay buffers (11 against release
+1.1's 2) bring pclk's flops to clk_core's mean arrival there. The payload
+read uses 10.754 of its 10.9 ns at ss in the flow's timing on the final
+parasitics.
+
 Layout picture
 --------------
 
