@@ -144,6 +144,12 @@ the driver it replaces, so each branch may also start from the two nearest
 free tree nets of the same parity within 500 um more than the nearest leaf.
 Releases 1.0 and 2.0 give byte-identical tree databases with the new stage.
 
+Placed, with scan flops, clock gates, 5% OCV and the uncertainty in and the
+clocks ideal, release 1.2 read +0.569 ns of setup at ss, on the aligner's
+``next_flow`` cone, against +1.033 ns for release 1.0 and a payload read
+slack of +2.417 ns (``make LOW_POWER=1 timing-place`` in the CI run of
+49fee01). Placed utilization is 45.2%, with eight chains of 1,406 flops.
+
 Three layouts were made on release 1.0's floorplan, all with release 1.0's
 repair settings and the locked sign-off margins:
 
