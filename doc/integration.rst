@@ -512,8 +512,9 @@ afresh on release 1.0's outline, pins, pin order and memory places, and the
 sign-off's frozen check holds the first four to release 1.0's final DEF.
 Its ports, port timing and registers are release 1.1's, and everything else
 in these notes holds for it except what follows. Its figures come from the
-sign-off of its third layout (the record of 49fee01) and from ``make
-LOW_POWER=1 port-clocks ir-edge memory-skew`` on the same layout.
+release run of 49fee01 (``make signoff SIGNOFF_ARGS=--release`` on a clean
+clone) and from ``make LOW_POWER=1 port-clocks ir-edge memory-skew`` on the
+same layout.
 
 Each memory port's clock runs only in the cycle of an access and the cycle
 after it. That rule belongs to the block (see the interface specification,

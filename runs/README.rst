@@ -32,6 +32,7 @@ grade budget on 1.1, 90MHz  84a74bd  GDS (timed)       -0.200  -1.30  n/a     n/
 release 2.0, clean clone    f67052a  GDS, ECO, grade   +0.467  0.000  +0.035  6          0      5.580
 release 1.2, 1st layout     7fcdc7d  GDS               +1.641  0.000  +0.032  1          n/a    5.580
 release 1.2, 3rd layout     49fee01  GDS               +1.932  0.000  +0.028  2          n/a    5.580
+release 1.2, clean clone    49fee01  all four          +1.932  0.000  +0.028  2          0      5.580
 ==========================  =======  ================  ======  =====  ======  =========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out

@@ -325,6 +325,61 @@ clocks from one source. The pclk root's delay buffers (11 against release
 read uses 10.754 of its 10.9 ns at ss in the flow's timing on the final
 parasitics.
 
+Sign-off
+--------
+
+Release 1.2 is commit 49fee01. On a clean clone at that commit, with an empty
+HOME, ``make signoff SIGNOFF_ARGS=--release`` rebuilt and signed off releases
+1.0, 1.1, 2.0 and 1.2 and ran every project check and view of each, and
+``make`` exited 0 after 112 minutes. The sign-off command's report of
+release 1.2 in that run, by class of check:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  coverage     5 of 5 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS lungfish_ura_low_power: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal the record of the third layout (power 57.31 mW, setup
++1.932 ns, hold +0.028 ns), and the ir check read 0.159% (2.86 mV) with the
+gated memories' own power. In the same run the project's checks gave 45.2%
+placed utilization with eight chains of 1,406 flops, a clean shift over
+2,876 shifts, a clean four-state reset check, 0.302% of strap-end drop at
+5 mW a memory, memory skews within 0.168 ns of release 1.1's, and all
+thirteen unit proofs.
+
 Layout picture
 --------------
 

@@ -250,9 +250,20 @@ The power budget of release 1.1, the gates, the three layouts and power by
 unit and kind before and after are in
 [runs/low_power.rst](runs/low_power.rst).
 
-Figures come from the sign-off of the third layout (the record of 49fee01)
-and from `make LOW_POWER=1` with the target that the row names on the same
-layout, unless the row names another run.
+Release 1.2 is commit 49fee01. On a clean clone at that commit, with an
+empty HOME, `make signoff SIGNOFF_ARGS=--release` rebuilt and signed off all
+four releases with the release bars: release 1.0 (SIGNOFF PASS, 31 checks),
+release 1.1 as the ECO on its database (SIGNOFF PASS, 32 checks), the 90 MHz
+grade (SIGNOFF PASS, 31 checks) and release 1.2 (SIGNOFF PASS, 31 checks,
+the frozen check, its power goals and the record check). Every project check
+and the hand-off views of each passed, release 1.2's memory skew report and
+unit proofs among them, and `make` exited 0 after 112 minutes. Every figure
+of the four reports lies within the record, and release 1.2's equal the
+recorded ones.
+
+Figures come from that release run, its sign-off report of release 1.2 and
+the `make LOW_POWER=1` target that the row names, unless the row names
+another run.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -265,15 +276,15 @@ layout, unless the row names another run.
 | Payload read | within 10.9 of 13.333 ns | 10.754 ns at ss, the flow's timing on the final parasitics | `make LOW_POWER=1 memory-skew` | met |
 | Input rate, latency | at least 1,000 words per 1,000 cycles, at most 11 cycles | 1,000, 9 cycles | sign-off bench and goals | met |
 | Outline and pins | release 1.0's ports, pins, pin order and outline; die at most 5,680,100 um2 | equal to release 1.0's; 5,680,088 um2 | sign-off frozen and goals | met |
-| Placed utilization | at most 46% | 45.2% | floorplan check | met |
+| Placed utilization | at most 46% | 45.2% placed, 45.8% routed | floorplan check; sign-off placement | met |
 | Scan | 8 chains within 10%, shift clean, every gate open in `shift` | 8 chains of 1,406 flops each, shift clean over 2,876 shifts through every gated flop | `make LOW_POWER=1 scan-shift`; sign-off clocks in `shift` | met |
-| Static IR drop | sign-off ir within 3%; strap-end estimate at 5 mW a memory within 3% | strap-end estimate 0.302% on `VPWR` (5.44 mV) and 0.296% on `VGND`, memories at 5 mW; sign-off ir SIGNOFF_IR with the gated memories' own power | `make LOW_POWER=1 ir-edge`; sign-off ir | met |
+| Static IR drop | sign-off ir within 3%; strap-end estimate at 5 mW a memory within 3% | strap-end estimate 0.302% on `VPWR` (5.44 mV) and 0.296% on `VGND`, memories at 5 mW; sign-off ir 0.159% (2.86 mV) with the gated memories' own power | `make LOW_POWER=1 ir-edge`; sign-off ir | met |
 | Equivalence of the netlists | release 1.2's netlists equal to its RTL | proved | sign-off equiv and rtl | met |
 | Unit proofs | each changed unit against its release 1.1 version, sequential, depth and time limit stated | 13 proofs pass: 9 in the equivalence checker (unbounded, gates read as enables) and 4 by k-induction (the wrapper on the project's macro model, 20 steps; the wrapper pins, k = 2), 1,800 s limit each | `make unit-equivalence` | met |
 | Mutants and coverage | 26 of 30, 14 of 20 control; 90% lines and branches | 29 of 30 (2 more proved equivalent), 19 of 20; 99.6% lines, 98.7% branches | sign-off mutants and coverage | met |
 | Project checks | scan chains, scan shift, reset check, clock report, port clocks, pin table, floorplan check, withdrawn memory, strap-end IR, views | all pass | `make LOW_POWER=1 signoff` | met |
-| Releases 1.0, 1.1 and 2.0 | rebuild to their signed-off layouts and figures | RELEASE_OLD | `make signoff SIGNOFF_ARGS=--release` | met |
-| Sign-off | SIGNOFF PASS with the release bars | RELEASE_LP | `make signoff SIGNOFF_ARGS=--release` | met |
+| Releases 1.0, 1.1 and 2.0 | rebuild to their signed-off layouts and figures | SIGNOFF PASS for release 1.0 (31 checks), 1.1 (32) and 2.0 (31), each with its record check and every project check and view | `make signoff SIGNOFF_ARGS=--release` | met |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks, at 49fee01 | `make signoff SIGNOFF_ARGS=--release` | met |
 
 ## Documents
 
