@@ -75,10 +75,12 @@ Repair buffers
 ~~~~~~~~~~~~~~
 
 The layout of release 1.1 holds 9,422 buffers named ``rebuffer``, which
-carry 5.60 mW. They all come from timing-driven global placement: its repair
-passes added 11% of cell area (``GPL-0107`` in the placement log) and the
-placer keeps what they add below its default overflow. The repair of slew
-and load after placement added only 467 more. By the power of each buffer:
+carry 5.60 mW. They come from timing-driven global placement: its repair
+passes added 11% of cell area (``GPL-0107`` in the placement log), the
+placer keeps what they add below its default overflow, and the placed
+netlist already holds 9,515 of them. The repair after the tree then removed
+1,925 buffers and put in 1,628, and the repair of slew and load after
+placement added 467 of its own. By the power of each buffer:
 
 * 952 buffers of over 2 uW each carry 3.97 mW. They sit on long nets that
   switch in most cycles. The intake's write data goes to all eight banks,
@@ -90,8 +92,8 @@ and load after placement added only 467 more. By the power of each buffer:
 
 The first group drives long, busy wires, whose own capacitance switches
 whether or not they are buffered, so fewer repeaters would save little. The
-second costs area, not power. No repair setting is changed for power, and the sign-off
-margins stay as locked (0.4 ns of uncertainty, 5% OCV).
+second costs area, not power. No repair setting is changed for power, and
+the sign-off margins stay as locked (0.4 ns of uncertainty, 5% OCV).
 
 Changes
 -------
@@ -129,7 +131,7 @@ and the payload's read select and data. The payload map's gate is also open
 in reset, because a two-state simulation starts with the core reset low and
 no falling edge, and the map would miss its reset to all ones. Synthesis gave
 35,039 cells (release 1.1: 36,319) with 11,248 registers, none added or
-renamed, and 244 ``sdlclkp_1`` gates (212).
+renamed, and 244 ``sdlclkp_1`` gates (192 in release 1.1).
 
 Layouts
 -------
@@ -182,17 +184,17 @@ largest memory skew change at ss            0.184 ns      0.215 ns      0.168 ns
 The read and skew figures are those of ``make LOW_POWER=1 memory-skew`` on
 the final parasitics. The first layout's global route ended with one gcell
 edge over in its final congestion report, the third's with none, and both
-routed in detail with no violation. At tt and ff the third layout's skews stay within
-0.107 and 0.086 ns of release 1.1's.
+routed in detail with no violation. At tt and ff the third layout's skews
+stay within 0.107 and 0.086 ns of release 1.1's.
 
 The tree came out deeper than release 1.1's: the flops' mean arrival at ss is
 3.99 ns against 2.69, and by the placement estimate even the earliest clock
 gate's input is reached at 2.54 ns (1.47 ns in release 1.0), with 18 levels
 against 11. A layout with the memory gates alone gave a mean of 3.47 ns, and
 one without the placement rule about the same, so this is the tree
-builder's answer to the new sinks, not the branch rule. Timing closes with it, since the port budgets
-follow the tree, and the clock tree above the gates takes 3.3 mW less than
-release 1.1's.
+builder's answer to the new sinks, not the branch rule. Timing closes with
+it, since the port budgets follow the tree, and the clock tree above the
+gates takes 3.3 mW less than release 1.1's.
 
 Power
 -----
@@ -268,7 +270,7 @@ Unit proofs
 ``make unit-equivalence`` proves each unit that the patch changes against its
 release 1.1 version, from a core reset with ``scan_en`` and ``test_mode`` at
 0 (tests/proof/README.rst gives the methods and what the macro model leaves
-out). At 9665663 it took 92 s:
+out). On the patch of c46aaee it took 91 s:
 
 ===================  ===============================================  =========================  ======  ======
 Unit                 Method                                           Depth                      Limit   Time
@@ -298,7 +300,7 @@ found it in 31 s, so the units are proved one by one.
 Worst paths
 -----------
 
-Sign-off slack of the third layout (the record run of 49fee01):
+Sign-off slack of the third layout (the release run of 49fee01):
 
 =========  ============  =========  ===================================================
 Mode       Corner        Slack ns   Path
