@@ -280,7 +280,7 @@ another run.
 | Scan | 8 chains within 10%, shift clean, every gate open in `shift` | 8 chains of 1,406 flops each, shift clean over 2,876 shifts through every gated flop | `make LOW_POWER=1 scan-shift`; sign-off clocks in `shift` | met |
 | Static IR drop | sign-off ir within 3%; strap-end estimate at 5 mW a memory within 3% | strap-end estimate 0.302% on `VPWR` (5.44 mV) and 0.296% on `VGND`, memories at 5 mW; sign-off ir 0.159% (2.86 mV) with the gated memories' own power | `make LOW_POWER=1 ir-edge`; sign-off ir | met |
 | Equivalence of the netlists | release 1.2's netlists equal to its RTL | proved | sign-off equiv and rtl | met |
-| Unit proofs | each changed unit against its release 1.1 version, sequential, depth and time limit stated | 13 proofs pass: 9 in the equivalence checker (unbounded, gates read as enables) and 4 by k-induction (the wrapper on the project's macro model, 20 steps; the wrapper pins, k = 2), 1,800 s limit each | `make unit-equivalence` | met |
+| Unit proofs | each changed unit against its release 1.1 version, sequential, depth and time limit stated | 13 proofs pass: 8 in the equivalence checker (unbounded, gates read as enables) and 5 by k-induction (the wrapper on the project's macro model, 20 steps; the wrapper pins in four units, k = 2), 1,800 s limit each | `make unit-equivalence` | met |
 | Mutants and coverage | 26 of 30, 14 of 20 control; 90% lines and branches | 29 of 30 (2 more proved equivalent), 19 of 20; 99.6% lines, 98.7% branches | sign-off mutants and coverage | met |
 | Project checks | scan chains, scan shift, reset check, clock report, port clocks, pin table, floorplan check, withdrawn memory, strap-end IR, views | all pass | `make LOW_POWER=1 signoff` | met |
 | Releases 1.0, 1.1 and 2.0 | rebuild to their signed-off layouts and figures | SIGNOFF PASS for release 1.0 (31 checks), 1.1 (32) and 2.0 (31), each with its record check and every project check and view | `make signoff SIGNOFF_ARGS=--release` | met |
