@@ -311,10 +311,10 @@ grade and release 1.2, synthesis, floorplan and global placement with the
 flow's own checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off
 on the placed DEF, the floorplan and scan check, and the check that the
-withdrawn memory is in no netlist. It took 20.2 minutes at 49fee01 on a
-clean clone with an empty HOME, beside the release run of that commit, and
-15.4 minutes at e8930a5, before release 1.2 was added, with the machine to
-itself. CI stops at placement, so it leaves out the layout from the clock
+withdrawn memory is in no netlist. It took 22.2 minutes at 0a29ec4 on a
+clean clone with an empty HOME and the machine to itself, 20.2 minutes at
+49fee01 beside the release run of that commit, and 15.4 minutes at e8930a5,
+before release 1.2 was added. CI stops at placement, so it leaves out the layout from the clock
 tree on, and with it the sign-off of the routed layouts, the memory skew
 report and the unit proofs, which `make signoff` runs.
 
