@@ -69,6 +69,25 @@ RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_low_power.toml
 export LOW_POWER
 endif
+# Release 3.0, the 64-flow derivative: release 1.2 with FLOWS at 64, laid out
+# afresh on an outline of its own with spare cells. It takes every setting of
+# release 1.2's layout, so it is built with LOW_POWER=1 FLOWS=64, and its
+# layout stages see both in the environment.
+DERIVATIVE_PATCH = eco/release_3_0.patch
+ifdef FLOWS
+ifneq ($(FLOWS),64)
+$(error FLOWS=$(FLOWS) is not a derivative of this design; the one derivative is FLOWS=64)
+endif
+ifndef LOW_POWER
+$(error the 64-flow derivative takes release 1.2's settings; give LOW_POWER=1 FLOWS=64)
+endif
+BUILD = build/f64
+ECO_SOURCE = $(BUILD)/src
+SOURCE_PATCHES = $(ECO_PATCH) $(LOW_POWER_PATCH) $(DERIVATIVE_PATCH)
+RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_64.toml
+export FLOWS
+endif
 # the east port aim of the grade, for the stages that place and repair only
 STAGE_AIMS = $(if $(EAST_TARGET_NS),EAST_TARGET_NS=$(EAST_TARGET_NS))
 # release 1.2's payload read budget, for the repair after the tree and on the
@@ -101,7 +120,7 @@ FINAL = $(BUILD)/final/$(DESIGN_NAME)
 FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
 FINAL_GDS = $(FINAL).gds
 
-.PHONY: eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power grade-budget power-budget unit-equivalence setup synth floorplan place timing-place ci-flow ci function bench model \
+.PHONY: ci-release-1-0 ci-release-1-1 ci-release-2-0 ci-release-1-2 ci-release-3-0 function-release-1-0 eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power function-derivative grade-budget power-budget unit-equivalence setup synth floorplan place timing-place ci-flow ci function bench model \
   cts route final gds clock-report worst-paths pin-table port-clocks memory-skew ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
@@ -139,7 +158,7 @@ endef
 
 $(STAGE_ENVIRONMENT): FORCE
 	@mkdir -p $(@D)
-	@echo "CORE_PERIOD_NS=$(CORE_PERIOD_NS) EAST_TARGET_NS=$(EAST_TARGET_NS)$(if $(LOW_POWER), LOW_POWER=$(LOW_POWER) PAYLOAD_READ_NS=$(PAYLOAD_READ_NS))" > $@.new
+	@echo "CORE_PERIOD_NS=$(CORE_PERIOD_NS) EAST_TARGET_NS=$(EAST_TARGET_NS)$(if $(LOW_POWER), LOW_POWER=$(LOW_POWER) PAYLOAD_READ_NS=$(PAYLOAD_READ_NS))$(if $(FLOWS), FLOWS=$(FLOWS))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # kit copy without the withdrawn memory
@@ -213,7 +232,8 @@ $(BUILD)/signatures/early.sha: $(PLACED_DEF) $(CONSTRAINTS) design.json $(if $(E
 	$(sign)
 $(BUILD)/checks/early.ok: $(BUILD)/signatures/early.sha
 	@mkdir -p $(@D)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D sources=signoff/no_layout.toml --early $(PLACED_DEF) --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D sources=signoff/no_layout.toml --early $(PLACED_DEF) $(SIGNOFF_CORES) \
+	  --out $(BUILD)/early
 	@touch $@
 
 # The stages from the clock tree on run on more threads; CI stops before them.
@@ -552,21 +572,42 @@ eco-source:
 	$(MAKE) --no-print-directory ECO=1 build/eco/src/design.json
 
 # landing checks: the function checks of the sign-off command on every
-# release, then the flow of releases 1.0, 2.0 and 1.2 to placement
-ci: function ci-flow
-	$(MAKE) --no-print-directory GRADE=90mhz ci-flow
-	$(MAKE) --no-print-directory LOW_POWER=1 ci-flow
+# release, and the flow of releases 1.0, 2.0, 1.2 and 3.0 to placement with
+# early sign-off. The releases run side by side, each on SIGNOFF_JOBS cores
+# for the sign-off command and its layout stages on their usual thread count,
+# after the kit copy that they share.
+SIGNOFF_JOBS =
+SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+CI_RELEASES = ci-release-1-0 ci-release-1-1 ci-release-2-0 ci-release-1-2 ci-release-3-0
+ci: setup
+	$(MAKE) --no-print-directory -j 5 --output-sync=recurse SIGNOFF_JOBS=3 $(CI_RELEASES)
 
-function:
-	signoff run signoff/$(DESIGN_NAME).toml -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+ci-release-1-0:
+	$(MAKE) --no-print-directory -j 1 function-release-1-0 ci-flow
+ci-release-1-1:
+	$(MAKE) --no-print-directory -j 1 ECO=1 function-eco
+ci-release-2-0:
+	$(MAKE) --no-print-directory -j 1 GRADE=90mhz function-grade ci-flow
+ci-release-1-2:
+	$(MAKE) --no-print-directory -j 1 LOW_POWER=1 function-low-power ci-flow
+ci-release-3-0:
+	$(MAKE) --no-print-directory -j 1 LOW_POWER=1 FLOWS=64 function-derivative ci-flow
+
+function: function-release-1-0
 	$(MAKE) --no-print-directory ECO=1 function-eco
 	$(MAKE) --no-print-directory GRADE=90mhz function-grade
 	$(MAKE) --no-print-directory LOW_POWER=1 function-low-power
+	$(MAKE) --no-print-directory LOW_POWER=1 FLOWS=64 function-derivative
 
-# the function checks of release 1.1 (ECO=1), of the grade (GRADE=90mhz) or
-# of release 1.2 (LOW_POWER=1)
-function-eco function-grade function-low-power: $(ECO_SOURCE)/design.json
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants --out build/signoff-function-$(notdir $(BUILD))
+function-release-1-0:
+	signoff run signoff/$(DESIGN_NAME).toml -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants \
+	  $(SIGNOFF_CORES) --out build/signoff-function
+
+# the function checks of release 1.1 (ECO=1), of the grade (GRADE=90mhz), of
+# release 1.2 (LOW_POWER=1) or of release 3.0 (LOW_POWER=1 FLOWS=64)
+function-eco function-grade function-low-power function-derivative: $(ECO_SOURCE)/design.json
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants \
+	  $(SIGNOFF_CORES) --out build/signoff-function-$(notdir $(BUILD))
 
 # every bench run in the simulator, two-state, for work on the RTL. The
 # sources, runs and clk_core's period come from the design description of

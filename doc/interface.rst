@@ -8,8 +8,8 @@ side whole frames cut into clear beats and 8-byte (DES) or 16-byte (AES-128)
 CBC blocks. This document gives everything that can be seen at the ports and
 registers. The plan (Lungfish-URA design plan) explains how it is built.
 
-FLOWS is the number of flows tracked. It is 48 in this release, and every
-figure below that depends on it says so.
+FLOWS is the number of flows tracked. It is 48 in this release (64 in release
+3.0), and every figure below that depends on it says so.
 
 Ports
 -----
@@ -554,3 +554,37 @@ on its last row, and a write on the other port into that row would fight
 it. Words 0 and 8 of a payload slot share a row of their bank, so this case
 occurs in normal operation. An assertion in the memory wrapper checks the
 rule in every testbench run.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 1.2 for chips that bond more service flows. FLOWS is
+64, the top of the accepted range, and every other part of release 1.2's
+function, clock gating and port timing stays as it is (six credits,
+``clk_core`` at 75 MHz). No port changes, because ``blk_flow`` and the flow
+field of the segment header already have six bits.
+
+ID reads 0x55524103 (version 3).
+
+With 64 flows every value of the six-bit flow field is a flow, so no segment
+is refused for its flow index. ``DROP_REFUSED`` still counts segments of a
+disabled or flushing flow. The register map takes the part of its flow region
+that was reserved:
+
+==============  ===============  ======  ===========  ================================================
+Address         Name             Access  Reset value  Function
+==============  ===============  ======  ===========  ================================================
+0x000           ID               RO      0x55524103   block identifier and version
+0x400 + 4f      FLOW_CFG[f]      RW      0x00000000   flow f = 0 to 63, at 0x400 to 0x4FC
+0x500 to 0x7FC  none                                  unmapped, ``apb_pslverr``
+==============  ===============  ======  ===========  ================================================
+
+The gap timer's scanner visits 64 flows, so an expiry is seen no later than
+``GAP_TIMEOUT`` + 1 ticks plus 192 core cycles after the start, and each
+scanner visit that finds the flow receiving or its descriptor unwritten adds
+up to 192 cycles more. At the reset values (16 ticks of 1,024 cycles) that is
+at most 17,600 cycles, 235 us at 75 MHz.
+
+Rates and latency are those of release 1.2. The sustained workload of the
+testbench still drives 48 of the flows, so its figures are measured on 48
+flows.

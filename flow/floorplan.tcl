@@ -19,9 +19,44 @@ read_constraints constraints/lungfish_ura_func.sdc
 # 5.58 mm2, which is 2,146 um tall at 2,600 um wide (aspect 1.21). Core and die
 # are whole sites (0.46 um) and rows (2.72 um), 5,652 sites by 789 rows, about
 # 10 um inside the die.
-initialize_floorplan -site unithd \
-  -die_area {0 0 2620.16 2167.84} \
-  -core_area {10.12 10.88 2610.04 2156.96}
+if {![info exists ::env(FLOWS)]} {
+  initialize_floorplan -site unithd \
+    -die_area {0 0 2620.16 2167.84} \
+    -core_area {10.12 10.88 2610.04 2156.96}
+} else {
+  # The 64-flow derivative
+  # The same rule from this synthesis: the logic's area, 6.26 um2 a flop for
+  # the scan twins, a tenth of the logic for the tree and repair, and 0.010
+  # mm2 for the spare groups. Taps take 1.075% of the core (0.060 mm2 of
+  # 5.58 mm2 above), so the core is the rest over 0.45 - 0.01075. The width
+  # stays 2,600 um for the payload rows, and the added height goes to the
+  # central channel.
+  set logic_area 0
+  set macro_area 0
+  set flops 0
+  foreach instance [[ord::get_db_block] getInsts] {
+    set master [$instance getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set logic_area [expr {$logic_area + $area}]
+      if {[string match sky130_fd_sc_hd__df* [$master getName]]} { incr flops }
+    }
+  }
+  set cell_area [expr {1.1 * $logic_area + 6.26 * $flops + 10000}]
+  set core_area [expr {($macro_area + $cell_area) / (0.45 - 0.01075)}]
+  set core_width 2599.92
+  set rows [expr {int(ceil($core_area / $core_width / 2.72))}]
+  set core_height [expr {$rows * 2.72}]
+  puts [format "outline: logic %.4f mm2, %d flops, cells with scan, tree, repair and spares %.4f mm2,\
+    macros %.4f mm2, core %.4f mm2, %.2f by %.2f um (%d rows), aspect %.3f" \
+    [expr {$logic_area / 1e6}] $flops [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] \
+    [expr {$core_area / 1e6}] $core_width $core_height $rows [expr {$core_width / $core_height}]]
+  initialize_floorplan -site unithd \
+    -die_area [list 0 0 2620.16 [format %.2f [expr {$core_height + 21.76}]]] \
+    -core_area [list 10.12 10.88 2610.04 [format %.2f [expr {$core_height + 10.88}]]]
+}
 source $platform_dir/make_tracks.tcl
 
 source flow/macros.tcl

@@ -12,6 +12,7 @@ from collections import defaultdict
 
 # targets of the specification
 UTILIZATION_PCT = 45.0
+ASPECT_MAX = 1.3
 CHANNEL_UM = 60.0
 CHAINS = 8
 BALANCE_PCT = 10.0
@@ -184,6 +185,10 @@ def main():
         utilization, core[2] - core[0], core[3] - core[1], UTILIZATION_PCT))
     if utilization > UTILIZATION_PCT + 1:
         fault("utilization %.1f%% is over the target of %g%%" % (utilization, UTILIZATION_PCT))
+    sides = sorted((core[2] - core[0], core[3] - core[1]))
+    print("aspect %.2f (at most %g)" % (sides[1] / sides[0], ASPECT_MAX))
+    if sides[1] / sides[0] > ASPECT_MAX:
+        fault("the core's aspect %.2f is over %g" % (sides[1] / sides[0], ASPECT_MAX))
 
     # macros: orientation, channels on every face with a used pin, keep-out
     macros = {name: component for name, component in components.items() if component[0] == MEMORY}
