@@ -120,7 +120,7 @@ FINAL = $(BUILD)/final/$(DESIGN_NAME)
 FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
 FINAL_GDS = $(FINAL).gds
 
-.PHONY: ci-release-1-0 ci-release-1-1 ci-release-2-0 ci-release-1-2 ci-release-3-0 function-release-1-0 eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power function-derivative grade-budget power-budget unit-equivalence setup synth floorplan place timing-place ci-flow ci function bench model \
+.PHONY: ci-release-1-0 ci-release-1-1 ci-release-2-0 ci-release-1-2 ci-release-3-0 function-release-1-0 eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power function-derivative spare-reach grade-budget power-budget unit-equivalence setup synth floorplan place timing-place ci-flow ci function bench model \
   cts route final gds clock-report worst-paths pin-table port-clocks memory-skew ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
@@ -182,7 +182,7 @@ $(FLOORPLAN_DB): $(BUILD)/signatures/floorplan.sha
 
 # global placement, scan chains, repair and legalization
 $(BUILD)/signatures/place.sha: $(FLOORPLAN_DB) flow/config.mk flow/kit.tcl flow/place.tcl \
-  flow/scan_stitch.tcl $(if $(LOW_POWER),flow/memory_gates.tcl) $(CONSTRAINTS) FORCE
+  flow/scan_stitch.tcl $(if $(LOW_POWER),flow/memory_gates.tcl) $(if $(FLOWS),flow/spares.tcl) $(CONSTRAINTS) FORCE
 	$(sign)
 $(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(BUILD)/signatures/place.sha
 	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) FLOORPLAN_DB=$(FLOORPLAN_DB) $(STAGE_AIMS) $(LAYOUT) flow/place.tcl)
@@ -208,6 +208,13 @@ $(BUILD)/checks/floorplan.ok: $(BUILD)/signatures/floorplan_targets.sha
 	@mkdir -p $(@D)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) | tee $(@D)/floorplan.log
 	@touch $@
+
+# reach of the derivative's spare groups from every placed cell
+$(BUILD)/checks/spare_reach.ok: $(PLACED_DEF) scripts/spare_reach.py
+	@mkdir -p $(@D)
+	@python3 scripts/spare_reach.py $(PLACED_DEF) > $(@D)/spare_reach.log; status=$$?; cat $(@D)/spare_reach.log; exit $$status
+	@touch $@
+spare-reach: $(BUILD)/checks/spare_reach.ok
 
 # equivalence of the placed netlist with the RTL
 $(BUILD)/signatures/equivalence.sha: $(PLACED_NETLIST) $(RTL_FILES) tools/equivalence.sh FORCE
@@ -551,7 +558,8 @@ $(STRAP_END_SOURCES): $(FINAL).def scripts/strap_end_sources.py
 # runs on release 1.0 only.
 OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/worst_paths.ok $(BUILD)/checks/port_clocks.ok \
   $(BUILD)/checks/pins.txt $(if $(ECO),,$(BUILD)/checks/floorplan.ok) $(BUILD)/checks/withdrawn_final.ok \
-  scan-shift reset-check views ir-edge $(if $(LOW_POWER),$(BUILD)/checks/memory_skew.ok unit-equivalence)
+  scan-shift reset-check views ir-edge $(if $(LOW_POWER),$(BUILD)/checks/memory_skew.ok) \
+  $(if $(LOW_POWER),$(if $(FLOWS),$(BUILD)/checks/spare_reach.ok,unit-equivalence))
 signoff: $(NETLIST) $(FINAL_GDS) $(VIEWS) $(STRAP_END_SOURCES) $(if $(ECO_SOURCE),$(ECO_SOURCE)/design.json)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \

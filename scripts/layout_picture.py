@@ -1,8 +1,8 @@
 """Placement picture for the README: macros, and cells coloured by unit or by clock domain,
-or the clock gates with the memory branches.
+or the clock gates with the memory branches, or the spare groups.
 
 Drawn from a DEF of the flow.
-Usage: python scripts/layout_picture.py [--clocks | --gates] DEF PNG
+Usage: python scripts/layout_picture.py [--clocks | --gates | --spares] DEF PNG
 """
 import argparse
 import re
@@ -28,6 +28,9 @@ parser.add_argument("--clocks", action="store_true",
 parser.add_argument("--gates", action="store_true",
                     help="draw the memory port gates (black), the other clock gates (red) and each memory branch "
                          "from its tap to its gate (blue) over grey cells")
+parser.add_argument("--spares", action="store_true",
+                    help="draw the spare groups, those with clk_core flops (black) and those with pclk flops (red), "
+                         "over grey cells")
 parser.add_argument("def_file")
 parser.add_argument("png")
 arguments = parser.parse_args()
@@ -89,16 +92,22 @@ top.shapes(die_layer).insert(db.Box(*die))
 
 GATE_KINDS = ["memory port gates", "register gates", "memory branches"]
 GATE_COLOURS = ["#000000", "#e6194b", "#4363d8"]
+SPARE_KINDS = ["clk_core groups", "pclk groups"]
+SPARE_COLOURS = ["#000000", "#e6194b"]
 if arguments.clocks:
     domains = clock_domains()
     names, colours = CLOCKS, CLOCK_COLOURS
 elif arguments.gates:
     names, colours = GATE_KINDS, GATE_COLOURS
+elif arguments.spares:
+    domains = clock_domains()
+    names, colours = SPARE_KINDS, SPARE_COLOURS
 else:
     names, colours = UNITS, COLOURS
 coloured_layers = [layout.layer(10 + index, 0) for index in range(len(names))]
 
 counts = defaultdict(int)
+spare_cells = defaultdict(list)
 for name, master, x, y in placed:
     if master.startswith("sky130_sram"):
         top.shapes(macro_layer).insert(db.Box(x, y, x + int(479.78 * units_per_dbu), y + int(397.5 * units_per_dbu)))
@@ -112,6 +121,11 @@ for name, master, x, y in placed:
             half = (15 if kind == 0 else 6) * units_per_dbu
             top.shapes(coloured_layers[kind]).insert(db.Box(x - half, y - half, x + half, y + half))
             counts[GATE_KINDS[kind]] += 1
+            continue
+    elif arguments.spares:
+        group = re.match(r"spare_(\d+)_", name)
+        if group:
+            spare_cells[group.group(1)].append((name, x, y))
             continue
     elif arguments.clocks:
         if name in domains:
@@ -143,6 +157,22 @@ if arguments.gates:
     if counts[GATE_KINDS[0]] == 0 or counts[GATE_KINDS[2]] == 0:
         raise SystemExit("layout_picture: no memory port gates or branches in this layout")
     print(", ".join(f"{kind} {counts[kind]}" for kind in GATE_KINDS))
+
+if arguments.spares:
+    # one square a group, coloured by its flops' clock
+    for group, cells in sorted(spare_cells.items()):
+        clocks = {domains.get(name) for name, _, _ in cells if "flop" in name}
+        if len(clocks) != 1 or None in clocks:
+            raise SystemExit(f"layout_picture: spare group {group} has flops on {sorted(map(str, clocks))}")
+        kind = CLOCKS.index(clocks.pop())
+        x = sum(cell[1] for cell in cells) // len(cells)
+        y = sum(cell[2] for cell in cells) // len(cells)
+        half = 12 * units_per_dbu
+        top.shapes(coloured_layers[kind]).insert(db.Box(x - half, y - half, x + half, y + half))
+        counts[SPARE_KINDS[kind]] += 1
+    if not spare_cells:
+        raise SystemExit("layout_picture: no spare groups in this layout")
+    print(", ".join(f"{kind} {counts[kind]}" for kind in SPARE_KINDS))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+"""Spare groups of a placed DEF: their contents, connections and reach.
+
+Usage: spare_reach.py [PLACED.def]
+Exits 1 on any fault, and 2 if an input can't be read.
+"""
+import argparse
+import math
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+from check_floorplan import read_lef_sizes
+
+# every placed cell must have a group centre this close
+REACH_BOUND_UM = 150.0
+
+MEMORY = "sky130_sram_1kbyte_1rw1r_32x256_8"
+LIBRARY = "sky130_fd_sc_hd__"
+KINDS = ["inv", "nand2", "nor2", "a21oi", "o21ai", "mux2", "xor2", "sdfrtp", "conb"]
+FLOPS_PER_GROUP = 2
+NOT_COUNTED = re.compile(r"__(tapvpwrvgnd|fill|decap)_")
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+DOMAINS = ["clk_core", "pclk"]
+
+faults = []
+
+
+def fault(text):
+    faults.append(text)
+    print("FAULT " + text)
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+    def section(name):
+        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+        if not match:
+            raise ValueError("no %s section" % name)
+        return [entry.strip() for entry in match.group(1).split(";") if entry.strip()]
+
+    components = {}
+    for entry in section("COMPONENTS"):
+        match = re.match(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry, re.S)
+        if not match:
+            raise ValueError("component not placed: " + entry.split()[1])
+        name, master, x, y, orient = match.groups()
+        components[name] = (master, int(x) / units, int(y) / units, orient)
+
+    nets = {}
+    for entry in section("NETS"):
+        name = re.match(r"- (\S+)", entry)
+        if name:
+            nets[name.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+    return components, nets
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file", nargs="?", default="build/f64/place/placed.def")
+    arguments = parser.parse_args()
+    platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "sky130hd", "lef")
+    kit_dir = os.environ.get("KIT_DIR", "build/flow/kit")
+    lefs = [os.path.join(platform, "sky130_fd_sc_hd_merged.lef"),
+            os.path.join(kit_dir, "sram", "lef", MEMORY + ".lef")]
+    try:
+        sizes, _ = read_lef_sizes(lefs)
+        components, nets = read_def(arguments.def_file)
+    except (OSError, AttributeError, KeyError, ValueError) as error:
+        print("spare_reach: can't read the inputs: %s" % error)
+        return 2
+    missing = sorted({master for master, *_ in components.values() if master not in sizes})
+    if missing:
+        print("spare_reach: no LEF size for " + ", ".join(missing))
+        return 2
+
+    def centre(name):
+        master, x, y, orient = components[name]
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return x + width / 2, y + height / 2
+
+    # connections
+    driver, net_of, ports, port_net = {}, {}, {}, {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            net_of[instance, pin] = net
+            if instance == "PIN":
+                ports[net] = pin
+                port_net[pin] = net
+            elif pin in ("Q", "X", "Y", "LO", "HI"):
+                driver[net] = (instance, pin)
+
+    def source(net):
+        """The net ahead of the buffers and inverters on this one, and their parity."""
+        inverters = 0
+        while net in driver:
+            master = components[driver[net][0]][0]
+            if INVERTER.search(master):
+                inverters += 1
+            elif not BUFFER.search(master):
+                break
+            net = net_of.get((driver[net][0], "A"))
+        return net, inverters % 2
+
+    # Buffers and inverters that drive spare pins alone (scan hops between
+    # spare flops, reset branches to them) count as spares.
+    serving = set()
+    grown = True
+    while grown:
+        grown = False
+        for net, (instance, _) in driver.items():
+            master = components[instance][0]
+            if instance in serving or not (BUFFER.search(master) or INVERTER.search(master)):
+                continue
+            loads = [load for load, pin in nets[net] if load != instance]
+            if loads and all(load.startswith("spare_") or load in serving for load in loads):
+                serving.add(instance)
+                grown = True
+
+    # groups
+    groups = defaultdict(list)
+    for name in components:
+        match = re.fullmatch(r"spare_(\d+)_(\w+)", name)
+        if match:
+            groups[match.group(1)].append(name)
+    if not groups:
+        fault("no spare groups")
+
+    # Each domain's synchronized reset is the source of the reset that most of
+    # its port's own flops take.
+    resets = {}
+    for domain in DOMAINS:
+        taken = Counter(source(net_of[instance, "RESET_B"]) for instance, pin in nets.get(domain, [])
+                        if pin == "CLK" and not instance.startswith("spare_") and (instance, "RESET_B") in net_of)
+        resets[domain] = taken.most_common(1)[0][0] if taken else None
+        if resets[domain] is None or resets[domain][0] in ports:
+            fault("no synchronized reset found among the %s flops" % domain)
+
+    group_centres = {}
+    domains = Counter()
+    for group, members in sorted(groups.items()):
+        kinds = Counter()
+        for name in members:
+            master = components[name][0]
+            match = re.fullmatch(re.escape(LIBRARY) + r"([a-z0-9]+)_(\d+)", master)
+            if not match or match.group(1) not in KINDS:
+                fault("group %s: %s is a %s, which no group holds" % (group, name, master))
+                continue
+            kind, drive = match.group(1), int(match.group(2))
+            kinds[kind] += 1
+            if kind != "conb" and drive < 2:
+                fault("group %s: %s has drive %d" % (group, name, drive))
+        for kind in KINDS:
+            if not kinds[kind]:
+                fault("group %s has no %s" % (group, kind))
+        if kinds["sdfrtp"] != FLOPS_PER_GROUP:
+            fault("group %s has %d flops" % (group, kinds["sdfrtp"]))
+
+        # flops: clock port, synchronized reset, tied data, scan enable, chain
+        flop_domains = set()
+        for name in members:
+            if "__sdfrtp_" not in components[name][0]:
+                continue
+            clock = source(net_of.get((name, "CLK")))
+            domain = ports.get(clock[0]) if not clock[1] else None
+            if domain not in DOMAINS:
+                fault("%s is clocked from %s, not from a clock port" % (name, clock))
+                continue
+            flop_domains.add(domain)
+            if source(net_of.get((name, "RESET_B"))) != resets[domain]:
+                fault("%s: RESET_B is on %s, not on a branch of the %s synchronized reset (%s)" % (
+                    name, net_of.get((name, "RESET_B")), domain, resets[domain] and resets[domain][0]))
+            data = driver.get(net_of.get((name, "D")))
+            if not data or "__conb_" not in components[data[0]][0] or data[1] != "LO":
+                fault("%s: D is not tied low" % name)
+            if source(net_of.get((name, "SCE"))) != (port_net.get("scan_en"), 0):
+                fault("%s: SCE is not on scan_en" % name)
+            if net_of.get((name, "SCD")) not in driver and ports.get(net_of.get((name, "SCD"))) is None:
+                fault("%s is on no scan chain" % name)
+        if len(flop_domains) > 1:
+            fault("group %s has flops on both clocks" % group)
+        for domain in flop_domains:
+            domains[domain] += 1
+
+        points = [centre(name) for name in members]
+        group_centres[group] = ((min(x for x, _ in points) + max(x for x, _ in points)) / 2,
+                                (min(y for _, y in points) + max(y for _, y in points)) / 2)
+
+    # reach from every placed cell, taps, fill and spares aside
+    cells = [name for name, (master, *_) in components.items()
+             if master.startswith(LIBRARY) and not NOT_COUNTED.search(master)]
+    spares = [name for name in cells if name.startswith("spare_")]
+    centres = list(group_centres.values())
+    reach = []
+    for name in cells:
+        if name.startswith("spare_") or name in serving:
+            continue
+        x, y = centre(name)
+        reach.append((min((x - group_x) ** 2 + (y - group_y) ** 2 for group_x, group_y in centres) ** 0.5
+                      if centres else math.inf, name))
+    reach.sort()
+    largest, farthest = reach[-1] if reach else (math.inf, "none")
+    percentile = reach[max(0, math.ceil(0.99 * len(reach)) - 1)][0] if reach else math.inf
+
+    ties = sum(1 for name in spares if "__conb_" in components[name][0])
+    print("groups %d: %s" % (len(groups), ", ".join("%d on %s" % (domains[domain], domain) for domain in DOMAINS)))
+    print("spare cells %d (%d and %d ties), %.2f%% of %d cells" % (
+        len(spares), len(spares) - ties, ties, 100.0 * len(spares) / max(1, len(cells)), len(cells)))
+    print("reach %.1f um at most (%s), %.1f um at the 99th percentile, bound %g um; %d buffers on spare wiring aside" % (
+        largest, farthest, percentile, REACH_BOUND_UM, len(serving)))
+    if largest > REACH_BOUND_UM:
+        fault("%s is %.1f um from the nearest group" % (farthest, largest))
+
+    print("spare_reach: %s" % ("%d faults" % len(faults) if faults else "clean"))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
