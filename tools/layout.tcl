@@ -11,3 +11,10 @@ proc clock_tree_limits {skew slew} {
 proc hold_repair_scope {} {
   list -hold_missed_only
 }
+
+# clock_tree_synthesis copies integrated clock gates out to their loads
+# only with -clone_clock_gates, and only where the equivalence check can
+# prove the copies.
+proc clock_gate_copies {} {
+  list -clone_clock_gates
+}
