@@ -31,6 +31,7 @@ detailed_placement
 # clk_core instead, so that the builder leaves the gates out of the tree and
 # every branch ends at a gate.
 set low_power [expr {[info exists ::env(LOW_POWER)] && $::env(LOW_POWER) eq "1"}]
+set derivative [expr {$low_power && [info exists ::env(FLOWS)] && $::env(FLOWS) eq "64"}]
 set gate_pins [dict create]
 set memory_pins {}
 foreach memory [macro_instances] {
@@ -67,13 +68,36 @@ foreach memory [macro_instances] {
   }
 }
 
+# Spare flops of the derivative
+# The spare groups stand on a grid over the whole core, outer channels
+# included, and with their flops among its sinks the builder ended the
+# derivative's tree 0.26 ns later at ss. Their clock pins are therefore
+# taken off clk_core here, and each is hung on the nearest leaf net of the
+# ungated tree once it is built (spare flops below).
+set spare_pins {}
+if {$derivative} {
+  foreach pin [[[$block findBTerm clk_core] getNet] getITerms] {
+    if {[string match spare_* [[$pin getInst] getName]] && [[$pin getMTerm] getName] eq "CLK"} {
+      lappend spare_pins $pin
+    }
+  }
+  foreach pin $spare_pins { $pin disconnect }
+}
+
 # Clock trees
 # clk_core reaches 10,249 flops and 192 clock gates over the whole core, and
 # pclk 1,020 flops and latches of the register file beside the aligner.
 # The builder's own clusters gave 15 to 19 levels and 4.0 ns of insertion
 # at ss. Leaf clusters of up to 30 sinks within 100 um gave 11 to 15 levels
 # and 3.7 ns, and 40 sinks within 120 um gained nothing more.
-set_cts_config -sink_clustering_size 30 -sink_clustering_max_diameter 100
+# The derivative's row gates keep their flops apart (400 um on average), and
+# there clusters of 40 within 150 um took a level off the tree (3.57 ns of
+# mean insertion at ss against 3.77 with 30 within 100).
+if {$derivative} {
+  set_cts_config -sink_clustering_size 40 -sink_clustering_max_diameter 150
+} else {
+  set_cts_config -sink_clustering_size 30 -sink_clustering_max_diameter 100
+}
 
 # The slew aim at ss is 170 ps. An aim of 200 ps gave up to 150 ps at the
 # typical corner once routed, right at its limit, and 170 ps leaves room for
@@ -82,7 +106,18 @@ set_cts_config -sink_clustering_size 30 -sink_clustering_max_diameter 100
 # The upper half of the levels, which carry the long runs over the
 # memories, get the builder's rule of wider spacing against coupling. The
 # leaf nets keep the default rule, to spare tracks in the channels.
-clock_tree_synthesis -apply_ndr half {*}[clock_tree_limits 0.15 0.17]
+set tree_options [clock_tree_limits 0.15 0.17]
+
+# Register gates of the 64-flow derivative
+# Release 1.2's builder kept each register gate whole, with two to five
+# levels of its own below it, and delayed every other branch to the
+# slowest of these: 18 levels and 4.0 ns of mean insertion at ss, against
+# 11 levels and 2.7 ns before the gates. The derivative lets the builder
+# copy a register gate out to each cluster of its flops, so that the gate
+# ends its branch in place of a leaf cell. The memory gates are off the
+# clock here and keep their places at the pins.
+if {$derivative} { lappend tree_options {*}[clock_gate_copies] }
+clock_tree_synthesis -apply_ndr half {*}$tree_options
 
 # Memory branches
 # Half of the memory clock pins face the outer channels, up to 1 mm from
@@ -93,9 +128,12 @@ clock_tree_synthesis -apply_ndr half {*}[clock_tree_limits 0.15 0.17]
 # driver is a clock net above the leaves, routed on met3 and met4. Only the
 # ungated clk_core tree is tapped, because a gate's output edge is weak. The
 # tree holds inverters too, so the tap is an inverter where the tapped net
-# carries the inverted clock.
+# carries the inverted clock. The builder may root a large tree on a bufinv,
+# which the walk takes in the derivative only, to keep release 1.2's taps.
 proc tree_output {cell} {
-  if {![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$cell getMaster] getName] -> kind]} { return "" }
+  global derivative
+  set kinds [expr {$derivative ? "buf|clkbuf|inv|clkinv|bufinv" : "buf|clkbuf|inv|clkinv"}]
+  if {![regexp "__($kinds)_\\d+\$" [[$cell getMaster] getName] -> kind]} { return "" }
   set output [$cell findITerm [expr {[string match *inv $kind] ? "Y" : "X"}]]
   list [$output getNet] [string match *inv $kind]
 }
@@ -192,6 +230,32 @@ foreach pin $memory_pins {
     foreach other [lrange [lsort -real -index 0 [dict values $others]] 0 1] {
       lassign $other distance other_net other_feeder
       if {$distance <= $best_distance + 500000} { lappend starts [list $other_net $other_feeder] }
+    }
+
+    # The derivative's tree, with the register gates copied out, ends about
+    # 1.2 ns sooner, and a branch from a leaf's feeder alone left the read
+    # port of bank 0 0.33 ns off release 1.1's skews, late. Its branches may
+    # therefore also start one or two levels higher, on a net of the same
+    # parity above each start.
+    if {$derivative} {
+      set higher {}
+      foreach start $starts {
+        set net [lindex $start 0]
+        for {set step 0} {$step < 2} {incr step} {
+          set entry [dict get $above [$net getName]]
+          if {![llength $entry]} break
+          lassign $entry beside net
+          set net_entry [dict get $above [$net getName]]
+          set net_inverted [expr {[llength $net_entry] ? [lindex $net_entry 2] : 0}]
+          if {$net_inverted == $inverted} {
+            lappend higher [list $net $beside]
+            break
+          }
+        }
+      }
+      foreach start $higher {
+        if {[lsearch -exact -index 0 $starts [lindex $start 0]] < 0} { lappend starts $start }
+      }
     }
     lappend memory_branches [list $tap $tap_kind $gate [dict get $gate_pins [$gate getName]] $starts]
     incr index
@@ -345,6 +409,111 @@ foreach entry $memory_branches {
 if {$low_power} {
   detailed_placement
   estimate_parasitics -placement
+}
+
+# Spare flops
+# Half the spare flops lie over 125 um from the nearest ungated flop, and
+# some 900 um, so a leaf net cannot take them. Each group gets a branch
+# like a memory's instead: a tap on the input net of the nearest leaf cell,
+# or on one of the next two nets above it that carry the clock unturned,
+# and a driver among the group's flops. Start and driver are chosen for the
+# arrival nearest the flops' mean at ss.
+if {[llength $spare_pins]} {
+  set groups [dict create]
+  foreach pin $spare_pins {
+    regexp {^(spare_[^_]+)_} [[$pin getInst] getName] -> group
+    dict lappend groups $group $pin
+  }
+  # one tap a net, memory taps included, so that no small tree cell drives many
+  set tapped [dict create]
+  foreach entry $memory_branches { dict set tapped [[[[lindex $entry 0] findITerm A] getNet] getName] 1 }
+
+  set spare_index 0
+  set gaps {}
+  dict for {group pins} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    set leaf_start ""
+    foreach entry $leaves {
+      lassign $entry leaf_x leaf_y net
+      if {[lindex [dict get $above [$net getName]] 2] ne "0" || [dict exists $tapped [$net getName]]} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$leaf_start eq "" || $distance < $leaf_distance} {
+        set leaf_start [list $net $leaf_x $leaf_y]
+        set leaf_distance $distance
+      }
+    }
+    if {$leaf_start eq ""} { error "cts: no tree net to tap for $group" }
+    set starts [list $leaf_start]
+    set net [lindex $leaf_start 0]
+    for {set step 0} {$step < 4 && [llength $starts] < 3} {incr step} {
+      set entry [dict get $above [$net getName]]
+      if {![llength $entry]} break
+      lassign $entry beside net
+      set net_entry [dict get $above [$net getName]]
+      if {[llength $net_entry] && [lindex $net_entry 2] == 0 && ![dict exists $tapped [$net getName]]} {
+        lappend starts [list $net {*}[$beside getLocation]]
+      }
+    }
+
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] clk_spare_tap_$spare_index]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] clk_spare_driver_$spare_index]
+    set branch [odb::dbNet_create $block clk_spare_branch_$spare_index]
+    set leaf [odb::dbNet_create $block clk_spare_$spare_index]
+    $branch setSigType CLOCK
+    $leaf setSigType CLOCK
+    [$tap findITerm X] connect $branch
+    [$driver findITerm A] connect $branch
+    [$driver findITerm X] connect $leaf
+    foreach pin $pins { $pin connect $leaf }
+    $tap setPlacementStatus PLACED
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    set driver_cell [get_cells [$driver getName]]
+    set pin_names [lmap pin $pins { get_pins [$pin getName] }]
+
+    set best ""
+    set start_index 0
+    foreach start $starts {
+      lassign $start net tap_x tap_y
+      if {[[$tap findITerm A] getNet] ne "NULL"} { [$tap findITerm A] disconnect }
+      [$tap findITerm A] connect $net
+      $tap setLocation $tap_x $tap_y
+      estimate_parasitics -placement
+      foreach driver_size {2 4 8} {
+        replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_$driver_size
+        set arrival [tcl::mathfunc::max {*}[lmap pin $pin_names { get_property $pin arrival_max_rise }]]
+        set gap [expr {$arrival - $mean}]
+        if {$best eq "" || abs($gap) < abs($best_gap)} {
+          set best [list $start_index $driver_size]
+          set best_gap $gap
+        }
+      }
+      incr start_index
+    }
+    lassign $best start_index driver_size
+    lassign [lindex $starts $start_index] net tap_x tap_y
+    dict set tapped [$net getName] 1
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $net
+    $tap setLocation $tap_x $tap_y
+    estimate_parasitics -placement
+    replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_$driver_size
+    set_dont_touch [list [get_cells [$tap getName]] $driver_cell]
+    lappend gaps $best_gap
+    incr spare_index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "cts: %d spare flops in %d groups on branches of clk_core, %+.3f to %+.3f ns from the flops' mean at ss" \
+    [llength $spare_pins] $spare_index [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
 }
 
 # pclk root delay
