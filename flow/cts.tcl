@@ -162,7 +162,7 @@ while {[llength $nets]} {
     if {$output eq ""} continue
     lassign $output next flips
     dict set above [$next getName] [list $cell $net [expr {$inverted ^ $flips}]]
-    if {[drives_flops $next]} { lappend leaves [list {*}[$cell getLocation] $net] }
+    if {[drives_flops $next]} { lappend leaves [list {*}[$cell getLocation] $net $next] }
     lappend nets [list $next [expr {$inverted ^ $flips}]]
   }
 }
@@ -429,7 +429,8 @@ if {[llength $spare_pins]} {
   foreach entry $memory_branches { dict set tapped [[[[lindex $entry 0] findITerm A] getNet] getName] 1 }
 
   set spare_index 0
-  set gaps {}
+  set spare_direct 0
+  set gaps {0.0}
   dict for {group pins} $groups {
     set sum_x 0
     set sum_y 0
@@ -440,6 +441,35 @@ if {[llength $spare_pins]} {
     }
     set x [expr {$sum_x / [llength $pins]}]
     set y [expr {$sum_y / [llength $pins]}]
+
+    # A group within 150 um of a leaf cell hangs on that leaf's flop net, if
+    # the slew there stays within 160 ps at ss. Its branch would cost a tap
+    # and a driver switching in every cycle, and the ninety branches took
+    # 3.05 mW of the first layout's 66.1 mW. Without the slew bound, 38
+    # clock pins on such nets reached 255 ps at tt once routed (limit 150).
+    set near ""
+    foreach entry $leaves {
+      lassign $entry leaf_x leaf_y net flop_net
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$near eq "" || $distance < $near_distance} {
+        set near $flop_net
+        set near_distance $distance
+      }
+    }
+    if {[ord::dbu_to_microns $near_distance] <= 150} {
+      foreach pin $pins { $pin connect $near }
+      estimate_parasitics -placement
+      set slews {}
+      foreach load [$near getITerms] {
+        if {[$load isInputSignal]} { lappend slews [get_property [get_pins [$load getName]] slew_max] }
+      }
+      if {[tcl::mathfunc::max {*}$slews] <= 0.16} {
+        incr spare_direct
+        continue
+      }
+      foreach pin $pins { $pin disconnect }
+    }
+
     set leaf_start ""
     foreach entry $leaves {
       lassign $entry leaf_x leaf_y net
@@ -506,14 +536,53 @@ if {[llength $spare_pins]} {
     $tap setLocation $tap_x $tap_y
     estimate_parasitics -placement
     replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_$driver_size
-    set_dont_touch [list [get_cells [$tap getName]] $driver_cell]
+
+    # The groups along the north edge lie 1.3 mm from the nearest leaf, and
+    # there the tap's edge reached the driver in 0.94 ns once routed, over
+    # the 0.75 ns limit. Such a branch gets a repeater every 400 um or so,
+    # and the driver is sized again.
+    set repeated [get_cells [$tap getName]]
+    if {[get_property [get_pins [$driver getName]/A] slew_max] > 0.3} {
+      set length [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+      set count [expr {max(1, int($length / 400))}]
+      [$driver findITerm A] disconnect
+      set feed $branch
+      for {set step 1} {$step <= $count} {incr step} {
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] \
+          clk_spare_repeater_${spare_index}_$step]
+        set repeated_net [odb::dbNet_create $block clk_spare_repeated_${spare_index}_$step]
+        $repeated_net setSigType CLOCK
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm X] connect $repeated_net
+        set share [expr {double($step) / ($count + 1)}]
+        $repeater setLocation [expr {int($tap_x + $share * ($x - $tap_x))}] [expr {int($tap_y + $share * ($y - $tap_y))}]
+        $repeater setPlacementStatus PLACED
+        lappend repeated [get_cells [$repeater getName]]
+        set feed $repeated_net
+      }
+      [$driver findITerm A] connect $feed
+      estimate_parasitics -placement
+      set best_gap ""
+      foreach size {2 4 8} {
+        replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_$size
+        set arrival [tcl::mathfunc::max {*}[lmap pin $pin_names { get_property $pin arrival_max_rise }]]
+        if {$best_gap eq "" || abs($arrival - $mean) < abs($best_gap)} {
+          set best_gap [expr {$arrival - $mean}]
+          set driver_size $size
+        }
+      }
+      replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_$driver_size
+      puts [format "cts: spare branch %d, %.0f um, %d repeaters, slew at its driver %.3f ns" $spare_index $length $count \
+        [get_property [get_pins [$driver getName]/A] slew_max]]
+    }
+    set_dont_touch [list {*}$repeated $driver_cell]
     lappend gaps $best_gap
     incr spare_index
   }
   detailed_placement
   estimate_parasitics -placement
-  puts [format "cts: %d spare flops in %d groups on branches of clk_core, %+.3f to %+.3f ns from the flops' mean at ss" \
-    [llength $spare_pins] $spare_index [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
+  puts [format "cts: %d spare flops, %d groups on leaf nets and %d on branches of clk_core, these %+.3f to %+.3f ns from the flops' mean at ss" \
+    [llength $spare_pins] $spare_direct $spare_index [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
 }
 
 # pclk root delay
