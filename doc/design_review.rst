@@ -407,6 +407,71 @@ operation, at limits and mode changes, and against the budgets.
      - ``make LOW_POWER=1 memory-skew`` beside release 1.1's layout, which
        fails on a database with one branch's tap shrunk
 
+The 64-flow derivative
+----------------------
+
+The plan for release 3.0 was reviewed in one round against the requirements
+and the plan, for spare cells, the low-power settings, the locked limits and
+the spare count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 25 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - A later ECO adds a sticky drop flag in the tracker on a spare
+       ``dfrtp`` whose reset and scan pins are tied off. After
+       ``rst_core_n`` alone the flag keeps its value, the flop is on no
+       chain, and an ECO in the register file on a ``clk_core`` spare
+       crosses from ``pclk`` without a synchronizer.
+     - Spare flops are ``sdfrtp_2`` on the port clock of their domain, with
+       RESET_B on the domain's synchronized reset, D tied low and SCE on
+       ``scan_en``, stitched into the nearest chain. The thirteen groups
+       nearest the register file are on ``pclk``.
+     - ``make LOW_POWER=1 FLOWS=64 spare-reach`` checks each spare flop's
+       clock, reset and tie; the floorplan check counts every scan flop in
+       a chain; scan shift simulation and the four-state reset check on the
+       final netlist; sign-off crossings and structure on the first layout
+       with spares (runs/derivative_64.rst)
+   * - D2
+     - serious
+     - Release 1.2's memory gate placement is keyed on ``LOW_POWER=1``. A
+       derivative keyed on ``FLOWS=64`` alone lacks the memory gates or
+       leaves them to global placement, where an ``sdlclkp_1`` at the tap
+       end of a 1 mm branch breaks its slew.
+     - The derivative is built with ``LOW_POWER=1 FLOWS=64`` and the make
+       file refuses ``FLOWS=64`` alone. Its own settings (spares, tree) are
+       keyed on both.
+     - Sign-off power, clocks and electrical of the derivative; the
+       placement log's line on the 20 memory gates moved to their pins
+   * - D3
+     - serious
+     - The plan listed the locked file without the rate and latency goals and
+       left the die goal in the project's configuration, where it could move
+       after freeze without the lock check seeing it.
+     - The locked 64-flow limits carry both workload goals. The outline
+       joins that locked file as a die goal at the derivative's RTL freeze.
+     - Sign-off lock and goals of the derivative
+   * - D4
+     - minor
+     - 1% of 39,700 cells is about 33 groups, which reach only about 212 um,
+       and groups spread by logic leave the outer channels farthest out.
+     - Groups on a staggered lattice over the placed area, outer channels
+       included. The channels beside the banks needed more groups than the
+       plan's 70: 103 groups (2.6% of the cells) reach every placed cell
+       within 141.5 um.
+     - The spare reach figure of ``make LOW_POWER=1 FLOWS=64 spare-reach``
+       on the placed database
+
+The cell ceiling of the 64-flow limits stays at 81,400, twice the first
+synthesis count at 64 flows, by the rule that gave 72,000 at 48 flows.
+
 Surviving mutants
 -----------------
 

@@ -33,6 +33,9 @@ release 2.0, clean clone    f67052a  GDS, ECO, grade   +0.467  0.000  +0.035  6 
 release 1.2, 1st layout     7fcdc7d  GDS               +1.641  0.000  +0.032  1          n/a    5.580
 release 1.2, 3rd layout     49fee01  GDS               +1.932  0.000  +0.028  2          n/a    5.580
 release 1.2, clean clone    49fee01  all four          +1.932  0.000  +0.028  2          0      5.580
+3.0, placement              1bd9b2b  placement         +0.926  0.000  +0.172  n/a        n/a    5.799
+3.0, first full pass        71884ef  GDS               +1.728  0.000  +0.024  1          0      5.799
+3.0, second pass, sign-off  07b5dd2  GDS               +1.939  0.000  +0.045  1          0      5.799
 ==========================  =======  ================  ======  =====  ======  =========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out
@@ -62,13 +65,18 @@ Records:
 * release_1_0.rst: the release run, its figures before and after, the worst
   paths and the report lines by class.
 * signoff.csv: the sign-off figures that the record check holds later runs
-  to, written by ``make signoff SIGNOFF_ARGS=--record`` at 14ade90.
+  to, written by ``make signoff SIGNOFF_ARGS=--record`` at 14ade90; release
+  3.0's rows by its second pass at 07b5dd2.
 * low_power.rst: release 1.2: the power budget of release 1.1, the clock
   gates, the three layouts, power by unit and kind before and after, and
   the sign-off.
 * grade_90mhz.rst: the 90 MHz grade: the budget on release 1.1's database,
   three layouts with their cause and fix, the worst paths per mode and corner
   and the sign-off report by class.
+* derivative_64.rst: release 3.0, the 64-flow derivative: the cause of
+  release 1.2's deep tree, synthesis by unit, the outline, the spare groups
+  and their reach, placed timing, the tree, the first full pass and its
+  fixes, and the RTL freeze.
 * eco_1_1.rst: the release 1.1 ECO on release 1.0's database: the gate
   change, the nets routed again, the frozen check and its goals, timing
   before and after, and the sign-off of both releases with the new limits.

@@ -17,6 +17,24 @@ lungfish_ura,setup_slack_ns,1.90529
 lungfish_ura,synth_cells,36346
 lungfish_ura,timed_endpoints,54757
 lungfish_ura,wire_length_um,2.74007e+06
+lungfish_ura_64,bench_block_latency_max_cycles,9
+lungfish_ura_64,bench_cycles,6615
+lungfish_ura_64,bench_input_words_per_kcycle,1000
+lungfish_ura_64,bench_short_segment_latency_max_cycles,10
+lungfish_ura_64,bench_short_segment_words_per_kcycle,1000
+lungfish_ura_64,cell_area_um2,705173
+lungfish_ura_64,core_area_um2,5.79886e+06
+lungfish_ura_64,die_area_um2,5.90102e+06
+lungfish_ura_64,excepted_endpoints,8566
+lungfish_ura_64,exceptions,12
+lungfish_ura_64,hold_slack_ns,0.044997
+lungfish_ura_64,max_delays_ns,33.333
+lungfish_ura_64,period_ns,13.333
+lungfish_ura_64,power_mw,65.9097
+lungfish_ura_64,setup_slack_ns,1.9386
+lungfish_ura_64,synth_cells,39958
+lungfish_ura_64,timed_endpoints,66209
+lungfish_ura_64,wire_length_um,3.37045e+06
 lungfish_ura_90mhz,bench_block_latency_max_cycles,9
 lungfish_ura_90mhz,bench_cycles,6695
 lungfish_ura_90mhz,bench_input_words_per_kcycle,1000

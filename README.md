@@ -10,13 +10,16 @@ and hands the BPI+ decryption pipeline (east) whole frames as clear beats and
 descriptor memory and the residual memory. The 512x32 macro of the earlier
 plan is withdrawn from the kit and is not used.
 
-There are three releases. Release 1.0 sends beats against 8 credits. Release
+There are four signed-off releases. Release 1.0 sends beats against 8 credits. Release
 1.1 sends them against 6, for a decryption pipeline whose input queue holds
 six beats, and its ID register reads version 2. Release 1.1 is an ECO on
 release 1.0's routed database: six cells added and three removed, with every
 other cell in place. Release 2.0 is release 1.1's function at 90 MHz, laid
 out afresh on the same outline and pins. The 75 MHz hand-off views come from
-release 1.1 and the 90 MHz ones from release 2.0.
+release 1.1 and the 90 MHz ones from release 2.0. Release 1.2 gates release
+1.1's clocks to save power. Release 3.0, release 1.2 tracking 64 flows on a
+taller outline with spare cells, has had its first full pass and is not
+signed off yet.
 
 ![Routed layout: macros in grey, cells coloured by unit](doc/figures/placement.png)
 
@@ -286,6 +289,56 @@ another run.
 | Releases 1.0, 1.1 and 2.0 | rebuild to their signed-off layouts and figures | SIGNOFF PASS for release 1.0 (31 checks), 1.1 (32) and 2.0 (31), each with its record check and every project check and view | `make signoff SIGNOFF_ARGS=--release` | met |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks, at 49fee01 | `make signoff SIGNOFF_ARGS=--release` | met |
 
+## Release 3.0: the 64-flow derivative (not signed off yet)
+
+Release 3.0 is release 1.2's function and clock gating (six credits, 75 MHz)
+tracking 64 flows, with ID 0x55524103, for a chip that bonds more service
+flows. Its RTL is release 1.2's patched copy with `eco/release_3_0.patch` on
+top, and the locked bench, model and cell models run at 64 flows
+(interface specification, Release 3.0). It is laid out afresh on an outline
+of its own with spare cells for later metal-only changes. `make LOW_POWER=1
+FLOWS=64 ...` builds it in `build/f64`; it takes every setting of release
+1.2's layout, and its own are keyed on both settings:
+
+- the outline, which `flow/floorplan.tcl` derives from the derivative's
+  synthesis by release 1.0's rule at 45%: a core of 2,599.92 by 2,230.40 um
+  in a die of 2,620.16 by 2,252.16 um (5.901 mm2), aspect 1.17, with the
+  added height in the central channel;
+- 103 spare groups of twelve cells and a tie (`flow/spares.tcl`), each with
+  two scan flops on its domain's port clock and synchronized reset, 13 of
+  them on `pclk` beside the register file;
+- in the tree stage, gate copies by the tree builder, leaf clusters of 40
+  within 150 um, and the spare flops hung on branches of the free tree;
+- `signoff/lungfish_ura_64.toml`, with the locked 64-flow limits, the power
+  goals of release 1.2 and release 1.0's ports and pin order frozen.
+
+Its first full pass and RTL freeze are in
+[runs/derivative_64.rst](runs/derivative_64.rst), with the cause of release
+1.2's deep clock tree. The RTL is frozen at 03308b1. The second pass of the
+layout signs off (SIGNOFF PASS, 30 checks, at 07b5dd2, not with the release
+bars), but two of the derivative's own targets are open, so it is not
+released. Figures are from that run and the `make LOW_POWER=1 FLOWS=64`
+target that the row names.
+
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| Function at 64 flows | every bench run passes, within 40 s together | 12 runs pass, 8.1 s | sign-off bench | met |
+| Mutants and coverage | 26 of 30, 14 of 20 control; 90% lines and branches | 29 of 30, 18 of 20; 99.5% lines, 98.5% branches | sign-off mutants and coverage | met |
+| First synthesis | under the locked ceiling of 81,400 cells | 39,968 cells, 13,296 flops (plan: about 39,700 and 13,380) | `make LOW_POWER=1 FLOWS=64 synth` | met |
+| Outline | release 1.0's rule at 45%, aspect at most 1.3 | 5.799 mm2 core, aspect 1.17 | floorplan check | met |
+| Placed utilization | 45%, at most 46% | 45.4% placed, 46.2% routed | floorplan check; sign-off placement | met |
+| Spare groups | about 70 groups of about twelve cells, every placed cell within about 150 um | 103 groups, 1,339 cells (2.6%), 141.5 um | `make LOW_POWER=1 FLOWS=64 spare-reach` | reach met, more groups than planned |
+| Placed timing at ss | at least -0.67 ns | +0.926 ns (aligner `next_flow`) | `make LOW_POWER=1 FLOWS=64 timing-place` | met |
+| Mean clk_core flop insertion at ss | at most 3.2 ns (release 1.2: 3.85 in the same report) | 3.48 ns (sign-off clock latency 3.54) | `make LOW_POWER=1 FLOWS=64 clock-report` | open |
+| Setup and hold, every mode and corner | no negative slack | +1.939 ns, +0.045 ns | sign-off slack | met |
+| `power_mw`, `macro_power_mw` | at most 66.0 and 27.0 mW | 65.91 and 25.91 mW | sign-off power and goals | met |
+| Payload read | within 10.9 ns | 10.771 ns at ss | `make LOW_POWER=1 FLOWS=64 memory-skew` | met |
+| Memory clock skew | within 0.2 ns of release 1.1's | four pins 0.205 to 0.250 ns at ss | `make LOW_POWER=1 FLOWS=64 memory-skew` | open |
+| Rate, latency | 1,000 words a kcycle, at most 11 cycles (workload on 48 flows) | 1,000, 9 cycles | sign-off bench and goals | met |
+| IR, strap-end at 5 mW a memory | within 3% | 0.311% (sign-off ir 0.172%) | `make LOW_POWER=1 FLOWS=64 ir-edge` | met |
+| Scan | 8 chains within 10%, spare flops in them | 8 chains of 1,687 and 1,688, shift clean | `make LOW_POWER=1 FLOWS=64 scan-shift` | met |
+| Releases 1.0, 1.1, 2.0 and 1.2 | rebuild unchanged | DEFs, GDS and every stage database byte-identical to the release run of 49fee01 | rebuild at 07b5dd2 | met |
+
 ## Documents
 
 | Document | Contents |
@@ -411,6 +464,17 @@ which one runs each step are listed in [tools/README.rst](tools/README.rst).
 
 ## Open items and known weaknesses
 
+- Release 3.0 is not signed off. Its mean clk_core flop insertion at ss is
+  3.48 ns against 3.2, because the tree builder copies none of the aligner's
+  64 row gates, and its memory skew report fails on four pins at ss (0.205 to
+  0.250 ns against 0.2). Both are rows of `tb/pending`. It has 103 spare
+  groups where the plan counted about 70, its workload power leaves 0.09 mW
+  to the goal, its spare flops on branches lie up to 1.6 ns from the flops'
+  mean insertion, which an ECO that uses one must time, and its hand-off
+  views are not yet in the integration notes
+  ([runs/derivative_64.rst](runs/derivative_64.rst)).
+- Mutant 109 (a constant bit of the aligner's restore counter) survives at
+  64 flows only; the bench is locked.
 - Release 1.2's counters now load their high halves through a gate that
   opens on a carry, and no bench run carries into a high half. Those lines
   (`ura_counters.sv` in the patched copy) are the new uncovered ones, and a
