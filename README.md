@@ -359,17 +359,19 @@ The test command, which CI runs from a clean checkout:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on release 1.0, on release 1.1's patched copy, on the 90 MHz grade's
-copy (at 11.111 ns) and on release 1.2's copy, then, for release 1.0, the
-grade and release 1.2, synthesis, floorplan and global placement with the
-flow's own checks, the
-equivalence check of the placed netlist against the RTL, the early sign-off
-on the placed DEF, the floorplan and scan check, and the check that the
-withdrawn memory is in no netlist. It took 22.2 minutes at 0a29ec4 on a
-clean clone with an empty HOME and the machine to itself, 20.2 minutes at
-49fee01 beside the release run of that commit, and 15.4 minutes at e8930a5,
-before release 1.2 was added. CI stops at placement, so it leaves out the layout from the clock
-tree on, and with it the sign-off of the routed layouts, the memory skew
-report and the unit proofs, which `make signoff` runs.
+copy (at 11.111 ns), on release 1.2's copy and on release 3.0's copy at 64
+flows, and, for releases 1.0, 2.0, 1.2 and 3.0, synthesis, floorplan and
+global placement (with the spare groups in release 3.0) with the flow's own
+checks, the equivalence check of the placed netlist against the RTL, the
+early sign-off on the placed DEF, the floorplan and scan check, and the
+check that the withdrawn memory is in no netlist. The five releases run side
+by side, the sign-off command on three cores each and the layout stages on
+their usual four threads. It took 14.2 minutes at 73fdf83 on a clean clone
+with an empty HOME and the machine to itself, against 22.2 minutes at
+0a29ec4 for four releases one after another. CI stops at placement, so it
+leaves out the layout from the clock tree on, and with it the sign-off of
+the routed layouts, the memory skew report, the spare reach and the unit
+proofs, which `make signoff` runs.
 
 `make signoff` rebuilds release 1.0 from synthesis to GDS and runs the
 sign-off command on it, then the project's own checks: the clock tree report
@@ -386,6 +388,9 @@ grade with `GRADE=90mhz` from synthesis to GDS, signs it off with
 `signoff/lungfish_ura_90mhz.toml` and runs every project check and the views
 on it, and then release 1.2 with `LOW_POWER=1` in the same way, with the
 memory skew report and the unit proofs among its project checks. Release
+3.0 is not in this chain until it is released: `make LOW_POWER=1 FLOWS=64
+signoff` runs it alone, with the spare reach in place of the unit proofs,
+and fails today on its memory skew report. Release
 1.0 alone took 28 minutes at 14ade90.
 
 The sign-off command's faults check puts each case of `tests/cases/` (a
@@ -417,6 +422,8 @@ Other targets:
 | `make ECO=1 grade-budget` | release 1.1's routed database timed at ss with the grade's 11.111 ns period, every endpoint within 0.3 ns listed |
 | `make LOW_POWER=1 TARGET` | any target above on release 1.2, in `build/lp` (for example `make LOW_POWER=1 gds`, `make LOW_POWER=1 signoff`) |
 | `make LOW_POWER=1 memory-skew` | each memory clock pin's skew to its port's registers at every corner against release 1.1's, the memory gates' loads and slews, and the payload read against its budget |
+| `make LOW_POWER=1 FLOWS=64 TARGET` | any target above on release 3.0, the 64-flow derivative, in `build/f64` (for example `make LOW_POWER=1 FLOWS=64 gds`, `make LOW_POWER=1 FLOWS=64 signoff`) |
+| `make LOW_POWER=1 FLOWS=64 spare-reach` | the spare groups of the placed derivative: their cells and connections, and the distance from every placed cell to the nearest group |
 | `make unit-equivalence` | the sequential proofs of release 1.2's changed units against release 1.1 |
 | `make power-budget` | sign-off power by unit and kind (`POWER_RUN` names a sign-off run's folder; `make ECO=1 power-budget` for release 1.1) |
 
