@@ -285,10 +285,22 @@ memory, strap-end IR, spare reach, views), except the memory skew report.
 Four of the 20 memory clock pins lie 0.205 to 0.250 ns at ss from release
 1.1's skews to their port registers, over the 0.2 ns bound: both ports of
 bank 4, the write port of bank 2 and the read port of the residual memory.
-The branch sizing aims at release 1.1's skews, but on a tree that the gate
-copies and the taller outline reshaped. Sign-off slack and clocks pass on
-those ports. The miss and the clock insertion stand as rows of
+The branches are sized at the tree stage for release 1.1's skews, and the
+spare flops are hung on the tree after that, which moves the loads under
+them. Sign-off slack and clocks pass on those ports. The miss and the clock insertion stand as rows of
 ``tb/pending``.
+
+We tried two more layouts against the memory skew miss, and kept neither.
+With the spare flops hung before the memory branches are sized, so that the
+sizing sees the tree's final loads, the report passed at every corner
+(0.192 ns at most at ss), but the workload power rose to 66.38 mW, because
+the branches then took other starts and larger taps. With that order and
+``clkbuf_4`` in place of ``clkbuf_8`` for the spare taps and repeaters, the
+power came back to 65.92 mW, but 15 clock pins broke the 0.75 ns slew limit
+(0.98 ns at ``clk_spare_repeater_62_1``). Both were judged with ``signoff
+run --only slack,electrical,clocks,power`` in folders of their own. The
+layout of 07b5dd2, which signs off, was rebuilt from its commit to the same
+DEF and GDS.
 
 The worst setup path of the routed layout is the core reset's recovery
 into ``spare_101_flop0`` at the north-east edge, through 40 cells of the
