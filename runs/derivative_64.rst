@@ -163,6 +163,22 @@ copies of the placed DEF: groups 40 to 49 removed (242.0 um), a flop's reset
 moved to ``rst_core_n`` with another's D taken off its tie (two faults), and
 one XOR removed.
 
+Before anything else, the first routed layout with spares was run through
+the sign-off checks that see them (``signoff run signoff/lungfish_ura_64.toml
+--only structure,equiv,rtl,crossings,constrained`` in its own folder):
+
+::
+
+    PASS  structure    7 of 7 items passed, 23 s
+    PASS  equiv        6 of 6 items passed, 31 s
+    PASS  crossings    11 of 11 items passed, 57 s
+    PASS  rtl          6 of 6 items passed, 80 s
+    PASS  constrained  19 of 19 items passed, 319 s
+
+No finding fell on a spare, so the configuration lists none. The structure
+check reports no constant output or unread input for them, and an
+``[[allow]]`` entry for ``spare_*`` fails as one that matches no finding.
+
 Placed timing
 -------------
 
