@@ -237,11 +237,15 @@ foreach pin $memory_pins {
     # port of bank 0 0.33 ns off release 1.1's skews, late. Its branches may
     # therefore also start one or two levels higher, on a net of the same
     # parity above each start.
+    # With the spare branches hung before the sizing, the read port of bank
+    # 3 still came 0.72 ns late from its best start, so two nets of the
+    # same parity within four levels above each start are taken.
     if {$derivative} {
       set higher {}
       foreach start $starts {
         set net [lindex $start 0]
-        for {set step 0} {$step < 2} {incr step} {
+        set found 0
+        for {set step 0} {$step < 4 && $found < 2} {incr step} {
           set entry [dict get $above [$net getName]]
           if {![llength $entry]} break
           lassign $entry beside net
@@ -249,7 +253,7 @@ foreach pin $memory_pins {
           set net_inverted [expr {[llength $net_entry] ? [lindex $net_entry 2] : 0}]
           if {$net_inverted == $inverted} {
             lappend higher [list $net $beside]
-            break
+            incr found
           }
         }
       }
@@ -284,19 +288,302 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# sizes of each branch for the arrival nearest the flops' mean at ss
-proc mean_flop_arrival {clock} {
+# mean clock arrival of a clock's flops and latches, spare flops aside
+proc mean_flop_arrival {clock {property arrival_max_rise}} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[[[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster] isBlock]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set name [get_full_name [$pin instance]]
+    if {[[[[ord::get_db_block] findInst $name] getMaster] isBlock] || [string match spare_* $name]} continue
+    set sum [expr {$sum + [get_property $pin $property]}]
     incr count
   }
   expr {$sum / $count}
 }
 set mean [mean_flop_arrival clk_core]
+
+# Spare flops
+# Groups within 150 um of a leaf cell of the free tree hang on that leaf's
+# flop net, where the slew there stays within 160 ps at ss and the flops
+# within 0.15 ns of the mean. Without the slew bound, 38 clock pins on such
+# nets reached 255 ps at tt once routed (limit 150). The other groups, some
+# 1.3 mm from the nearest leaf, get a branch of their own: a spare clock gate
+# on a net of the free tree, a clkbuf_8 tap after it that drives the branch
+# wire, clkbuf_8 repeaters about every 400 um where the wire is long, and a
+# driver among the group's flops.
+# The gate's functional enable is tied low by a tie cell of its own and its
+# test enable is on scan_en, so the branch is still in the functional mode
+# and shifts with its chain. Free-running, such branches took 2.84 mW of
+# the first layout's 65.91 mW. The gate stands ahead of the tap because the
+# scan-enabled gate is weaker than a clkbuf_4, whose trial as the branch's
+# first cell put 15 clock pins over the 0.75 ns limit.
+# Start net, gate and driver are chosen so that the group's flops lie
+# nearest the functional flops' mean arrival at ss and at ff: an ECO that
+# uses a spare flop then times it like any other.
+if {[llength $spare_pins]} {
+  set mean_ss [mean_flop_arrival clk_core arrival_max_rise]
+  set mean_ff [mean_flop_arrival clk_core arrival_min_rise]
+  set groups [dict create]
+  foreach pin $spare_pins {
+    regexp {^(spare_[^_]+)_} [[$pin getInst] getName] -> group
+    dict lappend groups $group $pin
+  }
+  # A gate's clock pin is a small load, so up to four gates share a tree
+  # net; a net with a memory tap takes none.
+  set tapped [dict create]
+  foreach entry $memory_branches { dict set tapped [[[[lindex $entry 0] findITerm A] getNet] getName] 4 }
+  proc tap_full {net} {
+    global tapped
+    expr {[dict exists $tapped [$net getName]] && [dict get $tapped [$net getName]] >= 4}
+  }
+
+  # the scan enable after its port buffer
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  foreach load [$scan_enable getITerms] {
+    if {[$load isInputSignal] && [regexp {__(buf|clkbuf)_\d+$} [[[$load getInst] getMaster] getName]]} {
+      set scan_enable [[[$load getInst] findITerm X] getNet]
+    }
+  }
+
+  # largest distance of a group's flops from the means at ss and at ff
+  proc spare_gap {pin_names} {
+    global mean_ss mean_ff
+    set gap_ss [expr {[tcl::mathfunc::max {*}[lmap pin $pin_names { get_property $pin arrival_max_rise }]] - $mean_ss}]
+    set gap_ss_low [expr {[tcl::mathfunc::min {*}[lmap pin $pin_names { get_property $pin arrival_max_rise }]] - $mean_ss}]
+    set gap_ff [expr {[tcl::mathfunc::max {*}[lmap pin $pin_names { get_property $pin arrival_min_rise }]] - $mean_ff}]
+    set gap_ff_low [expr {[tcl::mathfunc::min {*}[lmap pin $pin_names { get_property $pin arrival_min_rise }]] - $mean_ff}]
+    list [tcl::mathfunc::max [expr {abs($gap_ss)}] [expr {abs($gap_ss_low)}] [expr {abs($gap_ff)}] [expr {abs($gap_ff_low)}]] \
+      $gap_ss $gap_ff
+  }
+
+  # gate, tie and tap beside the tree cell of a start, the repeaters evenly
+  # between the tap and the driver
+  proc spare_start {start} {
+    upvar gate gate tie tie tap tap repeaters repeaters x x y y
+    lassign $start net tap_x tap_y
+    if {[[$gate findITerm CLK] getNet] ne "NULL"} { [$gate findITerm CLK] disconnect }
+    [$gate findITerm CLK] connect $net
+    $gate setLocation $tap_x $tap_y
+    $tie setLocation $tap_x $tap_y
+    $tap setLocation $tap_x $tap_y
+    set count [llength $repeaters]
+    set step 1
+    foreach repeater $repeaters {
+      set share [expr {double($step) / ($count + 1)}]
+      $repeater setLocation [expr {int($tap_x + $share * ($x - $tap_x))}] [expr {int($tap_y + $share * ($y - $tap_y))}]
+      incr step
+    }
+    estimate_parasitics -placement
+  }
+
+  # Best start, gate and driver for both corners: the three best starts with
+  # a middle gate and driver, then every size on those three. The route
+  # stage sizes the branches again on the global routes.
+  proc spare_choice {starts} {
+    upvar gate_cell gate_cell driver_cell driver_cell pin_names pin_names gate gate tie tie tap tap \
+      repeaters repeaters x x y y
+    replace_cell $gate_cell sky130_fd_sc_hd__sdlclkp_2
+    replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_4
+    set ranked {}
+    set start_index 0
+    foreach start $starts {
+      spare_start $start
+      lappend ranked [list $start_index [lindex [spare_gap $pin_names] 0]]
+      incr start_index
+    }
+    set best ""
+    foreach entry [lrange [lsort -real -index 1 $ranked] 0 2] {
+      set start_index [lindex $entry 0]
+      spare_start [lindex $starts $start_index]
+      foreach gate_size {1 2 4} {
+        replace_cell $gate_cell sky130_fd_sc_hd__sdlclkp_$gate_size
+        foreach driver_size {2 4 8} {
+          replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_$driver_size
+          set gap [spare_gap $pin_names]
+          if {$best eq "" || [lindex $gap 0] < [lindex $best_gap 0]} {
+            set best [list $start_index $gate_size $driver_size]
+            set best_gap $gap
+          }
+        }
+      }
+    }
+    lassign $best start_index gate_size driver_size
+    spare_start [lindex $starts $start_index]
+    replace_cell $gate_cell sky130_fd_sc_hd__sdlclkp_$gate_size
+    replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_$driver_size
+    return [list $start_index {*}$best_gap]
+  }
+  # The groups farthest from a leaf cell choose their starts first, since
+  # they need the highest ones.
+  set order {}
+  dict for {group pins} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    set nearest ""
+    foreach entry $leaves {
+      lassign $entry leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    lappend order [list $group $nearest]
+  }
+  set spare_index 0
+  set spare_direct 0
+  set spare_gaps {}
+  foreach entry [lsort -integer -decreasing -index 1 $order] {
+    set group [lindex $entry 0]
+    set pins [dict get $groups $group]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+
+    set near ""
+    foreach entry $leaves {
+      lassign $entry leaf_x leaf_y net flop_net
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$near eq "" || $distance < $near_distance} {
+        set near $flop_net
+        set near_distance $distance
+      }
+    }
+    if {[ord::dbu_to_microns $near_distance] <= 150} {
+      foreach pin $pins { $pin connect $near }
+      estimate_parasitics -placement
+      set slews {}
+      foreach load [$near getITerms] {
+        if {[$load isInputSignal]} { lappend slews [get_property [get_pins [$load getName]] slew_max] }
+      }
+      set gap [lindex [spare_gap [lmap pin $pins { get_pins [$pin getName] }]] 0]
+      if {[tcl::mathfunc::max {*}$slews] <= 0.16 && $gap <= 0.15} {
+        lappend spare_gaps $gap
+        incr spare_direct
+        continue
+      }
+      foreach pin $pins { $pin disconnect }
+    }
+
+    # starts: the input net of the nearest leaf cell and the nets above it
+    # that carry the clock unturned, up to ten levels up
+    set leaf_start ""
+    foreach entry $leaves {
+      lassign $entry leaf_x leaf_y net
+      if {[lindex [dict get $above [$net getName]] 2] ne "0" || [tap_full $net]} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$leaf_start eq "" || $distance < $leaf_distance} {
+        set leaf_start [list $net $leaf_x $leaf_y]
+        set leaf_distance $distance
+      }
+    }
+    if {$leaf_start eq ""} { error "cts: no tree net to tap for $group" }
+    set starts [list $leaf_start]
+    set net [lindex $leaf_start 0]
+    for {set step 0} {$step < 10} {incr step} {
+      set entry [dict get $above [$net getName]]
+      if {![llength $entry]} break
+      lassign $entry beside net
+      set net_entry [dict get $above [$net getName]]
+      if {[llength $net_entry] && [lindex $net_entry 2] == 0 && ![tap_full $net]} {
+        lappend starts [list $net {*}[$beside getLocation]]
+      }
+    }
+
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_2] ${group}_gate]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] ${group}_gate_tie]
+    set low [odb::dbNet_create $block ${group}_gate_low]
+    set gated [odb::dbNet_create $block clk_spare_gated_$spare_index]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] clk_spare_tap_$spare_index]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] clk_spare_driver_$spare_index]
+    set branch [odb::dbNet_create $block clk_spare_branch_$spare_index]
+    set leaf [odb::dbNet_create $block clk_spare_$spare_index]
+    foreach net [list $gated $branch $leaf] { $net setSigType CLOCK }
+    [$tie findITerm LO] connect $low
+    [$gate findITerm GATE] connect $low
+    [$gate findITerm SCE] connect $scan_enable
+    [$gate findITerm GCLK] connect $gated
+    [$tap findITerm A] connect $gated
+    [$tap findITerm X] connect $branch
+    [$driver findITerm A] connect $branch
+    [$driver findITerm X] connect $leaf
+    foreach pin $pins { $pin connect $leaf }
+    foreach cell [list $gate $tie $tap] { $cell setPlacementStatus PLACED }
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    set gate_cell [get_cells [$gate getName]]
+    set driver_cell [get_cells [$driver getName]]
+    set pin_names [lmap pin $pins { get_pins [$pin getName] }]
+    set repeaters {}
+
+    lassign [spare_choice $starts] start_index gap gap_ss gap_ff
+
+    # The groups along the north edge lie 1.3 mm from the nearest leaf, and
+    # there the tap's edge reached the driver in 0.94 ns once routed, over
+    # the 0.75 ns limit. Such a branch gets a repeater every 400 um or so,
+    # and the choice is made again.
+    if {[get_property [get_pins [$driver getName]/A] slew_max] > 0.3} {
+      lassign [lindex $starts $start_index] net tap_x tap_y
+      set length [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+      set count [expr {max(1, int($length / 400))}]
+      [$driver findITerm A] disconnect
+      set feed $branch
+      for {set step 1} {$step <= $count} {incr step} {
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] \
+          clk_spare_repeater_${spare_index}_$step]
+        set repeated_net [odb::dbNet_create $block clk_spare_repeated_${spare_index}_$step]
+        $repeated_net setSigType CLOCK
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm X] connect $repeated_net
+        $repeater setPlacementStatus PLACED
+        lappend repeaters $repeater
+        set feed $repeated_net
+      }
+      [$driver findITerm A] connect $feed
+      lassign [spare_choice $starts] start_index gap gap_ss gap_ff
+      puts [format "cts: spare branch %d, %.0f um, %d repeaters, slew at its driver %.3f ns" $spare_index $length $count \
+        [get_property [get_pins [$driver getName]/A] slew_max]]
+    }
+    dict incr tapped [[[$gate findITerm CLK] getNet] getName]
+    $tie setDoNotTouch 1
+    $low setDoNotTouch 1
+    set_dont_touch [list $gate_cell [get_cells [$tap getName]] {*}[lmap cell $repeaters { get_cells [$cell getName] }] $driver_cell]
+    puts [format "cts: %s on start %d of %d, %s, driver %s, flops %+.3f ns from the mean at ss and %+.3f at ff" \
+      $group [expr {$start_index + 1}] [llength $starts] [[$gate getMaster] getName] [[$driver getMaster] getName] $gap_ss $gap_ff]
+    lappend spare_gaps $gap
+    incr spare_index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set worst_gap 0.0
+  dict for {group pins} $groups {
+    lassign [spare_gap [lmap pin $pins { get_pins [$pin getName] }]] gap gap_ss gap_ff
+    if {$gap > 0.25} { puts [format "cts: %s lies %+.3f ns from the mean at ss and %+.3f at ff" $group $gap_ss $gap_ff] }
+    set worst_gap [expr {max($worst_gap, $gap)}]
+  }
+  puts [format "cts: %d spare flops, %d groups on leaf nets and %d behind spare gates, at most %.3f ns from the flops' mean at ss or ff" \
+    [llength $spare_pins] $spare_direct $spare_index $worst_gap]
+}
+
+# Sizes of each memory branch for the arrival nearest the flops' mean at ss.
+# The spare branches are hung first, so that the sizing sees the tree's
+# final loads: the other order left four memory pins 0.205 to 0.250 ns off
+# release 1.1's skews once routed.
 set started_on [dict create]
+# The derivative's branches have more starts each, and with one branch a
+# start the read port of bank 3, sized late, found its higher starts taken
+# and came 0.43 ns off release 1.1's skews; two branches may share a start.
+set starts_per_net [expr {$derivative ? 2 : 1}]
 
 # release 1.1's skews from each memory pin to its port's registers, and the
 # clock arrivals of those registers here
@@ -353,7 +640,8 @@ foreach entry $memory_branches {
     set start_index 0
     foreach start [lindex $entry 4] {
       lassign $start net beside
-      if {$start_index == 0 || ![dict exists $started_on [$net getName]]} {
+      set taken [expr {[dict exists $started_on [$net getName]] ? [dict get $started_on [$net getName]] : 0}]
+      if {$start_index == 0 || $taken < $starts_per_net} {
         [$tap findITerm A] disconnect
         [$tap findITerm A] connect $net
         $tap setLocation {*}[$beside getLocation]
@@ -374,7 +662,7 @@ foreach entry $memory_branches {
     }
     lassign $best start_index tap_size gate_size
     lassign [lindex $entry 4 $start_index] net beside
-    dict set started_on [$net getName] 1
+    dict incr started_on [$net getName]
     [$tap findITerm A] disconnect
     [$tap findITerm A] connect $net
     $tap setLocation {*}[$beside getLocation]
@@ -409,180 +697,6 @@ foreach entry $memory_branches {
 if {$low_power} {
   detailed_placement
   estimate_parasitics -placement
-}
-
-# Spare flops
-# Half the spare flops lie over 125 um from the nearest ungated flop, and
-# some 900 um, so a leaf net cannot take them. Each group gets a branch
-# like a memory's instead: a tap on the input net of the nearest leaf cell,
-# or on one of the next two nets above it that carry the clock unturned,
-# and a driver among the group's flops. Start and driver are chosen for the
-# arrival nearest the flops' mean at ss.
-if {[llength $spare_pins]} {
-  set groups [dict create]
-  foreach pin $spare_pins {
-    regexp {^(spare_[^_]+)_} [[$pin getInst] getName] -> group
-    dict lappend groups $group $pin
-  }
-  # one tap a net, memory taps included, so that no small tree cell drives many
-  set tapped [dict create]
-  foreach entry $memory_branches { dict set tapped [[[[lindex $entry 0] findITerm A] getNet] getName] 1 }
-
-  set spare_index 0
-  set spare_direct 0
-  set gaps {0.0}
-  dict for {group pins} $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-      lassign [$pin getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set x [expr {$sum_x / [llength $pins]}]
-    set y [expr {$sum_y / [llength $pins]}]
-
-    # A group within 150 um of a leaf cell hangs on that leaf's flop net, if
-    # the slew there stays within 160 ps at ss. Its branch would cost a tap
-    # and a driver switching in every cycle, and the ninety branches took
-    # 3.05 mW of the first layout's 66.1 mW. Without the slew bound, 38
-    # clock pins on such nets reached 255 ps at tt once routed (limit 150).
-    set near ""
-    foreach entry $leaves {
-      lassign $entry leaf_x leaf_y net flop_net
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$near eq "" || $distance < $near_distance} {
-        set near $flop_net
-        set near_distance $distance
-      }
-    }
-    if {[ord::dbu_to_microns $near_distance] <= 150} {
-      foreach pin $pins { $pin connect $near }
-      estimate_parasitics -placement
-      set slews {}
-      foreach load [$near getITerms] {
-        if {[$load isInputSignal]} { lappend slews [get_property [get_pins [$load getName]] slew_max] }
-      }
-      if {[tcl::mathfunc::max {*}$slews] <= 0.16} {
-        incr spare_direct
-        continue
-      }
-      foreach pin $pins { $pin disconnect }
-    }
-
-    set leaf_start ""
-    foreach entry $leaves {
-      lassign $entry leaf_x leaf_y net
-      if {[lindex [dict get $above [$net getName]] 2] ne "0" || [dict exists $tapped [$net getName]]} continue
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$leaf_start eq "" || $distance < $leaf_distance} {
-        set leaf_start [list $net $leaf_x $leaf_y]
-        set leaf_distance $distance
-      }
-    }
-    if {$leaf_start eq ""} { error "cts: no tree net to tap for $group" }
-    set starts [list $leaf_start]
-    set net [lindex $leaf_start 0]
-    for {set step 0} {$step < 4 && [llength $starts] < 3} {incr step} {
-      set entry [dict get $above [$net getName]]
-      if {![llength $entry]} break
-      lassign $entry beside net
-      set net_entry [dict get $above [$net getName]]
-      if {[llength $net_entry] && [lindex $net_entry 2] == 0 && ![dict exists $tapped [$net getName]]} {
-        lappend starts [list $net {*}[$beside getLocation]]
-      }
-    }
-
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] clk_spare_tap_$spare_index]
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] clk_spare_driver_$spare_index]
-    set branch [odb::dbNet_create $block clk_spare_branch_$spare_index]
-    set leaf [odb::dbNet_create $block clk_spare_$spare_index]
-    $branch setSigType CLOCK
-    $leaf setSigType CLOCK
-    [$tap findITerm X] connect $branch
-    [$driver findITerm A] connect $branch
-    [$driver findITerm X] connect $leaf
-    foreach pin $pins { $pin connect $leaf }
-    $tap setPlacementStatus PLACED
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
-    set driver_cell [get_cells [$driver getName]]
-    set pin_names [lmap pin $pins { get_pins [$pin getName] }]
-
-    set best ""
-    set start_index 0
-    foreach start $starts {
-      lassign $start net tap_x tap_y
-      if {[[$tap findITerm A] getNet] ne "NULL"} { [$tap findITerm A] disconnect }
-      [$tap findITerm A] connect $net
-      $tap setLocation $tap_x $tap_y
-      estimate_parasitics -placement
-      foreach driver_size {2 4 8} {
-        replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_$driver_size
-        set arrival [tcl::mathfunc::max {*}[lmap pin $pin_names { get_property $pin arrival_max_rise }]]
-        set gap [expr {$arrival - $mean}]
-        if {$best eq "" || abs($gap) < abs($best_gap)} {
-          set best [list $start_index $driver_size]
-          set best_gap $gap
-        }
-      }
-      incr start_index
-    }
-    lassign $best start_index driver_size
-    lassign [lindex $starts $start_index] net tap_x tap_y
-    dict set tapped [$net getName] 1
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $net
-    $tap setLocation $tap_x $tap_y
-    estimate_parasitics -placement
-    replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_$driver_size
-
-    # The groups along the north edge lie 1.3 mm from the nearest leaf, and
-    # there the tap's edge reached the driver in 0.94 ns once routed, over
-    # the 0.75 ns limit. Such a branch gets a repeater every 400 um or so,
-    # and the driver is sized again.
-    set repeated [get_cells [$tap getName]]
-    if {[get_property [get_pins [$driver getName]/A] slew_max] > 0.3} {
-      set length [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-      set count [expr {max(1, int($length / 400))}]
-      [$driver findITerm A] disconnect
-      set feed $branch
-      for {set step 1} {$step <= $count} {incr step} {
-        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] \
-          clk_spare_repeater_${spare_index}_$step]
-        set repeated_net [odb::dbNet_create $block clk_spare_repeated_${spare_index}_$step]
-        $repeated_net setSigType CLOCK
-        [$repeater findITerm A] connect $feed
-        [$repeater findITerm X] connect $repeated_net
-        set share [expr {double($step) / ($count + 1)}]
-        $repeater setLocation [expr {int($tap_x + $share * ($x - $tap_x))}] [expr {int($tap_y + $share * ($y - $tap_y))}]
-        $repeater setPlacementStatus PLACED
-        lappend repeated [get_cells [$repeater getName]]
-        set feed $repeated_net
-      }
-      [$driver findITerm A] connect $feed
-      estimate_parasitics -placement
-      set best_gap ""
-      foreach size {2 4 8} {
-        replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_$size
-        set arrival [tcl::mathfunc::max {*}[lmap pin $pin_names { get_property $pin arrival_max_rise }]]
-        if {$best_gap eq "" || abs($arrival - $mean) < abs($best_gap)} {
-          set best_gap [expr {$arrival - $mean}]
-          set driver_size $size
-        }
-      }
-      replace_cell $driver_cell sky130_fd_sc_hd__clkbuf_$driver_size
-      puts [format "cts: spare branch %d, %.0f um, %d repeaters, slew at its driver %.3f ns" $spare_index $length $count \
-        [get_property [get_pins [$driver getName]/A] slew_max]]
-    }
-    set_dont_touch [list {*}$repeated $driver_cell]
-    lappend gaps $best_gap
-    incr spare_index
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  puts [format "cts: %d spare flops, %d groups on leaf nets and %d on branches of clk_core, these %+.3f to %+.3f ns from the flops' mean at ss" \
-    [llength $spare_pins] $spare_direct $spare_index [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
 }
 
 # pclk root delay

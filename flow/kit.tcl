@@ -118,6 +118,11 @@ proc read_constraints {file} {
   }
   east_target $file
   payload_read_target $file
+
+  # the derivative's spare clock gates, once the tree stage has made them
+  if {[info exists ::env(FLOWS)] && $::env(FLOWS) eq "64"} {
+    read_sdc constraints/lungfish_ura_64_spares.sdc
+  }
 }
 
 # Release 1.2's payload read, from a bank's read data pins to the read data

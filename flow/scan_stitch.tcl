@@ -4,7 +4,8 @@
 # and that order is cut into eight runs of equal length. Where a chain passes
 # from a pclk flop to a clk_core flop it goes through a lockup latch that opens
 # while the pclk flop's clock is low. No chain ends on a synchronizer's first
-# stage: such a flop trades places with the nearest one before it.
+# stage (the spare flops, with D tied low, count as such): such a flop trades
+# places with the nearest one before it.
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -94,6 +95,15 @@ set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {($total - $start) / ($chain_count - $chain)}]
   set members [lrange $order $start [expr {$start + $length - 1}]]
+
+  # No chain starts on a spare flop either: its clock may lie off the tree's
+  # mean, and the chain's first flop is the scan input's port register.
+  for {set index 0} {$index < [llength $members] && [string match spare_* [[lindex $members $index] getName]]} {incr index} {}
+  if {$index == [llength $members]} { error "scan: chain $chain holds only spare flops" }
+  if {$index > 0} {
+    set moved [lindex $members $index]
+    set members [linsert [lreplace $members $index $index] 0 $moved]
+  }
   set last [expr {[llength $members] - 1}]
   for {set index $last} {$index >= 0 && [first_stage [lindex $members $index]]} {incr index -1} {}
   if {$index < 0} { error "scan: chain $chain holds only synchronizer first stages" }

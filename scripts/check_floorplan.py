@@ -304,6 +304,7 @@ def main():
     for chain in range(CHAINS):
         net = port_net.get("scan_in[%d]" % chain)
         length = 0
+        first = last = None
         if net is None:
             fault("chain %d has no scan_in port" % chain)
         while net is not None:
@@ -320,8 +321,15 @@ def main():
                     break
                 seen.add(instance)
                 length += 1
+                first = first or instance
+                last = instance
             net = output_of.get(instance)
         lengths.append(length)
+        # a spare flop's clock may lie off the tree's mean, so no chain
+        # starts or ends on one
+        for end, instance in (("starts", first), ("ends", last)):
+            if instance and instance.startswith("spare_"):
+                fault("chain %d %s on spare flop %s" % (chain, end, instance))
     print("scan chains %s" % " ".join(str(length) for length in lengths))
     if flops - seen:
         fault("%d scan flops are in no chain" % len(flops - seen))

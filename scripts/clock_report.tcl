@@ -1,4 +1,5 @@
-# Clock tree report of one mode at one corner, failing on a pin over the slew limit
+# Clock tree report of one mode at one corner, failing on a pin over the slew
+# limit or on a spare flop more than 0.3 ns from its clock's mean flop arrival
 
 # SPEF and SDC are optional: without SPEF the wires are estimated, and SDC
 # stands in for the mode's own constraints.
@@ -30,6 +31,7 @@ if {[info exists ::env(SDC)]} {
   read_sdc $::env(SDC)
 } else {
   read_sdc constraints/lungfish_ura_$mode.sdc
+  if {[info exists ::env(FLOWS)] && $::env(FLOWS) eq "64"} { read_sdc constraints/lungfish_ura_64_spares.sdc }
 }
 rename set_max_transition {}
 rename set_max_transition_of_tool set_max_transition
@@ -100,11 +102,18 @@ if {$limit eq ""} {
   puts $report [format "slew limit on clock paths: %.3f ns" $limit]
 }
 
+# A spare flop that an ECO takes into use must time like the flops around
+# it, so each lies within this of its clock's mean flop arrival.
+set spare_bound 0.3
+
 set over 0
+set spare_faults 0
 foreach clock {clk_core pclk} {
   lassign [tree_pins $clock] tree sinks
   set flops {}
   set memories {}
+  set spares [dict create]
+  set stopped [dict create]
   set worst_sink 0.0
   set worst_sink_pin ""
   foreach name $sinks {
@@ -114,9 +123,22 @@ foreach clock {clk_core pclk} {
       set worst_sink $slew
       set worst_sink_pin $name
     }
-    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    set clocked [expr {[string is double -strict $late] && [string is double -strict $early]
+      && abs($late) < 1e6 && abs($early) < 1e6}]
+    set arrival [expr {$clocked ? ($late + $early) / 2 : "none"}]
+    if {!$clocked && ![string match spare_* $name]} { error "clock_report: no clock arrives at $name" }
     if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
       lappend memories [list $name $arrival]
+    } elseif {[regexp {^(spare_\d+)_} $name -> group]} {
+      # A spare clock gate stops its flops' clock in the functional mode
+      # (enable tied low, test enable off); scan shift opens it.
+      if {$clocked} {
+        dict lappend spares $group $arrival
+      } else {
+        dict set stopped $group 1
+      }
     } else {
       lappend flops $arrival
     }
@@ -129,6 +151,23 @@ foreach clock {clk_core pclk} {
   foreach entry $memories {
     lassign $entry name arrival
     puts $report [format "  memory %-48s insertion %.3f ns, %+.3f from the flops' mean" $name $arrival [expr {$arrival - $mean}]]
+  }
+  if {[dict size $spares]} {
+    set offsets {}
+    dict for {group arrivals} $spares {
+      set low [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+      set high [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+      lappend offsets $low $high
+      set flag [expr {max(abs($low), abs($high)) > $spare_bound ? "FAR " : ""}]
+      if {$flag ne ""} { incr spare_faults }
+      puts $report [format "  %sspare group %-10s flops %d  insertion %.3f to %.3f ns, %+.3f to %+.3f from the flops' mean" \
+        $flag $group [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $low $high]
+    }
+    puts $report [format "  spare groups %d  flops %+.3f to %+.3f ns from the flops' mean (bound %.1f ns)" \
+      [dict size $spares] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $spare_bound]
+  }
+  if {[dict size $stopped]} {
+    puts $report [format "  spare groups %d  clock stopped by their spare gates in this mode" [dict size $stopped]]
   }
   with_output_to_variable skew { report_clock_skew -clocks $clock -digits 3 }
   foreach line [split [string trim $skew] \n] { puts $report "  | $line" }
@@ -150,6 +189,7 @@ foreach clock {clk_core pclk} {
   puts $report [format "  tree pins  %6d  worst slew %.3f ns at %s" [llength $tree] $worst $worst_pin]
 }
 if {$over} { puts $report "\n$over pins over the limit" }
+if {$spare_faults} { puts $report "\n$spare_faults spare groups with a flop over $spare_bound ns from the mean" }
 close $report
 
 set file [open $::env(REPORT)]
@@ -157,4 +197,7 @@ puts [read $file]
 close $file
 if {$over} {
   error "clock_report: $over clock pins over the slew limit in mode $mode at $corner"
+}
+if {$spare_faults} {
+  error "clock_report: $spare_faults spare groups with a flop over $spare_bound ns from the mean in mode $mode at $corner"
 }

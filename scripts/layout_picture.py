@@ -30,7 +30,7 @@ parser.add_argument("--gates", action="store_true",
                          "from its tap to its gate (blue) over grey cells")
 parser.add_argument("--spares", action="store_true",
                     help="draw the spare groups, those with clk_core flops (black) and those with pclk flops (red), "
-                         "over grey cells")
+                         "and the spare clock gates (blue) with a line to their groups, over grey cells")
 parser.add_argument("def_file")
 parser.add_argument("png")
 arguments = parser.parse_args()
@@ -92,8 +92,8 @@ top.shapes(die_layer).insert(db.Box(*die))
 
 GATE_KINDS = ["memory port gates", "register gates", "memory branches"]
 GATE_COLOURS = ["#000000", "#e6194b", "#4363d8"]
-SPARE_KINDS = ["clk_core groups", "pclk groups"]
-SPARE_COLOURS = ["#000000", "#e6194b"]
+SPARE_KINDS = ["clk_core groups", "pclk groups", "spare clock gates"]
+SPARE_COLOURS = ["#000000", "#e6194b", "#4363d8"]
 if arguments.clocks:
     domains = clock_domains()
     names, colours = CLOCKS, CLOCK_COLOURS
@@ -108,6 +108,7 @@ coloured_layers = [layout.layer(10 + index, 0) for index in range(len(names))]
 
 counts = defaultdict(int)
 spare_cells = defaultdict(list)
+spare_gates = {}
 for name, master, x, y in placed:
     if master.startswith("sky130_sram"):
         top.shapes(macro_layer).insert(db.Box(x, y, x + int(479.78 * units_per_dbu), y + int(397.5 * units_per_dbu)))
@@ -123,6 +124,11 @@ for name, master, x, y in placed:
             counts[GATE_KINDS[kind]] += 1
             continue
     elif arguments.spares:
+        gate = re.fullmatch(r"spare_(\d+)_gate(_tie)?", name)
+        if gate:
+            if not gate.group(2):
+                spare_gates[gate.group(1)] = (x, y)
+            continue
         group = re.match(r"spare_(\d+)_", name)
         if group:
             spare_cells[group.group(1)].append((name, x, y))
@@ -170,6 +176,14 @@ if arguments.spares:
         half = 12 * units_per_dbu
         top.shapes(coloured_layers[kind]).insert(db.Box(x - half, y - half, x + half, y + half))
         counts[SPARE_KINDS[kind]] += 1
+        if group in spare_gates:
+            gate_x, gate_y = spare_gates.pop(group)
+            half = 8 * units_per_dbu
+            top.shapes(coloured_layers[2]).insert(db.Box(gate_x - half, gate_y - half, gate_x + half, gate_y + half))
+            top.shapes(coloured_layers[2]).insert(db.Path([db.Point(gate_x, gate_y), db.Point(x, y)], 3 * units_per_dbu))
+            counts[SPARE_KINDS[2]] += 1
+    if spare_gates:
+        raise SystemExit(f"layout_picture: spare gates without a group: {sorted(spare_gates)}")
     if not spare_cells:
         raise SystemExit("layout_picture: no spare groups in this layout")
     print(", ".join(f"{kind} {counts[kind]}" for kind in SPARE_KINDS))

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Spare groups of a placed DEF: their contents, connections and reach.
+"""Spare groups of a placed DEF: their contents, connections and reach; and
+with --routed, the spare clock gates of the routed DEF.
 
-Usage: spare_reach.py [PLACED.def]
+Usage: spare_reach.py [PLACED.def] [--routed FINAL.def]
 Exits 1 on any fault, and 2 if an input can't be read.
 """
 import argparse
@@ -62,6 +63,7 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", nargs="?", default="build/f64/place/placed.def")
+    parser.add_argument("--routed", help="routed DEF whose spare clock gates are checked")
     arguments = parser.parse_args()
     platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "sky130hd", "lef")
     kit_dir = os.environ.get("KIT_DIR", "build/flow/kit")
@@ -70,6 +72,7 @@ def main():
     try:
         sizes, _ = read_lef_sizes(lefs)
         components, nets = read_def(arguments.def_file)
+        routed = read_def(arguments.routed) if arguments.routed else None
     except (OSError, AttributeError, KeyError, ValueError) as error:
         print("spare_reach: can't read the inputs: %s" % error)
         return 2
@@ -93,7 +96,7 @@ def main():
             if instance == "PIN":
                 ports[net] = pin
                 port_net[pin] = net
-            elif pin in ("Q", "X", "Y", "LO", "HI"):
+            elif pin in ("Q", "X", "Y", "LO", "HI", "GCLK"):
                 driver[net] = (instance, pin)
 
     def source(net):
@@ -217,8 +220,87 @@ def main():
     if largest > REACH_BOUND_UM:
         fault("%s is %.1f um from the nearest group" % (farthest, largest))
 
+    if routed:
+        check_gates(*routed)
+
     print("spare_reach: %s" % ("%d faults" % len(faults) if faults else "clean"))
     return 1 if faults else 0
+
+
+def check_gates(components, nets):
+    """Spare clock gates of a routed DEF, and the clocks of the spare flops.
+
+    A spare flop of clk_core hangs either on a leaf net of the free tree or
+    behind a spare clock gate of its own group. Each gate is a scan-enabled
+    clock gate, named spare_NN_gate, with its clock from the free clk_core
+    tree, its functional enable tied low by a tie cell of its own
+    (spare_NN_gate_tie) and its test enable on scan_en, and it drives one
+    clkbuf_8, the tap of its branch."""
+    driver, net_of, ports, loads = {}, {}, {}, defaultdict(list)
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            net_of[instance, pin] = net
+            if instance == "PIN":
+                ports[net] = pin
+            elif pin in ("Q", "X", "Y", "LO", "HI", "GCLK"):
+                driver[net] = (instance, pin)
+            else:
+                loads[net].append((instance, pin))
+
+    def source(net):
+        inverters = 0
+        while net in driver:
+            master = components[driver[net][0]][0]
+            if INVERTER.search(master):
+                inverters += 1
+            elif not BUFFER.search(master):
+                break
+            net = net_of.get((driver[net][0], "A"))
+        return net, inverters % 2
+
+    gates = {name for name in components if re.fullmatch(r"spare_\d+_gate", name)}
+    for name in sorted(gates):
+        master = components[name][0]
+        if not re.fullmatch(re.escape(LIBRARY) + r"sdlclkp_\d+", master):
+            fault("%s is a %s, not a scan-enabled clock gate" % (name, master))
+            continue
+        clock_net, parity = source(net_of.get((name, "CLK")))
+        if ports.get(clock_net) != "clk_core" or parity:
+            fault("%s: CLK is not on the free clk_core tree (%s)" % (name, clock_net))
+        enable = driver.get(net_of.get((name, "GATE")))
+        tie = name + "_tie"
+        if enable != (tie, "LO") or "__conb_" not in components.get(tie, ("",))[0]:
+            fault("%s: GATE is not tied low by %s" % (name, tie))
+        elif [load for load in loads[net_of[name, "GATE"]] if load != (name, "GATE")]:
+            fault("%s: its tie low also drives other pins" % name)
+        if source(net_of.get((name, "SCE"))) != (next((net for net, port in ports.items() if port == "scan_en"), None), 0):
+            fault("%s: SCE is not on scan_en" % name)
+        taps = loads.get(net_of.get((name, "GCLK")), [])
+        if len(taps) != 1 or taps[0][1] != "A" or not components[taps[0][0]][0].startswith(LIBRARY + "clkbuf_8"):
+            fault("%s: GCLK drives %s, not one clkbuf_8 tap" % (name, taps or "nothing"))
+
+    # every spare flop of clk_core: on the free tree or behind its group's gate
+    gated, direct = Counter(), Counter()
+    for name, (master, *_) in components.items():
+        match = re.fullmatch(r"spare_(\d+)_flop\d+", name)
+        if not match or "__sdfrtp_" not in master:
+            continue
+        clock_net, parity = source(net_of.get((name, "CLK")))
+        if clock_net in driver and driver[clock_net][1] == "GCLK" and not parity:
+            if driver[clock_net][0] != "spare_%s_gate" % match.group(1):
+                fault("%s is clocked through %s, not through its group's gate" % (name, driver[clock_net][0]))
+            gated[match.group(1)] += 1
+        elif ports.get(clock_net) == "clk_core" and not parity:
+            direct[match.group(1)] += 1
+        elif ports.get(clock_net) != "pclk" or parity:
+            fault("%s is clocked from %s" % (name, clock_net))
+    unused = gates - {"spare_%s_gate" % group for group in gated}
+    for name in sorted(unused):
+        fault("%s clocks no spare flop" % name)
+    print("spare clock gates %d: %d flops behind them, %d clk_core groups on leaf nets of the free tree" % (
+        len(gates), sum(gated.values()), len(set(direct) - set(gated))))
+    if set(direct) & set(gated):
+        fault("groups with flops both behind a gate and on the tree: %s" % ", ".join(sorted(set(direct) & set(gated))))
 
 
 if __name__ == "__main__":

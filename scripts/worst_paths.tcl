@@ -13,6 +13,7 @@ read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 read_liberty $::env(KIT_DIR)/sram/lib/${sram}_TT_1p8V_25C.lib
 set ::clock_tree_built 1
 read_sdc constraints/lungfish_ura_$mode.sdc
+if {[info exists ::env(FLOWS)] && $::env(FLOWS) eq "64"} { read_sdc constraints/lungfish_ura_64_spares.sdc }
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 

@@ -23,11 +23,11 @@ gds = "$build/final/lungfish_ura.gds"
 # The modes, at the constraints' default clk_core period of 13.333 ns
 [[mode]]
 name = "func"
-sdc = ["constraints/lungfish_ura_func.sdc"]
+sdc = ["constraints/lungfish_ura_func.sdc", "constraints/lungfish_ura_64_spares.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lungfish_ura_shift.sdc"]
+sdc = ["constraints/lungfish_ura_shift.sdc", "constraints/lungfish_ura_64_spares.sdc"]
 
 # Power on the sustained workload at 75 MHz, as release 1.2's
 [[goal]]
