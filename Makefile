@@ -87,6 +87,13 @@ SOURCE_PATCHES = $(ECO_PATCH) $(LOW_POWER_PATCH) $(DERIVATIVE_PATCH)
 RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_64.toml
 export FLOWS
+# The split of the aligner's row gates before detailed placement, an attempt
+# at the tree's insertion that release 3.0 does not keep (run record of the
+# derivative), builds in a folder of its own with ROW_GATE_SPLIT=1.
+ifdef ROW_GATE_SPLIT
+BUILD = build/f64-split
+export ROW_GATE_SPLIT
+endif
 endif
 # the east port aim of the grade, for the stages that place and repair only
 STAGE_AIMS = $(if $(EAST_TARGET_NS),EAST_TARGET_NS=$(EAST_TARGET_NS))
@@ -120,7 +127,7 @@ FINAL = $(BUILD)/final/$(DESIGN_NAME)
 FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
 FINAL_GDS = $(FINAL).gds
 
-.PHONY: ci-release-1-0 ci-release-1-1 ci-release-2-0 ci-release-1-2 ci-release-3-0 function-release-1-0 eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power function-derivative spare-reach grade-budget power-budget unit-equivalence setup synth floorplan place timing-place ci-flow ci function bench model \
+.PHONY: memory-skew-global spare-table ci-release-1-0 ci-release-1-1 ci-release-2-0 ci-release-1-2 ci-release-3-0 function-release-1-0 eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power function-derivative spare-reach grade-budget power-budget unit-equivalence setup synth floorplan place timing-place ci-flow ci function bench model \
   cts route final gds clock-report worst-paths pin-table port-clocks memory-skew ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
@@ -158,7 +165,7 @@ endef
 
 $(STAGE_ENVIRONMENT): FORCE
 	@mkdir -p $(@D)
-	@echo "CORE_PERIOD_NS=$(CORE_PERIOD_NS) EAST_TARGET_NS=$(EAST_TARGET_NS)$(if $(LOW_POWER), LOW_POWER=$(LOW_POWER) PAYLOAD_READ_NS=$(PAYLOAD_READ_NS))$(if $(FLOWS), FLOWS=$(FLOWS))" > $@.new
+	@echo "CORE_PERIOD_NS=$(CORE_PERIOD_NS) EAST_TARGET_NS=$(EAST_TARGET_NS)$(if $(LOW_POWER), LOW_POWER=$(LOW_POWER) PAYLOAD_READ_NS=$(PAYLOAD_READ_NS))$(if $(FLOWS), FLOWS=$(FLOWS))$(if $(ROW_GATE_SPLIT), ROW_GATE_SPLIT=$(ROW_GATE_SPLIT))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # kit copy without the withdrawn memory
@@ -182,7 +189,7 @@ $(FLOORPLAN_DB): $(BUILD)/signatures/floorplan.sha
 
 # global placement, scan chains, repair and legalization
 $(BUILD)/signatures/place.sha: $(FLOORPLAN_DB) flow/config.mk flow/kit.tcl flow/place.tcl \
-  flow/scan_stitch.tcl $(if $(LOW_POWER),flow/memory_gates.tcl) $(if $(FLOWS),flow/spares.tcl) $(CONSTRAINTS) FORCE
+  flow/scan_stitch.tcl $(if $(LOW_POWER),flow/memory_gates.tcl) $(if $(FLOWS),flow/spares.tcl)$(if $(ROW_GATE_SPLIT), flow/row_gate_split.tcl) $(CONSTRAINTS) FORCE
 	$(sign)
 $(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(BUILD)/signatures/place.sha
 	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) FLOORPLAN_DB=$(FLOORPLAN_DB) $(STAGE_AIMS) $(LAYOUT) flow/place.tcl)
@@ -209,12 +216,19 @@ $(BUILD)/checks/floorplan.ok: $(BUILD)/signatures/floorplan_targets.sha
 	python3 scripts/check_floorplan.py $(PLACED_DEF) | tee $(@D)/floorplan.log
 	@touch $@
 
-# reach of the derivative's spare groups from every placed cell
-$(BUILD)/checks/spare_reach.ok: $(PLACED_DEF) scripts/spare_reach.py
+# reach of the derivative's spare groups from every placed cell, and its
+# spare clock gates in the routed layout
+$(BUILD)/checks/spare_reach.ok: $(PLACED_DEF) $(FINAL).def scripts/spare_reach.py
 	@mkdir -p $(@D)
-	@python3 scripts/spare_reach.py $(PLACED_DEF) > $(@D)/spare_reach.log; status=$$?; cat $(@D)/spare_reach.log; exit $$status
+	@python3 scripts/spare_reach.py $(PLACED_DEF) --routed $(FINAL).def > $(@D)/spare_reach.log; status=$$?; cat $(@D)/spare_reach.log; exit $$status
 	@touch $@
 spare-reach: $(BUILD)/checks/spare_reach.ok
+
+# The table of spare groups in the integration notes, from the final DEF and
+# the clock reports
+spare-table: $(BUILD)/checks/clocks.ok scripts/spare_table.py
+	python3 scripts/spare_table.py $(FINAL).def $(BUILD)/checks/clocks_func_ss_100C_1v60.txt \
+	  $(BUILD)/checks/clocks_func_ff_n40C_1v95.txt doc/spare_groups.rst
 
 # equivalence of the placed netlist with the RTL
 $(BUILD)/signatures/equivalence.sha: $(PLACED_NETLIST) $(RTL_FILES) tools/equivalence.sh FORCE
@@ -265,7 +279,7 @@ endif
 
 ifndef ECO
 # global routing, antennas and detailed routing
-$(BUILD)/signatures/route.sha: $(CTS_DB) flow/config.mk flow/kit.tcl flow/route.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/signatures/route.sha: $(CTS_DB) flow/config.mk flow/kit.tcl flow/route.tcl $(if $(FLOWS),flow/global_branches.tcl) $(CONSTRAINTS) FORCE
 	$(sign)
 $(ROUTE_DB): $(BUILD)/signatures/route.sha
 	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) CTS_DB=$(CTS_DB) $(REPAIR_AIMS) $(LAYOUT) flow/route.tcl)
@@ -407,7 +421,7 @@ $(BUILD)/checks/clocks.ok: $(BUILD)/signatures/clocks.sha
 	  DB=$(FINAL).odb MODE=$$mode CORNER=$$corner SPEF=$(FINAL)_$$corner.spef \
 	    REPORT=$(@D)/clocks_$${mode}_$$corner.txt $(LAYOUT) scripts/clock_report.tcl \
 	    > $(@D)/clocks_$${mode}_$$corner.log 2>&1 || { tail -5 $(@D)/clocks_$${mode}_$$corner.log; status=1; }; \
-	  grep -h 'flops and latches\|clock pins' $(@D)/clocks_$${mode}_$$corner.txt | sed "s/^/$$mode $$corner:/"; \
+	  grep -h 'flops and latches\|clock pins\|spare groups [0-9]' $(@D)/clocks_$${mode}_$$corner.txt | sed "s/^/$$mode $$corner:/"; \
 	done; done; exit $$status
 	@touch $@
 
@@ -484,6 +498,27 @@ $(BUILD)/checks/memory_skew.ok: $(BUILD)/signatures/memory_skew.sha
 	done; exit $$status
 	@touch $@
 memory-skew: $(BUILD)/checks/memory_skew.ok
+
+# The derivative's memory skews on the global routes, before detailed routing
+ifdef FLOWS
+$(BUILD)/route/global_route.odb: $(ROUTE_DB) ;
+$(BUILD)/checks/memory_skew_global.ok: $(BUILD)/route/global_route.odb $(MEMORY_SKEW_VIEWS) scripts/memory_skew.tcl \
+  flow/memory_ports.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@status=0; for corner in $(CORNERS); do \
+	  reference=$(@D)/memory_skew_global_release_1_1_$$corner; \
+	  DB=$(MEMORY_SKEW_REFERENCE).odb CORNER=$$corner SPEF=$(MEMORY_SKEW_REFERENCE)_$$corner.spef REPORT=$$reference.txt \
+	    $(LAYOUT) scripts/memory_skew.tcl > $$reference.log 2>&1 || { tail -5 $$reference.log; status=1; continue; }; \
+	  DB=$(BUILD)/route/global_route.odb CORNER=$$corner SPEF=$(BUILD)/route/global_route_func_$$corner.spef \
+	    REFERENCE=$$reference.txt REPORT=$(@D)/memory_skew_global_$$corner.txt \
+	    $(LAYOUT) scripts/memory_skew.tcl > $(@D)/memory_skew_global_$$corner.log 2>&1 \
+	    || { tail -5 $(@D)/memory_skew_global_$$corner.log; status=1; }; \
+	  cat $(@D)/memory_skew_global_$$corner.txt; \
+	done; exit $$status
+	@touch $@
+memory-skew-global: $(BUILD)/checks/memory_skew_global.ok
+endif
 else
 memory-skew:
 	@echo "memory-skew: the memory clock gates are in release 1.2 only; give LOW_POWER=1"; exit 1
@@ -553,13 +588,14 @@ $(STRAP_END_SOURCES): $(FINAL).def scripts/strap_end_sources.py
 	python3 scripts/strap_end_sources.py $(FINAL).def $@
 
 # Release 1.0 is signed off first, then the ECO of release 1.1 is built on its
-# database and signed off with its own configuration. The ECO leaves the
-# floorplan as it was, which its frozen check holds, so the floorplan check
-# runs on release 1.0 only.
+# database and signed off with its own configuration, then release 2.0,
+# release 1.2 and release 3.0, each in its own build folder. The ECO leaves
+# the floorplan as it was, which its frozen check holds, so the floorplan
+# check runs on every release but release 1.1.
 OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/worst_paths.ok $(BUILD)/checks/port_clocks.ok \
   $(BUILD)/checks/pins.txt $(if $(ECO),,$(BUILD)/checks/floorplan.ok) $(BUILD)/checks/withdrawn_final.ok \
   scan-shift reset-check views ir-edge $(if $(LOW_POWER),$(BUILD)/checks/memory_skew.ok) \
-  $(if $(LOW_POWER),$(if $(FLOWS),$(BUILD)/checks/spare_reach.ok,unit-equivalence))
+  $(if $(LOW_POWER),$(if $(FLOWS),$(BUILD)/checks/spare_reach.ok $(BUILD)/checks/memory_skew_global.ok,unit-equivalence))
 signoff: $(NETLIST) $(FINAL_GDS) $(VIEWS) $(STRAP_END_SOURCES) $(if $(ECO_SOURCE),$(ECO_SOURCE)/design.json)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
@@ -569,6 +605,7 @@ signoff: $(NETLIST) $(FINAL_GDS) $(VIEWS) $(STRAP_END_SOURCES) $(if $(ECO_SOURCE
 	$(if $(ECO)$(GRADE)$(LOW_POWER),,$(MAKE) --no-print-directory ECO=1 signoff || status=1;) \
 	$(if $(ECO)$(GRADE)$(LOW_POWER),,$(MAKE) --no-print-directory GRADE=90mhz signoff || status=1;) \
 	$(if $(ECO)$(GRADE)$(LOW_POWER),,$(MAKE) --no-print-directory LOW_POWER=1 signoff || status=1;) \
+	$(if $(ECO)$(GRADE)$(LOW_POWER),,$(MAKE) --no-print-directory LOW_POWER=1 FLOWS=64 signoff || status=1;) \
 	exit $$status
 
 # release 1.1: the patched copy's synthesis, which only the equivalence

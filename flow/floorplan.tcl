@@ -18,8 +18,9 @@ read_constraints constraints/lungfish_ura_func.sdc
 # mm2), so 0.604 mm2 of cells. At 45% the core is (1.907 + 0.604) / 0.45 =
 # 5.58 mm2, which is 2,146 um tall at 2,600 um wide (aspect 1.21). Core and die
 # are whole sites (0.46 um) and rows (2.72 um), 5,652 sites by 789 rows, about
-# 10 um inside the die.
-if {![info exists ::env(FLOWS)]} {
+# 10 um inside the die. A make that clears FLOWS for another release's
+# build leaves it empty in the environment, which is no derivative either.
+if {![info exists ::env(FLOWS)] || $::env(FLOWS) ne "64"} {
   initialize_floorplan -site unithd \
     -die_area {0 0 2620.16 2167.84} \
     -core_area {10.12 10.88 2610.04 2156.96}

@@ -13,6 +13,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density 0.60
 if {[info exists ::env(LOW_POWER)] && $::env(LOW_POWER) eq "1"} { source flow/memory_gates.tcl }
+if {[info exists ::env(ROW_GATE_SPLIT)] && $::env(ROW_GATE_SPLIT) eq "1"} { source flow/row_gate_split.tcl }
 if {[info exists ::env(FLOWS)] && $::env(FLOWS) eq "64"} { source flow/spares.tcl }
 
 source flow/scan_stitch.tcl

@@ -31,6 +31,7 @@ report_scenes "global route"
 # only the ends under that are padded: padding every end near it took 800
 # buffers for 20 ends.
 global_route -start_incremental
+if {[info exists ::env(FLOWS)] && $::env(FLOWS) eq "64"} { source flow/global_branches.tcl }
 repair_design_with_test_nets -slew_margin 15 -cap_margin 15
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 {*}[hold_repair_scope]
 detailed_placement
@@ -43,6 +44,12 @@ report_scenes "repaired global route"
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_antennas
 
+# The derivative's memory skews are checked on these routes before the
+# detailed routing (make LOW_POWER=1 FLOWS=64 memory-skew-global), so its
+# estimates are written out, one file a scene.
+if {[info exists ::env(FLOWS)] && $::env(FLOWS) eq "64"} {
+  estimate_parasitics -global_routing -spef_file $out_dir/global_route.spef
+}
 write_db $out_dir/global_route.odb
 
 # Detailed routing
