@@ -127,7 +127,7 @@ FINAL = $(BUILD)/final/$(DESIGN_NAME)
 FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
 FINAL_GDS = $(FINAL).gds
 
-.PHONY: memory-skew-global spare-table ci-release-1-0 ci-release-1-1 ci-release-2-0 ci-release-1-2 ci-release-3-0 function-release-1-0 eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power function-derivative spare-reach grade-budget power-budget unit-equivalence setup synth floorplan place timing-place ci-flow ci function bench model \
+.PHONY: memory-skew-global spare-table branch-eco ci-release-1-0 ci-release-1-1 ci-release-2-0 ci-release-1-2 ci-release-3-0 function-release-1-0 eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power function-derivative spare-reach grade-budget power-budget unit-equivalence setup synth floorplan place timing-place ci-flow ci function bench model \
   cts route final gds clock-report worst-paths pin-table port-clocks memory-skew ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
@@ -316,11 +316,25 @@ eco-endpoints: $(FINAL_VIEWS)
 	@for report in $(BUILD)/checks/eco_endpoints_*.txt; do echo "$$report"; cat $$report; done
 endif
 
+# The derivative's branch ECO on the routed database: delay cells for the
+# memory and spare branches that the extracted wires leave early
+ifdef FLOWS
+BRANCH_ECO_DB = $(BUILD)/branch_eco/route.odb
+$(BUILD)/signatures/branch_eco.sha: $(ROUTE_DB) flow/kit.tcl flow/branch_eco.tcl flow/memory_ports.tcl \
+  flow/memory_skew_release_1_1.txt $(CONSTRAINTS) FORCE
+	$(sign)
+$(BRANCH_ECO_DB): $(BUILD)/signatures/branch_eco.sha
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) ROUTE_DB=$(ROUTE_DB) $(LAYOUT) flow/branch_eco.tcl)
+	@grep '^branch eco: .*at most\|Number of violations' $(@D)/log.txt | tail -3
+branch-eco: $(BRANCH_ECO_DB)
+endif
+FINAL_SOURCE_DB = $(if $(FLOWS),$(BRANCH_ECO_DB),$(ROUTE_DB))
+
 # fill, layer check, final views, parasitics of each corner and their timing
-$(BUILD)/signatures/final.sha: $(ROUTE_DB) flow/kit.tcl flow/final.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/signatures/final.sha: $(FINAL_SOURCE_DB) flow/kit.tcl flow/final.tcl $(CONSTRAINTS) FORCE
 	$(sign)
 $(FINAL_VIEWS) &: $(BUILD)/signatures/final.sha
-	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) ROUTE_DB=$(ROUTE_DB) $(LAYOUT) flow/final.tcl)
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) ROUTE_DB=$(FINAL_SOURCE_DB) $(LAYOUT) flow/final.tcl)
 	@cat $(@D)/timing.txt
 
 # GDS from the final DEF, the cells' layouts and the memory's
@@ -499,14 +513,16 @@ $(BUILD)/checks/memory_skew.ok: $(BUILD)/signatures/memory_skew.sha
 	@touch $@
 memory-skew: $(BUILD)/checks/memory_skew.ok
 
-# The derivative's memory skews on the global routes, before detailed routing
+# The derivative's memory skews on the global routes, before detailed routing,
+# at the corners that the route stage times
 ifdef FLOWS
+GLOBAL_ROUTE_CORNERS = ss_100C_1v60 ff_n40C_1v95
 $(BUILD)/route/global_route.odb: $(ROUTE_DB) ;
 $(BUILD)/checks/memory_skew_global.ok: $(BUILD)/route/global_route.odb $(MEMORY_SKEW_VIEWS) scripts/memory_skew.tcl \
   flow/memory_ports.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	@rm -f $@
-	@status=0; for corner in $(CORNERS); do \
+	@status=0; for corner in $(GLOBAL_ROUTE_CORNERS); do \
 	  reference=$(@D)/memory_skew_global_release_1_1_$$corner; \
 	  DB=$(MEMORY_SKEW_REFERENCE).odb CORNER=$$corner SPEF=$(MEMORY_SKEW_REFERENCE)_$$corner.spef REPORT=$$reference.txt \
 	    $(LAYOUT) scripts/memory_skew.tcl > $$reference.log 2>&1 || { tail -5 $$reference.log; status=1; continue; }; \

@@ -45,12 +45,14 @@ proc spare_driver_of {net} {
 
 set mean_ss [spare_flop_mean arrival_max_rise]
 set mean_ff [spare_flop_mean arrival_min_rise]
+set spare_branch_flops {}
 set resized 0
 set worst_before 0.0
 set worst_after 0.0
 foreach gate [$block getInsts] {
   if {![regexp {^(spare_\d+)_gate$} [$gate getName] -> group]} continue
   set flops [lmap name {flop0 flop1} { get_pins ${group}_$name/CLK }]
+  lappend spare_branch_flops $flops
 
   # the branch from the flops back to the gate: driver, repeaters, tap
   set driver [spare_driver_of [[[$block findInst ${group}_flop0] findITerm CLK] getNet]]
@@ -202,105 +204,156 @@ proc memory_branch_gap {pin_name registers} {
   return $gap
 }
 
+# The branches hang on one tree, so a tap sized later moves the arrivals
+# under the tree nets that it shares: on the first layout sized so, a pin
+# sized to 0.120 ns stood 0.286 ns off once every branch had been sized.
+# The branches are therefore sized in two passes, the second from the
+# first's sizes.
+set memory_branch_pins {}
+set memory_registers [dict create]
 set resized 0
-set worst_before 0.0
+set worst_before ""
 set worst_after 0.0
-foreach tap [$block getInsts] {
-  if {![string match clk_memory_tap_* [$tap getName]]} continue
-  regexp {__(clkbuf|clkinv)_\d+$} [[$tap getMaster] getName] -> tap_kind
-  set output [$tap findITerm [expr {$tap_kind eq "clkinv" ? "Y" : "X"}]]
-  set gate ""
-  foreach load [[$output getNet] getITerms] {
-    if {[$load isInputSignal]} { set gate [$load getInst] }
-  }
-  set pin_name ""
-  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
-      set pin_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+foreach pass {1 2} {
+  set worst_after 0.0
+  foreach tap [$block getInsts] {
+    if {![string match clk_memory_tap_* [$tap getName]]} continue
+    regexp {__(clkbuf|clkinv)_\d+$} [[$tap getMaster] getName] -> tap_kind
+    set output [$tap findITerm [expr {$tap_kind eq "clkinv" ? "Y" : "X"}]]
+    set branch_net [$output getNet]
+    set gate ""
+    foreach load [$branch_net getITerms] {
+      if {[$load isInputSignal]} { set gate [$load getInst] }
     }
-  }
-  if {$pin_name eq "" || ![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]]} {
-    error "memory branches: [$tap getName] does not feed a memory port's gate"
-  }
-  set pin_name [string map {[ \\[ ] \\]} [string map {\\ {}} $pin_name]]
-  regexp {^(.*)/clk([01])$} $pin_name -> memory_name port
-  lassign [port_pins [$block findInst [string map {\\ {}} $memory_name]] $port] inputs outputs
-  set registers [list [port_registers $inputs launch] [port_registers $outputs capture]]
-
-  set tap_cell [get_cells [$tap getName]]
-  set gate_cell [get_cells [$gate getName]]
-  unset_dont_touch [list $tap_cell $gate_cell]
-  set sizes_before [list [[$tap getMaster] getName] [[$gate getMaster] getName]]
-  set gap_before [memory_branch_gap $pin_name $registers]
-  set best ""
-  foreach tap_size {4 8 16} {
-    replace_cell $tap_cell sky130_fd_sc_hd__${tap_kind}_$tap_size
-    foreach gate_size {1 2 4} {
-      replace_cell $gate_cell sky130_fd_sc_hd__sdlclkp_$gate_size
-      set gap [memory_branch_gap $pin_name $registers]
-      if {$best eq "" || $gap < $best_gap} {
-        set best [list $tap_size $gate_size]
-        set best_gap $gap
+    set delay_cell ""
+    if {[string match clk_memory_delay_* [$gate getName]]} {
+      set delay_cell [get_cells [$gate getName]]
+      foreach load [[[$gate findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal]} { set gate [$load getInst] }
       }
     }
-  }
-  lassign $best tap_size gate_size
-  replace_cell $tap_cell sky130_fd_sc_hd__${tap_kind}_$tap_size
-  replace_cell $gate_cell sky130_fd_sc_hd__sdlclkp_$gate_size
+    set pin_name ""
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+        set pin_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+    }
+    if {$pin_name eq "" || ![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]]} {
+      error "memory branches: [$tap getName] does not feed a memory port's gate"
+    }
+    set pin_name [string map {[ \\[ ] \\]} [string map {\\ {}} $pin_name]]
+    if {![dict exists $memory_registers $pin_name]} {
+      regexp {^(.*)/clk([01])$} $pin_name -> memory_name port
+      lassign [port_pins [$block findInst [string map {\\ {}} $memory_name]] $port] inputs outputs
+      dict set memory_registers $pin_name [list [port_registers $inputs launch] [port_registers $outputs capture]]
+      lappend memory_branch_pins [list $pin_name [dict get $memory_registers $pin_name]]
+    }
+    set registers [dict get $memory_registers $pin_name]
 
-  # A branch that sizes cannot bring within 0.12 ns gets a clock delay cell
-  # ahead of its gate, beside the memory pin, where that brings it nearer.
-  set delay_cell ""
-  if {$best_gap > 0.12} {
-    set branch_net [$output getNet]
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s15_1] \
-      clk_memory_delay_[regsub {^clk_memory_tap_} [$tap getName] {}]]
-    set delayed_net [odb::dbNet_create $block clk_memory_delayed_[regsub {^clk_memory_tap_} [$tap getName] {}]]
-    $delayed_net setSigType CLOCK
-    [$gate findITerm CLK] disconnect
-    [$delay findITerm A] connect $branch_net
-    [$delay findITerm X] connect $delayed_net
-    [$gate findITerm CLK] connect $delayed_net
-    $delay setLocation {*}[$gate getLocation]
-    $delay setPlacementStatus PLACED
-    set candidate [get_cells [$delay getName]]
-    set delay_best ""
-    foreach master {clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1} {
-      replace_cell $candidate sky130_fd_sc_hd__$master
+    set tap_cell [get_cells [$tap getName]]
+    set gate_cell [get_cells [$gate getName]]
+    unset_dont_touch [list $tap_cell $gate_cell {*}$delay_cell]
+    set sizes_before [list [[$tap getMaster] getName] [[$gate getMaster] getName] \
+      [expr {$delay_cell eq "" ? "" : [get_property $delay_cell ref_name]}]]
+    set gap_before [memory_branch_gap $pin_name $registers]
+    if {$pass == 1} { set worst_before [expr {$worst_before eq "" ? $gap_before : max($worst_before, $gap_before)}] }
+
+    # sizes of tap and gate, and of the delay cell where the branch has one
+    set masters [expr {$delay_cell eq "" ? {{}} : {clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}}]
+    set best ""
+    foreach master $masters {
+      if {$master ne ""} { replace_cell $delay_cell sky130_fd_sc_hd__$master }
       foreach tap_size {4 8 16} {
         replace_cell $tap_cell sky130_fd_sc_hd__${tap_kind}_$tap_size
         foreach gate_size {1 2 4} {
           replace_cell $gate_cell sky130_fd_sc_hd__sdlclkp_$gate_size
           set gap [memory_branch_gap $pin_name $registers]
-          if {$delay_best eq "" || $gap < $delay_gap} {
-            set delay_best [list $master $tap_size $gate_size]
-            set delay_gap $gap
+          if {$best eq "" || $gap < $best_gap} {
+            set best [list $master $tap_size $gate_size]
+            set best_gap $gap
           }
         }
       }
     }
-    if {$delay_gap < $best_gap - 0.02} {
-      lassign $delay_best master tap_size gate_size
-      replace_cell $candidate sky130_fd_sc_hd__$master
-      set best_gap $delay_gap
-      set delay_cell $candidate
-    } else {
-      [$gate findITerm CLK] disconnect
-      [$gate findITerm CLK] connect $branch_net
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $delayed_net
-    }
+    lassign $best master tap_size gate_size
+    if {$master ne ""} { replace_cell $delay_cell sky130_fd_sc_hd__$master }
     replace_cell $tap_cell sky130_fd_sc_hd__${tap_kind}_$tap_size
     replace_cell $gate_cell sky130_fd_sc_hd__sdlclkp_$gate_size
+
+    # A branch that sizes cannot bring within 0.12 ns gets a clock delay
+    # cell ahead of its gate, beside the memory pin, where that brings it
+    # nearer.
+    if {$best_gap > 0.12 && $delay_cell eq ""} {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s15_1] \
+        clk_memory_delay_[regsub {^clk_memory_tap_} [$tap getName] {}]]
+      set delayed_net [odb::dbNet_create $block clk_memory_delayed_[regsub {^clk_memory_tap_} [$tap getName] {}]]
+      $delayed_net setSigType CLOCK
+      [$gate findITerm CLK] disconnect
+      [$delay findITerm A] connect $branch_net
+      [$delay findITerm X] connect $delayed_net
+      [$gate findITerm CLK] connect $delayed_net
+      $delay setLocation {*}[$gate getLocation]
+      $delay setPlacementStatus PLACED
+      set candidate [get_cells [$delay getName]]
+      set delay_best ""
+      foreach master {clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1} {
+        replace_cell $candidate sky130_fd_sc_hd__$master
+        foreach tap_size {4 8 16} {
+          replace_cell $tap_cell sky130_fd_sc_hd__${tap_kind}_$tap_size
+          foreach gate_size {1 2 4} {
+            replace_cell $gate_cell sky130_fd_sc_hd__sdlclkp_$gate_size
+            set gap [memory_branch_gap $pin_name $registers]
+            if {$delay_best eq "" || $gap < $delay_gap} {
+              set delay_best [list $master $tap_size $gate_size]
+              set delay_gap $gap
+            }
+          }
+        }
+      }
+      if {$delay_gap < $best_gap - 0.02} {
+        lassign $delay_best master tap_size gate_size
+        replace_cell $candidate sky130_fd_sc_hd__$master
+        set best_gap $delay_gap
+        set delay_cell $candidate
+      } else {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $branch_net
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delayed_net
+        lassign $best master tap_size gate_size
+      }
+      replace_cell $tap_cell sky130_fd_sc_hd__${tap_kind}_$tap_size
+      replace_cell $gate_cell sky130_fd_sc_hd__sdlclkp_$gate_size
+    }
+    set_dont_touch [list $tap_cell $gate_cell {*}$delay_cell]
+    set sizes_after [list [[$tap getMaster] getName] [[$gate getMaster] getName] \
+      [expr {$delay_cell eq "" ? "" : [get_property $delay_cell ref_name]}]]
+    if {$sizes_after ne $sizes_before} { incr resized }
+    set worst_after [expr {max($worst_after, $best_gap)}]
+    puts [format "memory branches, pass %d: %s, tap %s_%d, gate sdlclkp_%d%s, skews %.3f ns off release 1.1's at ss (%.3f before)" \
+      $pass $pin_name $tap_kind $tap_size $gate_size \
+      [expr {$delay_cell ne "" ? " after [regsub {^sky130_fd_sc_hd__} [get_property $delay_cell ref_name] {}]" : ""}] \
+      $best_gap $gap_before]
   }
-  set_dont_touch [list $tap_cell $gate_cell {*}$delay_cell]
-  if {[list [[$tap getMaster] getName] [[$gate getMaster] getName]] ne $sizes_before} { incr resized }
-  set worst_before [expr {max($worst_before, $gap_before)}]
-  set worst_after [expr {max($worst_after, $best_gap)}]
-  puts [format "memory branches: %s, tap %s_%d, gate sdlclkp_%d%s, skews %.3f ns off release 1.1's at ss (%.3f before)" \
-    $pin_name $tap_kind $tap_size $gate_size \
-    [expr {$delay_cell ne "" ? " after [regsub {^sky130_fd_sc_hd__} [get_property $delay_cell ref_name] {}]" : ""}] \
-    $best_gap $gap_before]
 }
-puts [format "memory branches: %d of 20 resized on the global routes, skews at most %.3f ns off release 1.1's at ss (%.3f before)" \
+puts [format "memory branches: %d sizings changed in two passes on the global routes, skews at most %.3f ns off release 1.1's at ss as sized (%.3f before)" \
   $resized $worst_after $worst_before]
+
+# the worst spare and memory gaps again, after the stage's repair
+proc report_branch_gaps {label} {
+  global spare_branch_flops memory_branch_pins
+  set mean_ss [spare_flop_mean arrival_max_rise]
+  set mean_ff [spare_flop_mean arrival_min_rise]
+  set spare_worst 0.0
+  foreach flops $spare_branch_flops { set spare_worst [expr {max($spare_worst, [spare_branch_gap $flops $mean_ss $mean_ff])}] }
+  set memory_worst 0.0
+  foreach entry $memory_branch_pins {
+    lassign $entry pin_name registers
+    set gap [memory_branch_gap $pin_name $registers]
+    if {$gap > 0.12} { puts [format "branches %s: %s %.3f ns off release 1.1's skews at ss" $label $pin_name $gap] }
+    set memory_worst [expr {max($memory_worst, $gap)}]
+  }
+  puts [format "branches %s: gated spare flops at most %.3f ns off the mean at ss or ff, memory pins %.3f ns off release 1.1's skews at ss" \
+    $label $spare_worst $memory_worst]
+}
+report_branch_gaps "on the global routes, sized"

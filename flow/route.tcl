@@ -38,6 +38,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_scenes "repaired global route"
+if {[info exists ::env(FLOWS)] && $::env(FLOWS) eq "64"} { report_branch_gaps "after the repair on the global routes" }
 
 # Antennas
 # The margin of 30% covers what the detailed routes add over the global ones.

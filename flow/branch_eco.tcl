@@ -1,0 +1,286 @@
+# Branch ECO on the routed database (64-flow derivative)
+#
+# The tree stage sizes the memory and spare branches on placement estimates
+# and the route stage sizes them again on the global routes, but the global
+# routes' estimate of a long branch wire is not the routed wire: the read
+# branch of bank 0 came out with 257 ohm and 0.121 pF once routed against
+# 620 ohm and 0.148 pF on the global routes, and two memory pins that sized
+# to 0.107 and 0.142 ns off release 1.1's skews on the global routes stood
+# 0.233 and 0.216 ns off routed. Here the routed database is extracted at ss
+# and ff, and each memory branch whose pin lies over 0.12 ns off release
+# 1.1's skews, and each gated spare branch whose flops lie over 0.15 ns from
+# the flops' mean, while early, gets a clock delay cell: ahead of the memory
+# port's gate, beside it, or between the spare branch's driver and its
+# flops. Only early branches can be mended so; no cell moves, and only the
+# nets whose pins change are routed again.
+source flow/kit.tcl
+set out_dir $::env(FLOW_OUT)
+file mkdir $out_dir
+
+read_db $::env(ROUTE_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_scenes
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+foreach corner $corners {
+  extract_parasitics -ext_model_file [rc_rules $corner]
+  write_spef $out_dir/routed_$corner.spef
+}
+foreach mode $modes {
+  foreach corner $corners {
+    read_spef -corner ${mode}_$corner $out_dir/routed_$corner.spef
+  }
+}
+
+global_route -start_incremental
+set touched_nets {}
+set added_cells {}
+set delay_masters {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+
+proc eco_driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { return [$pin getInst] }
+  }
+  return ""
+}
+
+# a delay cell between a driven net and the given loads, beside a cell
+proc eco_delay {net loads beside name} {
+  global block touched_nets added_cells
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s15_1] $name]
+  set delayed [odb::dbNet_create $block ${name}_out]
+  $delayed setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $delayed
+  }
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delayed
+  $delay setLocation {*}[$beside getLocation]
+  $delay setPlacementStatus PLACED
+  list $delay $delayed
+}
+
+proc eco_undo {delay delayed net loads} {
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delayed
+}
+
+# Memory branches: release 1.1's skews, and the registers of each port
+source flow/memory_ports.tcl
+set reference_skews [dict create]
+set file [open flow/memory_skew_release_1_1.txt]
+foreach line [split [read $file] \n] {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] == 8 && [regexp {/clk[01]$} [lindex $fields 0]]} {
+    dict set reference_skews [lindex $fields 0] [list [lrange $fields 3 4] [lrange $fields 6 7]]
+  }
+}
+close $file
+if {[dict size $reference_skews] != 20} { error "branch eco: [dict size $reference_skews] memory pins in flow/memory_skew_release_1_1.txt, 20 expected" }
+
+# largest distance of a pin's skews from release 1.1's, its arrival moved by
+# an offset, and whether the pin is early
+proc eco_memory_gap {pin_name registers offset} {
+  global reference_skews
+  set arrival [expr {[get_property [get_pins $pin_name] arrival_max_rise] + $offset}]
+  set gap 0.0
+  set early 0
+  foreach group $registers base [dict get $reference_skews $pin_name] {
+    if {![llength $group]} continue
+    set arrivals [lmap name $group { get_property [clock_pin_of [get_cells $name]] arrival_max_rise }]
+    set skews [list [expr {$arrival - [tcl::mathfunc::max {*}$arrivals]}] [expr {$arrival - [tcl::mathfunc::min {*}$arrivals]}]]
+    foreach value $skews reference $base {
+      if {abs($value - $reference) > $gap} {
+        set gap [expr {abs($value - $reference)}]
+        set early [expr {$value < $reference}]
+      }
+    }
+  }
+  list $gap $early
+}
+
+# The payload read starts at the falling edge and needs 4.233 ns after it,
+# so it may take half the clk_core period and that much of the cycle (the
+# memory skew report's budget, 10.9 ns at 75 MHz). This is the least slack
+# of its paths that keeps that budget with 50 ps in hand.
+set core_period [get_property [get_clocks clk_core] period]
+set read_slack_floor [expr {$core_period - ($core_period / 2.0 + 4.233) + 0.05}]
+proc eco_read_slack {pins} {
+  global read_slack_floor
+  set paths [find_timing_paths -path_delay max -through $pins -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} { error "branch eco: no payload read path" }
+  expr {[get_property [lindex $paths 0] slack] - $read_slack_floor}
+}
+
+set memory_delays 0
+set memory_worst_before 0.0
+set memory_worst_after 0.0
+foreach memory [$block getInsts] {
+  if {![[$memory getMaster] isBlock]} continue
+  foreach port {0 1} {
+    set pin_name [string map {[ \\[ ] \\]} "[string map {\\ {}} [$memory getName]]/clk$port"]
+    lassign [port_pins $memory $port] inputs outputs
+    set registers [list [port_registers $inputs launch] [port_registers $outputs capture]]
+    lassign [eco_memory_gap $pin_name $registers 0.0] gap early
+    set memory_worst_before [expr {max($memory_worst_before, $gap)}]
+    set result $gap
+    if {$gap > 0.12 && $early} {
+      set gate [eco_driver_of [[$memory findITerm clk$port] getNet]]
+      if {![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]]} {
+        error "branch eco: [$memory getName]/clk$port is not driven by its gate"
+      }
+      set gate_clock [$gate findITerm CLK]
+      set net [$gate_clock getNet]
+      $gate setDoNotTouch 0
+
+      # A payload bank's read port clocks the payload read, which keeps its
+      # budget with 50 ps in hand.
+      set read_data ""
+      if {$port == 1 && [string match u_payload* [$memory getName]]} {
+        set read_data [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [string map {\\ {}} [$memory getName]]]] \
+          -filter "direction == output && name =~ dout1*"]
+      }
+      set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+      lassign [eco_delay $net [list $gate_clock] $gate clk_memory_eco_delay_$memory_delays] delay delayed
+      # The branch wire loses its extracted values once its pins change, so
+      # the arrival is moved by what the wire took up to the gate.
+      set offset [expr {$gate_arrival - [get_property [get_pins [$delay getName]/A] arrival_max_rise]}]
+      set cell [get_cells [$delay getName]]
+      set best ""
+      foreach master $delay_masters {
+        replace_cell $cell sky130_fd_sc_hd__$master
+        set candidate [lindex [eco_memory_gap $pin_name $registers $offset] 0]
+        if {$read_data ne "" && [eco_read_slack $read_data] < 0} continue
+        if {$best eq "" || $candidate < $best_gap} {
+          set best $master
+          set best_gap $candidate
+        }
+      }
+      if {$best ne "" && $best_gap < $gap - 0.02} {
+        replace_cell $cell sky130_fd_sc_hd__$best
+        set_dont_touch $cell
+        lappend touched_nets $net $delayed
+        lappend added_cells $delay
+        incr memory_delays
+        set result $best_gap
+        puts [format "branch eco: %s %.3f ns off release 1.1's skews at ss, %.3f with %s ahead of its gate" \
+          $pin_name $gap $best_gap $best]
+      } else {
+        eco_undo $delay $delayed $net [list $gate_clock]
+        puts [format "branch eco: %s %.3f ns off release 1.1's skews at ss, no delay cell brings it nearer" $pin_name $gap]
+      }
+      $gate setDoNotTouch 1
+    }
+    set memory_worst_after [expr {max($memory_worst_after, $result)}]
+  }
+}
+puts [format "branch eco: %d memory branches given a delay cell, pins at most %.3f ns off release 1.1's skews at ss (%.3f before)" \
+  $memory_delays $memory_worst_after $memory_worst_before]
+
+# Spare branches: the gated groups' flops against the mean
+proc eco_flop_mean {property} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set name [get_full_name [$pin instance]]
+    if {[[[[ord::get_db_block] findInst $name] getMaster] isBlock] || [string match spare_* $name]} continue
+    set sum [expr {$sum + [get_property $pin $property]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+set mean_ss [eco_flop_mean arrival_max_rise]
+set mean_ff [eco_flop_mean arrival_min_rise]
+proc eco_spare_gap {pins} {
+  global mean_ss mean_ff
+  set gap 0.0
+  set early 0
+  foreach pin $pins {
+    foreach value [list [expr {[get_property $pin arrival_max_rise] - $mean_ss}] [expr {[get_property $pin arrival_min_rise] - $mean_ff}]] {
+      if {abs($value) > $gap} {
+        set gap [expr {abs($value)}]
+        set early [expr {$value < 0}]
+      }
+    }
+  }
+  list $gap $early
+}
+
+set spare_delays 0
+set spare_worst_before 0.0
+set spare_worst_after 0.0
+foreach gate [$block getInsts] {
+  if {![regexp {^(spare_\d+)_gate$} [$gate getName] -> group]} continue
+  set flops [lmap name {flop0 flop1} { [$block findInst ${group}_$name] findITerm CLK }]
+  set pins [lmap flop $flops { get_pins [[$flop getInst] getName]/CLK }]
+  lassign [eco_spare_gap $pins] gap early
+  set spare_worst_before [expr {max($spare_worst_before, $gap)}]
+  set result $gap
+  if {$gap > 0.15 && $early} {
+    set net [[lindex $flops 0] getNet]
+    set driver [eco_driver_of $net]
+    lassign [eco_delay $net $flops $driver clk_spare_eco_delay_$spare_delays] delay delayed
+    set cell [get_cells [$delay getName]]
+    set best ""
+    foreach master $delay_masters {
+      replace_cell $cell sky130_fd_sc_hd__$master
+      set candidate [lindex [eco_spare_gap $pins] 0]
+      if {$best eq "" || $candidate < $best_gap} {
+        set best $master
+        set best_gap $candidate
+      }
+    }
+    if {$best_gap < $gap - 0.02} {
+      replace_cell $cell sky130_fd_sc_hd__$best
+      set_dont_touch $cell
+      lappend touched_nets $net $delayed
+      lappend added_cells $delay
+      incr spare_delays
+      set result $best_gap
+      puts [format "branch eco: %s %.3f ns off the flops' mean, %.3f with %s after its driver" $group $gap $best_gap $best]
+    } else {
+      eco_undo $delay $delayed $net $flops
+    }
+  }
+  set spare_worst_after [expr {max($spare_worst_after, $result)}]
+}
+puts [format "branch eco: %d spare branches given a delay cell, gated spare flops at most %.3f ns off the mean at ss or ff (%.3f before)" \
+  $spare_delays $spare_worst_after $spare_worst_before]
+
+# Legalize the new cells, unchanged cells held in place, and route the nets
+# whose pins changed.
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added_cells $inst] < 0} { $inst setPlacementStatus LOCKED }
+}
+remove_fillers
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $statuses [$inst getName]]} { $inst setPlacementStatus [dict get $statuses [$inst getName]] }
+}
+check_placement -verbose
+foreach net $touched_nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+puts "branch eco: [llength $added_cells] delay cells, [llength $touched_nets] nets routed again"
+
+lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+with_output_to_variable antennas { check_antennas }
+puts -nonewline $antennas
+if {![regexp {Found (\d+) net violations} $antennas -> count]} { error "branch eco: no antenna count in the report" }
+if {$count} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+
+write_db $out_dir/route.odb
