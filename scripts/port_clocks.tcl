@@ -16,6 +16,7 @@ read_liberty $cell_library
 read_liberty $::env(KIT_DIR)/sram/lib/${sram}_TT_1p8V_25C.lib
 set ::clock_tree_built 1
 read_sdc constraints/lungfish_ura_func.sdc
+if {[info exists ::env(FLOWS)] && $::env(FLOWS) eq "64"} { read_sdc constraints/lungfish_ura_64_spares.sdc }
 set_propagated_clock [all_clocks]
 
 # Parasitics of another layout only warn, so any warning stops the report.
@@ -26,7 +27,7 @@ if {[regexp {WARNING|ERROR} $messages]} { error "port_clocks: $::env(SPEF) does 
 proc insertion {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
     error "port_clocks: no clock arrival at [get_full_name $pin]"
   }
   expr {($early + $late) / 2.0}
@@ -117,11 +118,12 @@ foreach {side entry} $groups {
   puts $report [summary_line "$side ($clock)" $values]
 }
 
-# every flop of each clock, the reference of the port budgets
+# every flop of each clock, the reference of the port budgets (the
+# derivative's spare flops aside, as in the clock report)
 foreach clock {clk_core pclk} {
   set values {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
+    if {[get_property [$pin instance] is_macro] || [string match spare_* [get_full_name [$pin instance]]]} continue
     lappend values [insertion $pin]
   }
   puts $report [summary_line "all flops ($clock)" $values]
