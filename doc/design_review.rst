@@ -472,6 +472,83 @@ the spare count.
 The cell ceiling of the 64-flow limits stays at 81,400, twice the first
 synthesis count at 64 flows, by the rule that gave 72,000 at 48 flows.
 
+Closing release 3.0
+-------------------
+
+The plan's part on closing release 3.0 (spare clock gates, the order of the
+memory branch sizing and the insertion attempt) was reviewed in one round
+against the requirements, the plan and the first full pass's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 25 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - An ECO adds a one-cycle copy of a tracker bit on a spare flop of a
+       north-edge group, whose clock arrives about 1.9 ns after the flops'
+       mean at ss and 0.7 ns at ff; a short path of clock to output and one
+       spare gate then misses hold at ff by about 0.5 ns, and a metal-only
+       ECO can pad it only with spare cells.
+     - A gated spare branch costs no functional power, so it is built for
+       timing: its start, gate and driver are chosen at the tree stage for
+       the flops' mean at ss and ff, sized again on the global routes, and
+       given a delay cell by the branch ECO where the routed wires leave it
+       early. Every spare flop lies within 0.3 ns of its clock's mean at
+       ss, tt and ff, and the clock report fails a group that does not.
+     - ``make LOW_POWER=1 FLOWS=64 clock-report`` (each group's arrival in
+       each mode at every corner); the spare table of the integration
+       notes (``make LOW_POWER=1 FLOWS=64 spare-table``)
+   * - E2
+     - medium
+     - The memory skew passed at 0.192 ns on one layout, 8 ps inside its
+       bound, and the hang order alone moved the worst pin by 58 ps; the
+       tree stage sizes on placement estimates, and routed branches came out
+       up to 10% faster.
+     - The spare branches are hung before the memory branches are sized.
+       The tree stage reached 0.079 ns against the aim of 0.12 ns; the route
+       stage sizes the memory branches again on the global routes, and the
+       branch ECO on the extracted routed layout gives an early branch a
+       delay cell, within the payload read's budget.
+     - Memory skew report on the global routes (``make LOW_POWER=1 FLOWS=64
+       memory-skew-global``) and on the routed layout (``memory-skew``) at
+       every corner; the tree stage's log
+   * - E3
+     - medium
+     - A scan-enabled gate placed after the ``clkbuf_8`` tap drives a 1.2 to
+       1.6 mm branch wire; ``sdlclkp_4`` is weaker than ``clkbuf_4``, whose
+       trial put 15 clock pins over the 0.75 ns limit.
+     - The gate stands on the tree net ahead of the tap, beside the tree
+       cell, so the tap still drives the wire, and the wire stops in the
+       functional mode too.
+     - Sign-off electrical and clocks; the clock report's slew at every
+       clock pin in both modes; the spare reach check, which fails a gate
+       that does not drive one ``clkbuf_8`` alone
+   * - E4
+     - low
+     - An ECO wires a local load enable back to a spare gate 1.3 to 1.6 mm
+       away, about 0.2 to 0.3 pF, beyond what a spare ``nand2_2`` may drive
+       at ss.
+     - The ECO rule: the gate's enable moves to its own tie's high output,
+       and a load enable is built beside the flop from its group's mux.
+     - Integration notes, Release 3.0 (the rule); the metal-only ECO of a
+       later release
+   * - E5
+     - low
+     - A chain that starts on a late spare flop puts the scan input's port
+       register off the tree's skew.
+     - No chain starts or ends on a spare flop: the stitch moves a spare
+       flop off a chain's first place, and its data tied low keeps it off
+       the last.
+     - The floorplan check, which fails a chain that starts or ends on a
+       spare flop (seen to fail on a DEF whose first flop of chain 0 was
+       renamed to a spare)
+
 Surviving mutants
 -----------------
 

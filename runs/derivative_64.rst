@@ -1,10 +1,10 @@
-Release 3.0, the 64-flow derivative: first full pass
-====================================================
+Release 3.0, the 64-flow derivative: first full pass and closure
+================================================================
 
 Release 3.0 is release 1.2 with ``FLOWS`` at 64 and ID 0x55524103, laid out
 afresh on an outline of its own with spare cells (``make LOW_POWER=1
 FLOWS=64``, build folder ``build/f64``). This record follows its first pass
-from RTL to a first sign-off. It is not signed off.
+from RTL to a first sign-off, and then its closure to release.
 
 Release 1.2's clock tree
 ------------------------
@@ -346,6 +346,201 @@ report, a review or a failing test.
 
 The outline that the freeze fixes is the die of 2,620.16 by 2,252.16 um
 (5,901,020 um2) with its core of 2,599.92 by 2,230.40 um (5,798,862 um2).
+
+Closing release 3.0
+-------------------
+
+The aligner's row gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the first pass's tree the builder made 132 copies of the 440 clock gates
+(``CTS-0908``), and of the aligner's 64 row gates it copied one, row 0's. We
+compared, on that placement, the gates it copied with those it left whole:
+
+============================  =========================  =========================
+Unit's gates                  copied (gates, flops,      left whole (gates, flops,
+                              spread, gate to centre)    spread, gate to centre)
+============================  =========================  =========================
+aligner rows                  1, 45, 866 um, 470 um      63, 45, 873 um, 438 um
+tracker rows                  8, 37, 667 um, 138 um      56, 37, 637 um, 157 um
+register file copies          16, 15, 133 um, 233 um     48, 15, 108 um, 217 um
+key sequencer rows            11, 5, 64 um, 37 um        53, 5, 38 um, 21 um
+============================  =========================  =========================
+
+Copied and whole gates of one unit do not differ in flop count, spread or
+the gate's distance from its flops, and the enable of every aligner row gate
+had 3.5 ns or more of setup slack at the tree stage, so the enable's timing
+does not forbid a copy either. The builder's log names no rule for a gate it
+keeps whole, and none shows in its inputs. What sets the aligner's gates
+apart is where they stand: global placement puts each by its enable logic in
+the middle of the aligner, 345 to 504 um from the centre of its 45 flops,
+which spread over 670 to 1,090 um, the widest rows of the block. A gate left
+whole then carries a subtree of its own, 1.6 levels deep on average and up
+to 1.5 ns at ss from gate to flops, and the builder reaches these gates
+first (from 2.06 ns; ``CTS-0927``: a gate is reached 1.52 ns before the
+last register) and balances every other branch to the slowest of them.
+
+The hand copies of the first pass stood at the centres of their flops'
+clusters, 9 to 11 um from their flops, with nothing below them. What made
+them slower was the builder's choice of a common latency: with all 440
+gates copied to clusters of 150 um it reached the copies at 3.71 ns instead
+of 2.69 ns, through 13.7 levels instead of 8.7, and the free flops with them
+(15.5 levels, 4.17 ns), so the whole tree ended later although every gated
+subtree had become shorter. That latency does not follow the copies' size.
+On the same placement, copying at the tree stage gave:
+
+===============================================  ===============================
+Gates copied at the tree stage, clusters of      Mean clk_core flop insertion,
+                                                 tree stage estimate at ss
+===============================================  ===============================
+none (the builder's own copies)                  3.55 ns
+all wide gates, 200 um                           2.95 ns
+all wide gates, 300 um                           4.14 ns
+the aligner's 64 row gates, 200 um               3.24 ns
+the aligner's 64 row gates, 300 um               4.06 ns
+===============================================  ===============================
+
+The copies' own delay falls in every case (0 to 0.6 levels below a gate);
+the common latency moves by 0.8 to 1.2 ns between clusters of 200 and 300 um
+with the same flops. The cause of the slow hand copies is therefore the
+latency the builder chooses for the whole tree, which the copies change in
+no direction that the placement lets us foresee, not the copies' own
+delay.
+
+The three attempts at the insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================================================  ===========================  ===========================
+Attempt                                              Tree stage, mean at ss       Routed or global route
+===================================================  ===========================  ===========================
+1. the builder's gate copies, clusters of 40 in      3.57 ns                      3.48 ns routed (first pass)
+   150 um (first pass)
+2. gates copied by hand at the tree stage, clusters  4.13 ns (all gates),         not routed
+   of 150 um (first pass)                            4.25 ns (aligner's only)
+3. the aligner's 64 row gates split in the netlist   3.86 ns, against 3.61 ns     3.96 ns on the global routes,
+   before detailed placement, 329 copies in          without the split            against 3.70 ns without
+   clusters of 200 um (``ROW_GATE_SPLIT=1``)
+===================================================  ===========================  ===========================
+
+The third attempt works at the cause found above, before the tree: each
+copy stands at its flops from detailed placement on, and shares the gate's
+clock, enable and test enable. Its final netlist passed the sign-off's
+equivalence check against the RTL (``signoff run signoff/lungfish_ura_64.toml
+-D build=build/f64-split --only equiv``). The builder then made
+1,205 copies more of the other gates, and chose a later latency for the
+whole tree again (``make LOW_POWER=1 FLOWS=64 ROW_GATE_SPLIT=1 route``, in
+``build/f64-split``; the figures are the tree stage's log and the clock
+report on the global routes' parasitics). It is not kept: the split stays in
+``flow/row_gate_split.tcl``, off unless ``ROW_GATE_SPLIT=1`` is given. The
+released layout has a mean ``clk_core`` flop insertion of 3.54 ns at ss,
+against the target of 3.2 ns, and the miss stands in ``tb/pending`` with
+this cause.
+
+Spare clock gates
+~~~~~~~~~~~~~~~~~
+
+Each spare group farther than 150 um from a leaf cell of the free tree, or
+whose flops would lie over 0.15 ns from the mean there, now hangs behind a
+spare clock gate: an ``sdlclkp`` named ``spare_NN_gate`` on a net of the free
+``clk_core`` tree, its functional enable (GATE) tied low by a tie cell of its
+own (``spare_NN_gate_tie``), its test enable (SCE) on ``scan_en``, driving
+the group's ``clkbuf_8`` tap, which drives the branch wire as before. In the
+functional mode the tap, the wire, the repeaters, the driver and the flops
+are still; in scan shift the gate is open and the flops shift with their
+chain. The groups are placed as before, 80 of the 90 ``clk_core`` groups are
+gated and 10 hang on a leaf's flop net, and the 13 ``pclk`` groups stay on
+the ``pclk`` tree. The spare flops stay in the chains, and no chain starts
+or ends on one.
+
+============================================  =================  =================
+Workload power, sign-off                      first pass         spare gates
+============================================  =================  =================
+spare branches (taps, drivers, repeaters)     2.84 mW            0.00 mW
+spare gates                                   none               0.16 mW
+spare group cells                             0.70 mW            0.13 mW
+``power_mw``                                  65.91 mW           @POWER@ mW
+============================================  =================  =================
+
+The first layout with the gates went through structure, equiv, crossings,
+constrained and clocks in a folder of its own before anything else. Every
+check passed but constrained, which found 30 scan data pins unconstrained in
+both modes, each after a gated spare flop. The timer takes a clock gate's
+enable from GATE alone and does not see SCE, so with GATE tied low it held
+every gated spare flop unclocked, in scan shift too. The connection is the
+plan's (GATE tied low until an ECO moves it to the tie's high output), so
+the timing model is stated instead: ``constraints/lungfish_ura_64_spares.sdc``,
+read in both modes of the derivative, sets the gates' GATE pins to 1 by case
+analysis. That is true in scan shift, where SCE is high, and in the
+functional mode it times the spare flops as an ECO that uses them would,
+which adds paths and removes none. With it every one of the ten checks
+passed on the next layout (``signoff run --only
+structure,equiv,crossings,constrained,clocks,slack,electrical,power,sdc,exceptions``).
+
+Spare flop arrival and memory skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gated branch is built at the tree stage for the flops' mean at ss and
+ff: the starts are the nearest leaf's input net and the nets of the same
+parity up to ten levels above it, the groups farthest from a leaf choose
+first, and the start, the gate (``sdlclkp_1`` to ``_4``) and the driver
+(``clkbuf_2`` to ``_8``) are chosen together. The memory branches are sized
+after the spare branches are hung, so that the sizing sees the tree's final
+loads (E2); two memory branches may share a start, and each may start up to
+four levels higher than its nearest leaf. At the tree stage every memory pin
+came within 0.079 ns of release 1.1's skews, inside the aim of 0.12 ns, and
+every spare group within 0.26 ns of the mean.
+
+The first layout with the gates showed what the estimates miss. Routed, the
+gated branches came out 0.07 to 0.35 ns earlier against the mean than the
+tree stage had estimated, the more so the longer the branch (0.07 ns on
+average under 200 um, 0.21 ns over 1.2 mm), and three groups lay 0.30 to
+0.38 ns early at ss. The memory branches, long too, moved the same way.
+The global routes' estimate is closer but not close: the read branch of
+bank 0 came out with 257 ohm and 0.121 pF once routed against 620 ohm and
+0.148 pF on the global routes. Three fixes followed, each judged on the
+next layout:
+
+* The route stage sizes each gated spare branch (gate, driver and
+  repeaters) and each memory branch (tap and gate) again on the global
+  routes, and gives an early spare branch a clock delay cell beside its
+  driver. The memory branches are sized in two passes, since branches
+  share tree nets.
+* The route stage restored the wrong sizes after a rejected delay cell:
+  one memory branch was left at the last size tried, 0.286 ns off against
+  the 0.120 ns that its search had found. Fixed; the stage now reports the
+  gaps again after every branch is sized and after its repair.
+* A branch ECO on the routed database (``flow/branch_eco.tcl``, a stage of
+  its own between routing and the final views) extracts the layout at ss
+  and ff, gives each memory branch left over 0.12 ns off release 1.1's
+  skews, and each gated spare branch left over 0.15 ns from the mean, while
+  early, a clock buffer or delay cell (``clkbuf_1`` or ``_2``, or
+  ``clkdlybuf4s15`` to ``s50``): ahead of the memory port's gate, beside it,
+  or between the spare driver and its flops. No other cell moves, only the
+  changed nets are routed again, and a read port's delay is held to keep the
+  payload read within its budget with 50 ps in hand. On the released layout
+  it added 7 delay cells ahead of memory gates and 14 after spare drivers.
+
+=============================================  ===============  ===============  ==============  ========
+Layout (project checks, extracted, at ss)      spare flops      memory skew,     payload read    power
+                                               from the mean    worst pin
+=============================================  ===============  ===============  ==============  ========
+first pass, free-running branches (07b5dd2)    -0.47 to +1.61   0.250 (4 over)   10.771 ns       65.91
+spare gates, tree stage choice                 -0.38 to +0.14   not measured     not measured    62.68
+sizing on the global routes                    -0.25 to +0.17   0.320 (3 over)   10.764 ns       62.64
+two passes, sizes restored                     -0.24 to +0.19   0.233 (2 over)   10.744 ns       62.65
+branch ECO                                     -0.14 to +0.19   0.176            10.925 ns       62.68
+branch ECO, read budget held (released)        -0.14 to +0.19   0.176            10.744 ns       @POWER@
+=============================================  ===============  ===============  ==============  ========
+
+The memory skew of the second layout was not measured against release 1.1:
+a make that cleared ``FLOWS`` for release 1.1's reference build had left it
+empty in the environment, and release 1.0's floorplan, which tested only
+whether ``FLOWS`` was set, took the derivative's outline, so the reference
+was another layout. The floorplan now takes release 1.0's outline unless
+``FLOWS`` is 64, and release 1.0's and 1.1's databases rebuilt from the
+fixed scripts equal the release run of 49fee01 byte for byte. On the
+released layout the skews on the global routes, before detailed routing,
+were at most 0.142 ns at ss (``make LOW_POWER=1 FLOWS=64 memory-skew-global``).
 
 Open
 ----
