@@ -566,6 +566,114 @@ README.
 ``build/lp/views/``, one timing model a corner, and checks them as in
 `Views`_.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 1.2's function and clock gating tracking 64 flows,
+with ID 0x55524103 (interface specification, Release 3.0), for a chip that
+bonds more service flows. Its ports and their order are release 1.0's, and
+the sign-off's frozen check holds both to release 1.0's final DEF, but it is
+laid out afresh on an outline of its own, so the pins stand at new places
+along the same sides. Everything else in these notes holds for it as for
+release 1.2, except what follows. Its figures come from the sign-off run that renewed its record rows (``make LOW_POWER=1 FLOWS=64 signoff SIGNOFF_ARGS=--record`` at b44ea13, SIGNOFF PASS) and from
+``make LOW_POWER=1 FLOWS=64 port-clocks ir-edge memory-skew clock-report
+spare-table`` on the same layout; ``make LOW_POWER=1 FLOWS=64 views`` writes
+its views into ``build/f64/views/``, one timing model a corner, and checks
+them as in `Views`_. The hand-off constraints of both modes carry the case
+analysis on the spare gates' enables that `Spare cells`_ explains.
+
+The die is 2,620.16 by 2,252.16 um (5,901,020 um2), with the core 10.12 um
+inside it on the west and east and 10.88 um on the south and north
+(2,599.92 by 2,230.40 um, 820 rows). The memories keep release 1.0's
+arrangement: four payload banks in each of the north and south rows, the
+descriptor memory in the west band and the residual memory in the east,
+with the added height in the central channel between the bank rows.
+``make LOW_POWER=1 FLOWS=64 pin-table`` writes every pin's place into
+``build/f64/checks/pins.txt``.
+
+Insertion delay from the clock port, in ns, as mean (earliest to latest):
+
+=======================  =======================  =======================  =======================
+Clock pins               ss, 1.60 V, 100 C        tt, 1.80 V, 25 C         ff, 1.95 V, -40 C
+=======================  =======================  =======================  =======================
+``clk_core``, all flops  3.541 (3.343 to 3.768)   1.932 (1.833 to 2.038)   1.265 (1.201 to 1.312)
+west port registers      3.606 (3.457 to 3.658)   1.966 (1.893 to 1.999)   1.285 (1.249 to 1.307)
+east port registers      3.439 (3.406 to 3.490)   1.891 (1.870 to 1.915)   1.240 (1.225 to 1.262)
+memory ``clk0`` (write)  3.718 (3.466 to 4.064)   2.035 (1.908 to 2.213)   1.330 (1.244 to 1.443)
+memory ``clk1`` (read)   3.553 (3.343 to 3.750)   1.943 (1.819 to 2.052)   1.272 (1.197 to 1.342)
+``pclk``, all flops      3.406 (3.355 to 3.441)   1.892 (1.871 to 1.906)   1.267 (1.245 to 1.281)
+south port registers     3.407 (3.355 to 3.441)   1.892 (1.871 to 1.906)   1.267 (1.245 to 1.281)
+=======================  =======================  =======================  =======================
+
+The ``clk_core`` flops arrive about 0.3 ns earlier than release 1.2's at ss,
+but 0.34 ns later than the derivative's target of 3.2 ns, which stays open
+(README, Open items). The spare flops are left out of these means; they
+lie within 0.3 ns of them (`Spare cells`_).
+
+Power on the sustained workload, as signed off, is 62.7 mW:
+
+==========================  ========  =============================================
+Part                        mW        Note
+==========================  ========  =============================================
+Memories, Liberty           4.9       each port's clock runs in 1% to 26% of cycles
+Memories, limits            21.0      the locked 2.1 mW a memory
+Clock trees                 13.9      the free trees and the memory branches
+Clock gates, gated trees    1.4       the spare gates 0.16 mW of it; the spare
+                                      branches behind them are still
+Registers and logic         21.5      internal, switching and leakage, without
+                                      glitches
+Total, as signed off        62.7      the sign-off power figure
+==========================  ========  =============================================
+
+The strap-end IR estimate at 5 mW a memory (``make LOW_POWER=1 FLOWS=64
+ir-edge``) gives 0.306% on ``VPWR`` (5.50 mV) and 0.299% on ``VGND`` (5.38 mV), both at payload bank 5, within the 3% limit; the sign-off ir figure stands
+beside it in the README.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 3.0 has 103 spare groups for later metal-only ECOs, named
+``spare_NN_*``, on a staggered lattice over the placed area so that every
+placed cell has a group within 150 um (141.5 um at most). Each group holds
+two ``sdfrtp_2`` scan flops (``flop0``, ``flop1``), an ``xor2_2``, a
+``mux2_2``, two ``nand2_2``, two ``nor2_2``, an ``a21oi_2``, an
+``o21ai_2``, two ``inv_2`` and a ``conb_1`` tie, whose low output ties every
+logic input and both flops' D. Each spare flop is clocked from its domain's
+port clock, resets with that domain's synchronized reset, and sits in the
+nearest scan chain; no chain starts or ends on one. Thirteen groups, beside
+the register file, are on ``pclk``; the others on ``clk_core``.
+
+Of the 90 ``clk_core`` groups, 10 hang on a leaf net of the free tree. The
+other 80 are clocked through a spare clock gate, ``spare_NN_gate``
+(``sdlclkp``), which stands on a net of the free tree and drives the
+group's branch: a ``clkbuf_8`` tap, ``clkbuf_8`` repeaters where the branch
+is long, a driver among the flops, and on 14 branches a delay cell between
+the driver and the flops. The gate's GATE pin is tied low by a tie cell of
+its own, ``spare_NN_gate_tie``, and its SCE pin is on ``scan_en``: in the
+functional mode the branch and its flops stand still, and in scan shift they
+shift with their chains. The timer takes a clock gate's enable from GATE
+alone, so the constraints of both modes set the gates' GATE pins to 1 by
+case analysis; the functional mode then times the spare flops as an ECO that
+uses them would.
+
+Every spare flop's clock lies within 0.3 ns of its clock's mean flop
+arrival at ss, tt and ff (the clock report fails a group that does not),
+so a flop that an ECO takes into use times like its neighbours. The table
+gives each group's centre, its clock, where its clock comes from, and its
+flops' arrival against the mean at ss and ff in the functional mode.
+
+.. include:: spare_groups.rst
+
+A metal-only ECO that uses a gated group's flop moves the gate's GATE pin
+from its tie's low output to the same tie's high output, so that the branch
+runs in the functional mode. A load enable for the new flop is built beside
+it from its own group's ``mux2_2`` (the flop's Q back to one input), never
+wired back to the gate, which can stand over a millimetre away; a spare
+``nand2_2`` may drive about 0.2 pF at ss, and such a wire takes 0.2 to 0.3
+pF. The memory and spare branches' taps, gates, repeaters, drivers and
+delay cells, like the twenty memory gates and the seven delay cells ahead of
+memory gates, must not be touched otherwise.
+
 What was not checked
 --------------------
 
@@ -606,6 +714,8 @@ Release 1.1 ECO                       ``make eco``: build/eco/route/cells.txt an
 Withdrawn memory                      ``make signoff``: build/flow/checks/withdrawn_final.ok
 The 90 MHz grade                      the same targets with ``GRADE=90mhz``, in build/g90/
 Release 1.2                           the same targets with ``LOW_POWER=1``, in build/lp/
+Release 3.0                           the same targets with ``LOW_POWER=1 FLOWS=64``, in build/f64/
+Spare groups                          ``make LOW_POWER=1 FLOWS=64 spare-table``: doc/spare_groups.rst
 ====================================  =============================================================
 
 In make signoff at 14ade90 the sign-off command failed at its faults check

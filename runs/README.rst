@@ -36,6 +36,7 @@ release 1.2, clean clone    49fee01  all four          +1.932  0.000  +0.028  2 
 3.0, placement              1bd9b2b  placement         +0.926  0.000  +0.172  n/a        n/a    5.799
 3.0, first full pass        71884ef  GDS               +1.728  0.000  +0.024  1          0      5.799
 3.0, second pass, sign-off  07b5dd2  GDS               +1.939  0.000  +0.045  1          0      5.799
+3.0, closed, record run     b44ea13  GDS, branch ECO   +2.041  0.000  +0.044  1          0      5.799
 ==========================  =======  ================  ======  =====  ======  =========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out
@@ -66,7 +67,7 @@ Records:
   paths and the report lines by class.
 * signoff.csv: the sign-off figures that the record check holds later runs
   to, written by ``make signoff SIGNOFF_ARGS=--record`` at 14ade90; release
-  3.0's rows by its second pass at 07b5dd2.
+  3.0's rows by its closed layout at b44ea13.
 * low_power.rst: release 1.2: the power budget of release 1.1, the clock
   gates, the three layouts, power by unit and kind before and after, and
   the sign-off.
@@ -76,7 +77,9 @@ Records:
 * derivative_64.rst: release 3.0, the 64-flow derivative: the cause of
   release 1.2's deep tree, synthesis by unit, the outline, the spare groups
   and their reach, placed timing, the tree, the first full pass and its
-  fixes, and the RTL freeze.
+  fixes, the RTL freeze, and the closure: the cause of the aligner's whole
+  row gates, the three insertion attempts, the spare clock gates, the spare
+  arrival and memory skew through five layouts, and the released layout.
 * eco_1_1.rst: the release 1.1 ECO on release 1.0's database: the gate
   change, the nets routed again, the frozen check and its goals, timing
   before and after, and the sign-off of both releases with the new limits.

@@ -458,7 +458,7 @@ Workload power, sign-off                      first pass         spare gates
 spare branches (taps, drivers, repeaters)     2.84 mW            0.00 mW
 spare gates                                   none               0.16 mW
 spare group cells                             0.70 mW            0.13 mW
-``power_mw``                                  65.91 mW           @POWER@ mW
+``power_mw``                                  65.91 mW           62.68 mW
 ============================================  =================  =================
 
 The first layout with the gates went through structure, equiv, crossings,
@@ -529,7 +529,7 @@ spare gates, tree stage choice                 -0.38 to +0.14   not measured    
 sizing on the global routes                    -0.25 to +0.17   0.320 (3 over)   10.764 ns       62.64
 two passes, sizes restored                     -0.24 to +0.19   0.233 (2 over)   10.744 ns       62.65
 branch ECO                                     -0.14 to +0.19   0.176            10.925 ns       62.68
-branch ECO, read budget held (released)        -0.14 to +0.19   0.176            10.744 ns       @POWER@
+branch ECO, read budget held (released)        -0.14 to +0.19   0.176            10.744 ns       62.68
 =============================================  ===============  ===============  ==============  ========
 
 The memory skew of the second layout was not measured against release 1.1:
@@ -542,16 +542,60 @@ fixed scripts equal the release run of 49fee01 byte for byte. On the
 released layout the skews on the global routes, before detailed routing,
 were at most 0.142 ns at ss (``make LOW_POWER=1 FLOWS=64 memory-skew-global``).
 
+The released layout
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off run that renewed release 3.0's record rows (``make
+LOW_POWER=1 FLOWS=64 signoff SIGNOFF_ARGS=--record`` at b44ea13, the code
+of 6ecce55 with the port clock report's fix) signed off the closed layout
+and every project check passed (clock report, worst paths, port clocks,
+pins, floorplan and scan, withdrawn memory, scan shift, reset check, views,
+strap-end IR, memory skew routed and on the global routes, spare reach):
+
+::
+
+    PASS  slack        45 of 45 items passed, 307 s
+    PASS  power        4 of 4 items passed, 395 s
+    PASS  clocks       16 of 16 items passed, 417 s
+    PASS  constrained  19 of 19 items passed, 417 s
+    PASS  lvs          10 of 10 items passed, 838 s
+    PASS  drc          3 of 3 items passed, 1460 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lungfish_ura_64: 30 passed; not applicable: rebuilt, levels, faults, record
+
+=======================================  ==============================================
+Figure (released layout)                 Value
+=======================================  ==============================================
+setup, worst of every mode and corner    +2.041 ns at ss
+hold                                     +0.044 ns at ff
+``power_mw``, ``macro_power_mw``         62.68 and 25.91 mW (goals 66.0 and 27.0)
+clock, sequential, combinational         15.31, 13.21 and 8.24 mW
+mean clk_core flop insertion at ss       3.541 ns (clock report), 3.594 ns (sign-off)
+spare flops from their clock's mean      -0.138 to +0.186 ns at ss, -0.065 to +0.052 ns at ff
+memory skew, worst pin                   0.176 ns at ss, 0.065 at tt, 0.047 at ff
+payload read at ss                       10.744 of its 10.9 ns
+utilization                              45.4% placed, 46.3% routed
+sign-off IR, strap-end IR at 5 mW        0.165%, 0.306% on ``VPWR``
+scan                                     8 chains of 1,687 and 1,688, shift clean
+=======================================  ==============================================
+
+.. image:: ../doc/figures/derivative_64_spares.png
+
+The released layout with the spare groups (``python scripts/layout_picture.py
+--spares``): groups with ``clk_core`` flops black, with ``pclk`` flops red,
+and each spare clock gate blue with a line to its group. The long lines from
+the middle to the north edge are the branches that carry repeaters.
+
 Open
 ----
 
-* Mean clk_core flop insertion at ss is 3.48 ns against the target of
-  3.2 ns.
-* The memory skew report fails on four pins at ss (above).
+* Mean clk_core flop insertion at ss is 3.54 ns against the target of
+  3.2 ns, after three attempts (above); a row of ``tb/pending``.
 * 103 spare groups where the plan counted about 70 (above).
-* The workload power leaves 0.09 mW to its goal.
 * Survivor 109 of the mutant check is new at 64 flows; the bench is locked.
 * The routed design keeps one gcell edge one track over its adjusted
   capacity after the repair on the global routes.
-* The derivative's hand-off views are built and checked by ``make
-  LOW_POWER=1 FLOWS=64 views`` but are not yet in the integration notes.
+* The memory and spare branches close only with the branch ECO's delay
+  cells: the estimates before routing miss the long clock wires, and the ECO
+  can mend only branches that come out early.
