@@ -113,3 +113,26 @@ The fault's copy needs release 1.0's final database, which its ``needs``
 lists. The stop on a credit update that differs has no fault entry. It was
 seen on a copy of the stage that moved both loads of the old compare (the
 ECO record, Credit update check).
+
+Checks added with release 3.0's closure
+---------------------------------------
+
+Each new check of the derivative's closure was run once by hand on a
+damaged copy of a layout of the first layout with spare gates, and failed as
+it should; these runs are not among the sign-off command's faults, since the
+derivative's configuration lists none.
+
+================================  ======================================  =====================================  ==========================================
+Check                             Damage                                  Command                                Message
+================================  ======================================  =====================================  ==========================================
+spare reach, spare gate           ``spare_05_gate_tie`` renamed in the    ``scripts/spare_reach.py PLACED.def``  ``spare_05_gate: GATE is not tied low by
+connections                       routed DEF, so that the gate's enable   ``--routed DAMAGED.def`` (exit 1)      spare_05_gate_tie``
+                                  comes from a foreign tie
+floorplan and scan, no chain      the first flop of chain 0 renamed to    ``scripts/check_floorplan.py`` on the  ``chain 0 starts on spare flop
+starting or ending on a spare     a spare flop in the placed DEF          damaged DEF (exit 1)                   spare_999_flop0``
+spare table                       one spare group's line taken out of     ``scripts/spare_table.py`` (exit 1)    ``spare_05 has no arrival in a clock
+                                  the clock report at ff                                                         report``
+clock report, spare arrival       none: the first layout with spare       ``make LOW_POWER=1 FLOWS=64            ``3 spare groups with a flop over 0.3 ns
+                                  gates, three groups 0.30 to 0.38 ns     clock-report``                         from the mean in mode func at
+                                  early                                                                          ss_100C_1v60``
+================================  ======================================  =====================================  ==========================================
