@@ -118,7 +118,7 @@ Checks added with release 3.0's closure
 ---------------------------------------
 
 Each new check of the derivative's closure was run once by hand on a
-damaged copy of a layout of the first layout with spare gates, and failed as
+damaged copy of the derivative's placed or routed DEF, and failed as
 it should; these runs are not among the sign-off command's faults, since the
 derivative's configuration lists none.
 

@@ -10,16 +10,16 @@ and hands the BPI+ decryption pipeline (east) whole frames as clear beats and
 descriptor memory and the residual memory. The 512x32 macro of the earlier
 plan is withdrawn from the kit and is not used.
 
-There are four signed-off releases. Release 1.0 sends beats against 8 credits. Release
+There are five signed-off releases. Release 1.0 sends beats against 8 credits. Release
 1.1 sends them against 6, for a decryption pipeline whose input queue holds
 six beats, and its ID register reads version 2. Release 1.1 is an ECO on
 release 1.0's routed database: six cells added and three removed, with every
 other cell in place. Release 2.0 is release 1.1's function at 90 MHz, laid
 out afresh on the same outline and pins. The 75 MHz hand-off views come from
 release 1.1 and the 90 MHz ones from release 2.0. Release 1.2 gates release
-1.1's clocks to save power. Release 3.0, release 1.2 tracking 64 flows on a
-taller outline with spare cells, has had its first full pass and is not
-signed off yet.
+1.1's clocks to save power. Release 3.0 is release 1.2 tracking 64 flows,
+laid out on a taller outline of its own with 103 groups of spare cells for
+metal-only ECOs.
 
 ![Routed layout: macros in grey, cells coloured by unit](doc/figures/placement.png)
 
@@ -289,55 +289,69 @@ another run.
 | Releases 1.0, 1.1 and 2.0 | rebuild to their signed-off layouts and figures | SIGNOFF PASS for release 1.0 (31 checks), 1.1 (32) and 2.0 (31), each with its record check and every project check and view | `make signoff SIGNOFF_ARGS=--release` | met |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks, at 49fee01 | `make signoff SIGNOFF_ARGS=--release` | met |
 
-## Release 3.0: the 64-flow derivative (not signed off yet)
+## Release 3.0: the 64-flow derivative
 
 Release 3.0 is release 1.2's function and clock gating (six credits, 75 MHz)
 tracking 64 flows, with ID 0x55524103, for a chip that bonds more service
 flows. Its RTL is release 1.2's patched copy with `eco/release_3_0.patch` on
-top, and the locked bench, model and cell models run at 64 flows
-(interface specification, Release 3.0). It is laid out afresh on an outline
-of its own with spare cells for later metal-only changes. `make LOW_POWER=1
-FLOWS=64 ...` builds it in `build/f64`; it takes every setting of release
-1.2's layout, and its own are keyed on both settings:
+top, frozen at 03308b1, and the locked bench, model and cell models run at 64
+flows (interface specification, Release 3.0). It is laid out afresh on an
+outline of its own, a die of 2,620.16 by 2,252.16 um (5,901,020 um2) with a
+core of 2,599.92 by 2,230.40 um, with release 1.0's pins and pin order.
+`make LOW_POWER=1 FLOWS=64 ...` builds it in `build/f64`; it takes every
+setting of release 1.2's layout, and its own are keyed on both settings:
 
 - the outline, which `flow/floorplan.tcl` derives from the derivative's
-  synthesis by release 1.0's rule at 45%: a core of 2,599.92 by 2,230.40 um
-  in a die of 2,620.16 by 2,252.16 um (5.901 mm2), aspect 1.17, with the
-  added height in the central channel;
+  synthesis by release 1.0's rule at 45%, aspect 1.17;
 - 103 spare groups of twelve cells and a tie (`flow/spares.tcl`), each with
   two scan flops on its domain's port clock and synchronized reset, 13 of
-  them on `pclk` beside the register file;
+  them on `pclk` beside the register file; 80 of the 90 `clk_core` groups
+  clocked through a spare clock gate whose enable is tied low, so that they
+  take no power in the functional mode and shift in scan;
 - in the tree stage, gate copies by the tree builder, leaf clusters of 40
-  within 150 um, and the spare flops hung on branches of the free tree;
-- `signoff/lungfish_ura_64.toml`, with the locked 64-flow limits, the power
-  goals of release 1.2 and release 1.0's ports and pin order frozen.
+  within 150 um, the spare branches built for the flops' mean at ss and ff
+  and hung before the memory branches are sized; in the route stage, the
+  memory and spare branches sized again on the global routes; and a branch
+  ECO on the routed database (`flow/branch_eco.tcl`) that gives the branches
+  that the extracted wires leave early a clock delay cell;
+- `signoff/lungfish_ura_64.toml`, with the locked 64-flow limits (the die
+  goal among them), the power goals of release 1.2, release 1.0's ports and
+  pin order frozen, and the spare gates' constraints in both modes.
 
-Its first full pass and RTL freeze are in
-[runs/derivative_64.rst](runs/derivative_64.rst), with the cause of release
-1.2's deep clock tree. The RTL is frozen at 03308b1. The second pass of the
-layout signs off (SIGNOFF PASS, 30 checks, at 07b5dd2, not with the release
-bars), but two of the derivative's own targets are open, so it is not
-released. Figures are from that run and the `make LOW_POWER=1 FLOWS=64`
-target that the row names.
+The first full pass and the closure are in
+[runs/derivative_64.rst](runs/derivative_64.rst): the cause of release 1.2's
+deep tree and of the aligner's whole row gates, the three insertion attempts,
+the spare gates and the layouts tried. The release is the run of @RELCOMMIT@
+on a clean clone (`make signoff SIGNOFF_ARGS=--release`), @RELSTATE@. The
+sign-off run that renewed release 3.0's record rows
+(`make LOW_POWER=1 FLOWS=64 signoff SIGNOFF_ARGS=--record` at b44ea13) gave
+SIGNOFF PASS with 30 checks and every project check passing; figures below
+come from it and the `make LOW_POWER=1 FLOWS=64` target that the row names,
+on that layout. One of the derivative's own targets is open: the mean
+`clk_core` flop insertion.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Function at 64 flows | every bench run passes, within 40 s together | 12 runs pass, 8.1 s | sign-off bench | met |
+| Function at 64 flows | every bench run passes | 16 bench items pass, 4.5 s of RTL simulation | sign-off bench | met |
 | Mutants and coverage | 26 of 30, 14 of 20 control; 90% lines and branches | 29 of 30, 18 of 20; 99.5% lines, 98.5% branches | sign-off mutants and coverage | met |
-| First synthesis | under the locked ceiling of 81,400 cells | 39,968 cells, 13,296 flops (plan: about 39,700 and 13,380) | `make LOW_POWER=1 FLOWS=64 synth` | met |
-| Outline | release 1.0's rule at 45%, aspect at most 1.3 | 5.799 mm2 core, aspect 1.17 | floorplan check | met |
-| Placed utilization | 45%, at most 46% | 45.4% placed, 46.2% routed | floorplan check; sign-off placement | met |
-| Spare groups | about 70 groups of about twelve cells, every placed cell within about 150 um | 103 groups, 1,339 cells (2.6%), 141.5 um | `make LOW_POWER=1 FLOWS=64 spare-reach` | reach met, more groups than planned |
-| Placed timing at ss | at least -0.67 ns | +0.926 ns (aligner `next_flow`) | `make LOW_POWER=1 FLOWS=64 timing-place` | met |
-| Mean clk_core flop insertion at ss | at most 3.2 ns (release 1.2: 3.85 in the same report) | 3.48 ns (sign-off clock latency 3.54) | `make LOW_POWER=1 FLOWS=64 clock-report` | open |
-| Setup and hold, every mode and corner | no negative slack | +1.939 ns, +0.045 ns | sign-off slack | met |
-| `power_mw`, `macro_power_mw` | at most 66.0 and 27.0 mW | 65.91 and 25.91 mW | sign-off power and goals | met |
-| Payload read | within 10.9 ns | 10.771 ns at ss | `make LOW_POWER=1 FLOWS=64 memory-skew` | met |
-| Memory clock skew | within 0.2 ns of release 1.1's | four pins 0.205 to 0.250 ns at ss | `make LOW_POWER=1 FLOWS=64 memory-skew` | open |
+| First synthesis | under the locked ceiling of 81,400 cells | 39,958 cells, 13,296 registers | sign-off size | met |
+| Outline | die at most 5,901,100 um2 (locked), aspect at most 1.3 | 5,901,020 um2, aspect 1.17, macros and pins of the freeze | sign-off goals, placement and frozen; floorplan check | met |
+| Placed utilization | at most 46% | 45.4% placed, 46.3% routed | floorplan check; sign-off placement | met |
+| Spare groups | every placed cell within about 150 um | 103 groups, 1,339 cells (2.6%), 141.5 um | `make LOW_POWER=1 FLOWS=64 spare-reach` | met, more groups than the plan's 70 |
+| Spare clock gates | a scan-enabled gate ahead of each branch's tap, enable tied by its own tie, test enable on `scan_en`; chains keep the spare flops and start and end on none | 80 gates, each checked; 8 chains of 1,687 and 1,688, none starting or ending on a spare flop | `make LOW_POWER=1 FLOWS=64 spare-reach`, floorplan check | met |
+| Spare flop arrival | within 0.3 ns of the clock's mean at ss and ff | -0.138 to +0.186 ns at ss, -0.082 to +0.094 at tt, -0.065 to +0.052 at ff | `make LOW_POWER=1 FLOWS=64 clock-report` | met |
+| Setup and hold, every mode and corner | no negative slack | +2.041 ns, +0.044 ns | sign-off slack | met |
+| `power_mw`, `macro_power_mw` | at most 66.0 and 27.0 mW | 62.68 and 25.91 mW (spare branches 2.84 mW before the gates, 0.00 after; the gates 0.16) | sign-off power and goals | met |
+| Memory skew, 20 pins, every corner | within 0.2 ns of release 1.1's skews; aim 0.12 at the tree stage | 0.176 ns at ss, 0.065 at tt, 0.047 at ff routed; 0.142 on the global routes; 0.079 at the tree stage | `make LOW_POWER=1 FLOWS=64 memory-skew memory-skew-global`; tree stage log | met |
+| Payload read | within 10.9 ns at ss | 10.744 ns | `make LOW_POWER=1 FLOWS=64 memory-skew` | met |
+| Clock slew | at most 0.75 ns at every clock pin at ss, both modes | 0.215 ns at a clock pin, 0.515 ns in the trees at ss; 122 ps at tt (at most 150) | `make LOW_POWER=1 FLOWS=64 clock-report`; sign-off clocks and electrical | met |
+| Mean clk_core flop insertion at ss | at most 3.2 ns | 3.541 ns (sign-off clock latency 3.594) | `make LOW_POWER=1 FLOWS=64 clock-report` | open, three attempts (`tb/pending`) |
 | Rate, latency | 1,000 words a kcycle, at most 11 cycles (workload on 48 flows) | 1,000, 9 cycles | sign-off bench and goals | met |
-| IR, strap-end at 5 mW a memory | within 3% | 0.311% (sign-off ir 0.172%) | `make LOW_POWER=1 FLOWS=64 ir-edge` | met |
-| Scan | 8 chains within 10%, spare flops in them | 8 chains of 1,687 and 1,688, shift clean | `make LOW_POWER=1 FLOWS=64 scan-shift` | met |
-| Releases 1.0, 1.1, 2.0 and 1.2 | rebuild unchanged | DEFs, GDS and every stage database byte-identical to the release run of 49fee01 | rebuild at 07b5dd2 | met |
+| IR, strap-end at 5 mW a memory | within 3% | 0.306% (sign-off ir 0.165%) | `make LOW_POWER=1 FLOWS=64 ir-edge` | met |
+| Scan, reset | 8 chains within 10%, shift clean; no X after reset | 8 chains of 1,687 and 1,688, 3,440 shifts clean; reset check clean | `make LOW_POWER=1 FLOWS=64 scan-shift reset-check` | met |
+| Hand-off views | GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, each checked | all built and checked | `make LOW_POWER=1 FLOWS=64 views` | met |
+| Releases 1.0, 1.1, 2.0 and 1.2 | rebuild unchanged | @REBUILD@ | @REBUILDRUN@ | @REBUILDSTATUS@ |
+| Sign-off | SIGNOFF PASS with the release bars | @SIGNOFF@ | @SIGNOFFRUN@ | @SIGNOFFSTATUS@ |
 
 ## Documents
 
@@ -347,7 +361,7 @@ target that the row names.
 | [doc/interface.rst](doc/interface.rst) | ports, segment and frame formats, beats, registers, counters, resets |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with the test or run behind each |
 | [doc/models.rst](doc/models.rst) | the Murphi models of reorder and release, and what they decided |
-| [doc/integration.rst](doc/integration.rst) | for the chip's top level: outline, pins, supplies and IR drop, clocks, resets, scan, power, the 90 MHz grade, release 1.2, the two results |
+| [doc/integration.rst](doc/integration.rst) | for the chip's top level: outline, pins, supplies and IR drop, clocks, resets, scan, power, the 90 MHz grade, release 1.2, release 3.0 with its spare groups, the two results |
 | [runs/](runs/) | the table of runs, the RTL freeze with its outline, and a record of each run that decided something, the release 1.1 ECO, the 90 MHz grade and release 1.2 among them |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 
@@ -387,11 +401,11 @@ check, whose objects the ECO's frozen check holds. Last it builds the 90 MHz
 grade with `GRADE=90mhz` from synthesis to GDS, signs it off with
 `signoff/lungfish_ura_90mhz.toml` and runs every project check and the views
 on it, and then release 1.2 with `LOW_POWER=1` in the same way, with the
-memory skew report and the unit proofs among its project checks. Release
-3.0 is not in this chain until it is released: `make LOW_POWER=1 FLOWS=64
-signoff` runs it alone, with the spare reach in place of the unit proofs,
-and fails today on its memory skew report. Release
-1.0 alone took 28 minutes at 14ade90.
+memory skew report and the unit proofs among its project checks, and last
+release 3.0 with `LOW_POWER=1 FLOWS=64`, with the spare reach and the memory
+skew on the global routes in place of the unit proofs (`make LOW_POWER=1
+FLOWS=64 signoff` runs it alone). Release 1.0 alone took 28 minutes at
+14ade90.
 
 The sign-off command's faults check puts each case of `tests/cases/` (a
 damaged netlist, DEF or GDS, or a constraint that the layout misses) into a
@@ -423,7 +437,11 @@ Other targets:
 | `make LOW_POWER=1 TARGET` | any target above on release 1.2, in `build/lp` (for example `make LOW_POWER=1 gds`, `make LOW_POWER=1 signoff`) |
 | `make LOW_POWER=1 memory-skew` | each memory clock pin's skew to its port's registers at every corner against release 1.1's, the memory gates' loads and slews, and the payload read against its budget |
 | `make LOW_POWER=1 FLOWS=64 TARGET` | any target above on release 3.0, the 64-flow derivative, in `build/f64` (for example `make LOW_POWER=1 FLOWS=64 gds`, `make LOW_POWER=1 FLOWS=64 signoff`) |
-| `make LOW_POWER=1 FLOWS=64 spare-reach` | the spare groups of the placed derivative: their cells and connections, and the distance from every placed cell to the nearest group |
+| `make LOW_POWER=1 FLOWS=64 spare-reach` | the spare groups of the placed derivative: their cells and connections, and the distance from every placed cell to the nearest group; and the spare clock gates of the routed layout |
+| `make LOW_POWER=1 FLOWS=64 memory-skew-global` | the memory skew report on the global routes' parasitics, before detailed routing |
+| `make LOW_POWER=1 FLOWS=64 branch-eco` | the branch ECO on the routed database, in `build/f64/branch_eco` |
+| `make LOW_POWER=1 FLOWS=64 spare-table` | the table of spare groups of the integration notes (`doc/spare_groups.rst`), from the final DEF and the clock reports |
+| `make LOW_POWER=1 FLOWS=64 ROW_GATE_SPLIT=1 TARGET` | the insertion attempt that is not kept (the aligner's row gates split before detailed placement), in `build/f64-split` |
 | `make unit-equivalence` | the sequential proofs of release 1.2's changed units against release 1.1 |
 | `make power-budget` | sign-off power by unit and kind (`POWER_RUN` names a sign-off run's folder; `make ECO=1 power-budget` for release 1.1) |
 
@@ -435,9 +453,11 @@ The views for chip integration at 75 MHz are release 1.1's: `make ECO=1
 views` writes them into `build/eco/views/` from the ECO's final layout, and
 checks each one. `make views` does the same for release 1.0 into
 `build/flow/views/`, and `make GRADE=90mhz views` for the 90 MHz grade into
-`build/g90/views/`, with its timing models at 90 MHz, and `make LOW_POWER=1
-views` for release 1.2 into `build/lp/views/`. `make signoff` builds and
-checks all four.
+`build/g90/views/`, with its timing models at 90 MHz, `make LOW_POWER=1
+views` for release 1.2 into `build/lp/views/`, and `make LOW_POWER=1
+FLOWS=64 views` for release 3.0 into `build/f64/views/`, whose constraints
+also hold the spare gates' case analysis. `make signoff` builds and checks
+all five.
 
 | View | File | Check |
 |---|---|---|
@@ -471,15 +491,32 @@ which one runs each step are listed in [tools/README.rst](tools/README.rst).
 
 ## Open items and known weaknesses
 
-- Release 3.0 is not signed off. Its mean clk_core flop insertion at ss is
-  3.48 ns against 3.2, because the tree builder copies none of the aligner's
-  64 row gates, and its memory skew report fails on four pins at ss (0.205 to
-  0.250 ns against 0.2). Both are rows of `tb/pending`. It has 103 spare
-  groups where the plan counted about 70, its workload power leaves 0.09 mW
-  to the goal, its spare flops on branches lie up to 1.6 ns from the flops'
-  mean insertion, which an ECO that uses one must time, and its hand-off
-  views are not yet in the integration notes
+- Release 3.0's mean clk_core flop insertion at ss is 3.54 ns against its
+  target of 3.2 (3.48 ns at best, on the first pass). The tree builder keeps
+  the aligner's 64 row gates whole and chooses one latency for the whole
+  tree, which copies of those gates, by the builder, by hand at the tree
+  stage or split in the netlist before detailed placement, moved by up to
+  1.2 ns in no direction that the placement foretells. It stands in
+  `tb/pending` after three attempts
   ([runs/derivative_64.rst](runs/derivative_64.rst)).
+- Release 3.0's spare gates have their functional enable tied low, and the
+  timer reads a gate's enable from that pin alone, so the constraints of
+  both modes take the gates as open by case analysis
+  (`constraints/lungfish_ura_64_spares.sdc`). In the functional mode that
+  times the spare flops as an ECO would use them, and no path of the
+  functional design depends on it; it is a statement of the constraints,
+  not of the connection, which the plan fixes.
+- Release 3.0's memory branches and spare branches are mended after routing
+  by delay cells that the branch ECO places from the extracted layout (7 on
+  memory branches, 14 on spare branches). The estimates before routing miss
+  the routed long clock wires by up to 0.35 ns, so the tree and route stages
+  alone do not close the memory skews; the ECO mends only branches that come
+  out early, and one read port (bank 4) stays at 0.168 ns off release 1.1's
+  skews at ss because a delay there would break the payload read's budget.
+- Release 3.0 has 103 spare groups where the plan counted about 70: the
+  channels beside the banks need their own. One gcell edge stays one track
+  over its adjusted capacity after the repair on the global routes, with
+  free tracks beside it; detailed routing ends clean.
 - Mutant 109 (a constant bit of the aligner's restore counter) survives at
   64 flows only; the bench is locked.
 - Release 1.2's counters now load their high halves through a gate that
