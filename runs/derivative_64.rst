@@ -75,11 +75,12 @@ First synthesis
 Synthesis at 64 flows (``make LOW_POWER=1 FLOWS=64 synth``, at 03308b1) gives
 39,968 cells and 13,296 flops, against the plan's estimate of about 39,700
 cells and 13,380 registers, and well under the locked ceiling of 81,400. The
-flops by unit below include the ten memories in the totals.
+flops by unit below (release 1.2 at 48 flows, release 3.0 at 64) include
+the ten memories in the totals.
 
-===================  ======================  ======================  ======
-Unit                 Release 1.2, 48 flows   Release 3.0, 64 flows   Cells
-\                    cells     registers     cells     registers     added
+===================  ========  ============  ========  ============  ======
+Unit                 1.2       1.2           3.0       3.0           Cells
+                     cells     registers     cells     registers     added
 ===================  ========  ============  ========  ============  ======
 aligner              10,217    3,303         12,442    4,023         +2,225
 tracker              4,638     2,102         6,136     2,742         +1,498
@@ -195,7 +196,7 @@ aligner ``next_flow``         +0.926 ns    ``work_mode[0]`` to ``next_flow[21]``
 key sequencer                 +1.654 ns    residual memory ``dout1`` to ``buffer``
 payload read                  +2.570 ns    bank 4 ``dout1`` to ``read_data``
 tracker                       +2.878 ns    ``cfg_gap_tick`` to ``tick_count``
-tracker rows (read-modify-write of 64)  +4.341 ns  ``cfg_hold_limit`` to ``g_row[20].row_value``
+tracker rows (64-row RMW)     +4.341 ns    ``cfg_hold_limit`` to ``g_row[20].row_value``
 aligner rows                  +4.466 ns    ``held_count`` to ``g_row[31].row_state``
 ============================  ===========  ==========================================
 

@@ -122,17 +122,16 @@ damaged copy of the derivative's placed or routed DEF, and failed as
 it should; these runs are not among the sign-off command's faults, since the
 derivative's configuration lists none.
 
-================================  ======================================  =====================================  ==========================================
-Check                             Damage                                  Command                                Message
-================================  ======================================  =====================================  ==========================================
-spare reach, spare gate           ``spare_05_gate_tie`` renamed in the    ``scripts/spare_reach.py PLACED.def``  ``spare_05_gate: GATE is not tied low by
-connections                       routed DEF, so that the gate's enable   ``--routed DAMAGED.def`` (exit 1)      spare_05_gate_tie``
-                                  comes from a foreign tie
-floorplan and scan, no chain      the first flop of chain 0 renamed to    ``scripts/check_floorplan.py`` on the  ``chain 0 starts on spare flop
-starting or ending on a spare     a spare flop in the placed DEF          damaged DEF (exit 1)                   spare_999_flop0``
-spare table                       one spare group's line taken out of     ``scripts/spare_table.py`` (exit 1)    ``spare_05 has no arrival in a clock
-                                  the clock report at ff                                                         report``
-clock report, spare arrival       none: the first layout with spare       ``make LOW_POWER=1 FLOWS=64            ``3 spare groups with a flop over 0.3 ns
-                                  gates, three groups 0.30 to 0.38 ns     clock-report``                         from the mean in mode func at
-                                  early                                                                          ss_100C_1v60``
-================================  ======================================  =====================================  ==========================================
+=================================  ==================================  ======================================  =============================================
+Check                              Damage                              Command                                 Message
+=================================  ==================================  ======================================  =============================================
+spare reach, spare gate            the gate's tie renamed in the       spare_reach.py with --routed (exit 1)   spare_05_gate: GATE is not tied low by
+connections                        routed DEF (a foreign tie)                                                  spare_05_gate_tie
+floorplan and scan, no chain       chain 0's first flop renamed to a   check_floorplan.py (exit 1)             chain 0 starts on spare flop spare_999_flop0
+starting or ending on a spare      spare flop in the placed DEF
+spare table                        a group's line taken out of the     spare_table.py (exit 1)                 spare_05 has no arrival in a clock report
+                                   clock report at ff
+clock report, spare arrival        none: the first layout with spare   make clock-report (LOW_POWER=1          3 spare groups with a flop over 0.3 ns from
+                                   gates, three groups 0.30 to 0.38    FLOWS=64)                               the mean in mode func at ss_100C_1v60
+                                   ns early
+=================================  ==================================  ======================================  =============================================
