@@ -245,11 +245,11 @@ failed two classes:
 =============  ==============================================  ===============================================
 Check          Finding                                         Cause and fix
 =============  ==============================================  ===============================================
-electrical     12 pins over the 0.75 ns slew limit at ss,       four spare branches from leaves near the middle
-               worst 0.945 ns at ``clk_spare_driver_82/A``      to groups along the north edge, 1.2 to 1.6 mm of
+electrical     12 pins over the 0.75 ns slew limit at ss,      four spare branches from leaves near the middle
+               worst 0.945 ns at ``clk_spare_driver_82/A``     to groups along the north edge, 1.2 to 1.6 mm of
                                                                wire from one tap; such a branch now gets a
                                                                clock buffer every 400 um
-record         no row for ``lungfish_ura_64``                   a new configuration; the second run wrote it
+record         no row for ``lungfish_ura_64``                  a new configuration; the second run wrote it
                                                                with ``--record``
 =============  ==============================================  ===============================================
 
