@@ -575,9 +575,13 @@ bonds more service flows. Its ports and their order are release 1.0's, and
 the sign-off's frozen check holds both to release 1.0's final DEF, but it is
 laid out afresh on an outline of its own, so the pins stand at new places
 along the same sides. Everything else in these notes holds for it as for
-release 1.2, except what follows. Its figures come from the sign-off run that renewed its record rows (``make LOW_POWER=1 FLOWS=64 signoff SIGNOFF_ARGS=--record`` at b44ea13, SIGNOFF PASS) and from
-``make LOW_POWER=1 FLOWS=64 port-clocks ir-edge memory-skew clock-report
-spare-table`` on the same layout; ``make LOW_POWER=1 FLOWS=64 views`` writes
+release 1.2, except what follows. Release 3.0 is commit 18a066c, whose
+release run (``make signoff SIGNOFF_ARGS=--release`` on a clean clone)
+signed it off with the release bars. Its figures come from the sign-off run
+that renewed its record rows (``make LOW_POWER=1 FLOWS=64 signoff
+SIGNOFF_ARGS=--record`` at b44ea13, SIGNOFF PASS), whose figures the release
+run gave again, and from ``make LOW_POWER=1 FLOWS=64 port-clocks ir-edge
+memory-skew clock-report spare-table`` on the same layout; ``make LOW_POWER=1 FLOWS=64 views`` writes
 its views into ``build/f64/views/``, one timing model a corner, and checks
 them as in `Views`_. The hand-off constraints of both modes carry the case
 analysis on the spare gates' enables that `Spare cells`_ explains.

@@ -588,6 +588,51 @@ The released layout with the spare groups (``python scripts/layout_picture.py
 and each spare clock gate blue with a line to its group. The long lines from
 the middle to the north edge are the branches that carry repeaters.
 
+The release run
+~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 18a066c, with an
+empty HOME, rebuilt all five releases from synthesis and signed off each
+with the release bars, in 174 minutes. Its summary lines:
+
+::
+
+    SIGNOFF PASS lungfish_ura: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS lungfish_ura_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS lungfish_ura_90mhz: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS lungfish_ura_low_power: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS lungfish_ura_64: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 3.0's report, with the record check that the record run left out:
+
+::
+
+    PASS  slack        45 of 45 items passed, 325 s
+    PASS  clocks       16 of 16 items passed, 471 s
+    PASS  power        4 of 4 items passed, 494 s
+    PASS  lvs          10 of 10 items passed, 1032 s
+    PASS  drc          3 of 3 items passed, 1744 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+
+Its figures equal the record run's: setup +2.041 ns, hold +0.044 ns,
+``power_mw`` 62.675, die 5,901,019.5 um2, 3,435,633 um of wire, 0 router
+and 0 DRC violations. Every project check of each release passed; those of
+release 3.0 read again the released layout's figures of the table above
+(mean insertion 3.541 ns at ss, spare flops -0.138 to +0.186 ns at ss and
+-0.065 to +0.052 ns at ff, memory skew 0.176, 0.065 and 0.047 ns routed and
+0.142 ns at ss on the global routes, payload read slack 2.589 ns at ss,
+strap-end IR 0.306%, 3,440 shifts clean, spare reach 141.5 um with 80
+gates checked). The log holds no failed check and no error from make; the
+exit status itself was not kept.
+
+The 34 stage databases and GDS files of releases 1.0, 1.1, 2.0 and 1.2
+(floorplan, placement, tree, global route, route and final, and the kit's
+memory GDS copies) were compared with ``cmp`` against those that ``make
+gds``, ``make ECO=1 gds``, ``make GRADE=90mhz gds`` and ``make LOW_POWER=1
+gds`` built on the same day from a clean clone of 49fee01, release 1.2's
+commit: all 34 are equal byte for byte.
+
 Open
 ----
 

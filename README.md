@@ -321,12 +321,30 @@ setting of release 1.2's layout, and its own are keyed on both settings:
 The first full pass and the closure are in
 [runs/derivative_64.rst](runs/derivative_64.rst): the cause of release 1.2's
 deep tree and of the aligner's whole row gates, the three insertion attempts,
-the spare gates and the layouts tried. The release is the run of @RELCOMMIT@
-on a clean clone (`make signoff SIGNOFF_ARGS=--release`), @RELSTATE@. The
-sign-off run that renewed release 3.0's record rows
-(`make LOW_POWER=1 FLOWS=64 signoff SIGNOFF_ARGS=--record` at b44ea13) gave
-SIGNOFF PASS with 30 checks and every project check passing; figures below
-come from it and the `make LOW_POWER=1 FLOWS=64` target that the row names,
+the spare gates and the layouts tried.
+
+Release 3.0 is commit 18a066c. On a clean clone at that commit, with an
+empty HOME, `make signoff SIGNOFF_ARGS=--release` rebuilt and signed off all
+five releases with the release bars: release 1.0 (SIGNOFF PASS, 31 checks,
+13 of 13 faults), release 1.1 as the ECO on its database (SIGNOFF PASS, 32
+checks, 2 of 2 faults), the 90 MHz grade (SIGNOFF PASS, 31 checks), release
+1.2 (SIGNOFF PASS, 31 checks) and release 3.0 (SIGNOFF PASS, 31 checks, the
+frozen check and its goals among them), each with its record check, whose
+20 figures all passed. Every project check and the hand-off views of each
+release passed, release 3.0's spare reach and its memory skew, routed and on
+the global routes, among them. The run took 174 minutes; its log holds no
+failed check and no error from make, and its exit status was not kept. The
+34 stage databases and GDS files of releases 1.0, 1.1, 2.0 and 1.2 that it
+built, floorplan to final, equal byte for byte those that `make gds` built
+on the same day from release 1.2's commit, 49fee01.
+
+Release 3.0's figures in that run equal those of the sign-off run that
+renewed its record rows (`make LOW_POWER=1 FLOWS=64 signoff
+SIGNOFF_ARGS=--record` at b44ea13, SIGNOFF PASS with 30 checks, the record
+check not applicable, and every project check passing): setup +2.041 ns,
+hold +0.044 ns, `power_mw` 62.68, mean clk_core flop insertion 3.541 ns at
+ss, the memory skews and the spare arrivals. Figures below come from the
+record run and the `make LOW_POWER=1 FLOWS=64` target that the row names,
 on that layout. One of the derivative's own targets is open: the mean
 `clk_core` flop insertion.
 
@@ -350,8 +368,8 @@ on that layout. One of the derivative's own targets is open: the mean
 | IR, strap-end at 5 mW a memory | within 3% | 0.306% (sign-off ir 0.165%) | `make LOW_POWER=1 FLOWS=64 ir-edge` | met |
 | Scan, reset | 8 chains within 10%, shift clean; no X after reset | 8 chains of 1,687 and 1,688, 3,440 shifts clean; reset check clean | `make LOW_POWER=1 FLOWS=64 scan-shift reset-check` | met |
 | Hand-off views | GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, each checked | all built and checked | `make LOW_POWER=1 FLOWS=64 views` | met |
-| Releases 1.0, 1.1, 2.0 and 1.2 | rebuild unchanged | @REBUILD@ | @REBUILDRUN@ | @REBUILDSTATUS@ |
-| Sign-off | SIGNOFF PASS with the release bars | @SIGNOFF@ | @SIGNOFFRUN@ | @SIGNOFFSTATUS@ |
+| Releases 1.0, 1.1, 2.0 and 1.2 | rebuild unchanged | 34 stage databases and GDS files, floorplan to final, equal byte for byte to those built from 49fee01; SIGNOFF PASS for each with its record check | `make signoff SIGNOFF_ARGS=--release` at 18a066c, and `make gds` of the four at 49fee01 | met |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks, with releases 1.0, 1.1, 2.0 and 1.2 in the same run | `make signoff SIGNOFF_ARGS=--release` at 18a066c | met |
 
 ## Documents
 
