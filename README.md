@@ -398,9 +398,9 @@ checks, the equivalence check of the placed netlist against the RTL, the
 early sign-off on the placed DEF, the floorplan and scan check, and the
 check that the withdrawn memory is in no netlist. The five releases run side
 by side, the sign-off command on three cores each and the layout stages on
-their usual four threads. It took 14.2 minutes at 73fdf83 on a clean clone
-with an empty HOME and the machine to itself, against 22.2 minutes at
-0a29ec4 for four releases one after another. CI stops at placement, so it
+their usual four threads. It took 13.7 minutes at 8f4d4a3 (14.2 at
+73fdf83) on a clean clone with an empty HOME and the machine to itself,
+against 22.2 minutes at 0a29ec4 for four releases one after another. CI stops at placement, so it
 leaves out the layout from the clock tree on, and with it the sign-off of
 the routed layouts, the memory skew report, the spare reach and the unit
 proofs, which `make signoff` runs.
