@@ -329,7 +329,9 @@ credit, and each beat takes one. Each cycle with ``blk_credit`` high returns
 one credit, usable from the second cycle after it. The count never exceeds 6.
 In the cycle the counter acts it becomes the smaller of 6 and the count plus
 the credits returned less the beats sent, so a credit returned while the count
-is 6 and no beat is sent is lost. The decryption pipeline's credit logic must
+is 6 and no beat is sent is lost. From release 3.1 on, a lost credit raises
+the ERROR interrupt cause (`Release 3.1`_); release 3.0 and the releases
+before it lose it silently. The decryption pipeline's credit logic must
 be reset with ``rst_core_n``, so that both sides restart together.
 
 Release 1.0 had 8 credits, for an input queue of eight beats.
@@ -431,7 +433,8 @@ Bit           Cause
 ============  =====================================================================
 0             GAP: a gap timer expired
 1             DROP: a segment was discarded for lack of a context or at the limit
-2             ERROR: a framing error, a pointer error or a SAID mismatch
+2             ERROR: a framing error, a pointer error or a SAID mismatch; from
+              release 3.1 on also a lost credit (`Release 3.1`_)
 3             ABORT: a frame ended unfinished
 ============  =====================================================================
 
@@ -588,3 +591,46 @@ at most 17,600 cycles, 235 us at 75 MHz.
 Rates and latency are those of release 1.2. The sustained workload of the
 testbench still drives 48 of the flows, so its figures are measured on 48
 flows.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with lost credits reported. Rate, latency, ports,
+register map, counters and port timing stay those of release 3.0, and so does
+everything that this section does not name. It is made as a change of release
+3.0's wiring alone (Lungfish-URA design plan, The metal-only ECO (release
+3.1)).
+
+ID reads 0x55524104 (version 4). Release 3.0 read 0x55524103.
+
+A credit is lost in the cycle in which the count acts on a returned credit
+(the cycle after ``blk_credit`` is high, `Credits`_) while the count is 6 and
+no beat is sent in that cycle. The count stays at 6, as in release 3.0, and
+the loss now raises the ERROR interrupt cause, IRQ_STATUS bit 2, beside
+framing errors, pointer errors and SAID mismatches. A credit returned in a
+cycle in which a beat is sent at a count of 6 is not lost: the beat takes it,
+the count stays at 6, and nothing is raised. Each lost credit is an event of
+the cause, and lost credits in consecutive cycles are events in consecutive
+cycles.
+
+The cause is handled as the other causes are (`Interrupt`_): it sets
+IRQ_STATUS bit 2 a few ``pclk`` cycles after the event, one ``clk_core``
+cycle later than a framing error in the same cycle would, ``irq`` follows the
+bit and its enable, and writing 1 to the bit clears it. Events that come while
+the bit is set, or while an earlier ERROR event is still on its way to it,
+leave it set and are not counted apart. No counter counts lost credits.
+
+A credit returned while ``rst_core_n`` is asserted, or before its
+synchronizer releases it, is ignored (`Resets`_) and is not lost. The count is
+6 after a core reset, so a credit returned after the release and before any
+beat is sent is lost and raises ERROR. A core reset alone leaves IRQ_STATUS as
+it is. A reset of ``pclk`` alone clears IRQ_STATUS, and a lost credit during
+it or before it, whose cause has not reached IRQ_STATUS, is not reported, as
+for every cause.
+
+Only a credit returned at the ceiling is seen. A correct decryption pipeline
+returns one credit for each beat that it takes and never loses one, so it
+never raises the cause. A pipeline that returns a credit twice while the count
+is below 6 raises the count unseen: the count then exceeds the free entries of
+its six-beat input queue, and a seventh beat can reach that queue. The block
+does not detect this.
