@@ -95,6 +95,33 @@ BUILD = build/f64-split
 export ROW_GATE_SPLIT
 endif
 endif
+# Release 3.1: a lost credit raises the ERROR interrupt cause and the ID
+# reads version 4, as a metal-only ECO on release 3.0's final database. It is
+# built with LOW_POWER=1 FLOWS=64 METAL_ECO=1 in its own folder, on a copy of
+# the RTL and bench with release 3.0's patches and its own, whose bench has
+# one run more.
+METAL_ECO_PATCH = eco/release_3_1.patch
+METAL_ECO_BENCH_RUN = credit_loss
+ifdef METAL_ECO
+ifneq ($(METAL_ECO),1)
+$(error METAL_ECO=$(METAL_ECO) is not a setting of this design; give METAL_ECO=1)
+endif
+ifneq ($(FLOWS),64)
+$(error release 3.1 is an ECO on release 3.0; give LOW_POWER=1 FLOWS=64 METAL_ECO=1)
+endif
+ifdef ROW_GATE_SPLIT
+$(error ROW_GATE_SPLIT is an attempt on release 3.0's layout, not a setting of release 3.1)
+endif
+RELEASE_3_0 = build/f64
+BUILD = build/m31
+SOURCE_PATCHES = $(ECO_PATCH) $(LOW_POWER_PATCH) $(DERIVATIVE_PATCH) $(METAL_ECO_PATCH)
+SOURCE_ARGS = --bench-run $(METAL_ECO_BENCH_RUN)
+RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_64_eco.toml
+METAL_ECO_DB = $(BUILD)/metal_eco/route.odb
+SPARES_USED = $(BUILD)/metal_eco/spares_used.txt
+export METAL_ECO
+endif
 # the east port aim of the grade, for the stages that place and repair only
 STAGE_AIMS = $(if $(EAST_TARGET_NS),EAST_TARGET_NS=$(EAST_TARGET_NS))
 # release 1.2's payload read budget, for the repair after the tree and on the
@@ -119,7 +146,7 @@ export TMPDIR = /tmp
 NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
 FLOORPLAN_DB = $(BUILD)/floorplan/floorplan.odb
 PLACE_DB = $(BUILD)/place/place.odb
-PLACED_DEF = $(BUILD)/place/placed.def
+PLACED_DEF = $(if $(METAL_ECO),$(RELEASE_3_0),$(BUILD))/place/placed.def
 PLACED_NETLIST = $(BUILD)/place/placed.v
 CTS_DB = $(BUILD)/cts/cts.odb
 ROUTE_DB = $(BUILD)/route/route.odb
@@ -127,7 +154,7 @@ FINAL = $(BUILD)/final/$(DESIGN_NAME)
 FINAL_VIEWS = $(FINAL).odb $(FINAL).def $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
 FINAL_GDS = $(FINAL).gds
 
-.PHONY: memory-skew-global spare-table branch-eco ci-release-1-0 ci-release-1-1 ci-release-2-0 ci-release-1-2 ci-release-3-0 function-release-1-0 eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power function-derivative spare-reach grade-budget power-budget unit-equivalence setup synth floorplan place timing-place ci-flow ci function bench model \
+.PHONY: metal-eco masks metal-eco-report function-metal-eco ci-release-3-1 memory-skew-global spare-table branch-eco ci-release-1-0 ci-release-1-1 ci-release-2-0 ci-release-1-2 ci-release-3-0 function-release-1-0 eco eco-source eco-endpoints layout-case function-eco function-grade function-low-power function-derivative spare-reach grade-budget power-budget unit-equivalence setup synth floorplan place timing-place ci-flow ci function bench model \
   cts route final gds clock-report worst-paths pin-table port-clocks memory-skew ir-edge scan-shift reset-check signoff FORCE \
   views views-check views-check-lef views-check-liberty views-check-sdc views-check-gds
 
@@ -191,7 +218,7 @@ $(FLOORPLAN_DB): $(BUILD)/signatures/floorplan.sha
 $(BUILD)/signatures/place.sha: $(FLOORPLAN_DB) flow/config.mk flow/kit.tcl flow/place.tcl \
   flow/scan_stitch.tcl $(if $(LOW_POWER),flow/memory_gates.tcl) $(if $(FLOWS),flow/spares.tcl)$(if $(ROW_GATE_SPLIT), flow/row_gate_split.tcl) $(CONSTRAINTS) FORCE
 	$(sign)
-$(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(BUILD)/signatures/place.sha
+$(PLACE_DB) $(BUILD)/place/placed.def $(PLACED_NETLIST) &: $(BUILD)/signatures/place.sha
 	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) FLOORPLAN_DB=$(FLOORPLAN_DB) $(STAGE_AIMS) $(LAYOUT) flow/place.tcl)
 
 # timing after placement
@@ -218,10 +245,21 @@ $(BUILD)/checks/floorplan.ok: $(BUILD)/signatures/floorplan_targets.sha
 
 # reach of the derivative's spare groups from every placed cell, and its
 # spare clock gates in the routed layout
+ifndef METAL_ECO
 $(BUILD)/checks/spare_reach.ok: $(PLACED_DEF) $(FINAL).def scripts/spare_reach.py
 	@mkdir -p $(@D)
 	@python3 scripts/spare_reach.py $(PLACED_DEF) --routed $(FINAL).def > $(@D)/spare_reach.log; status=$$?; cat $(@D)/spare_reach.log; exit $$status
 	@touch $@
+else
+# Release 3.1 has no placed DEF of its own: the groups, their ties and reach
+# are read from the ECO's final DEF, where the cells that the ECO used must be
+# wired as its list says.
+$(BUILD)/checks/spare_reach.ok: $(FINAL).def $(SPARES_USED) scripts/spare_reach.py
+	@mkdir -p $(@D)
+	@python3 scripts/spare_reach.py $(FINAL).def --routed $(FINAL).def --used $(SPARES_USED) > $(@D)/spare_reach.log; \
+	  status=$$?; cat $(@D)/spare_reach.log; exit $$status
+	@touch $@
+endif
 spare-reach: $(BUILD)/checks/spare_reach.ok
 
 # The table of spare groups in the integration notes, from the final DEF and
@@ -316,6 +354,65 @@ eco-endpoints: $(FINAL_VIEWS)
 	@for report in $(BUILD)/checks/eco_endpoints_*.txt; do echo "$$report"; cat $$report; done
 endif
 
+# Release 3.1: the metal-only ECO on release 3.0's final database in place of
+# the stages up to the branch ECO. It writes the database that the final stage
+# takes, and the list of the spare cells that it used with their connections.
+ifdef METAL_ECO
+START_DB = $(RELEASE_3_0)/final/$(DESIGN_NAME).odb
+START_DEF = $(RELEASE_3_0)/final/$(DESIGN_NAME).def
+RELEASE_3_0_GDS = $(RELEASE_3_0)/final/$(DESIGN_NAME).gds
+$(START_DB) $(START_DEF) $(RELEASE_3_0_GDS) $(RELEASE_3_0)/place/chains.txt $(RELEASE_3_0)/place/placed.def: FORCE
+	$(MAKE) --no-print-directory METAL_ECO= $@
+
+METAL_ECO_DIR = $(BUILD)/metal_eco
+METAL_ECO_SCRIPTS = eco/release_3_1.tcl eco/release_3_1_route.tcl eco/release_3_1_finish.tcl scripts/splice_routes.py
+$(BUILD)/signatures/metal_eco.sha: $(START_DB) $(METAL_ECO_SCRIPTS) $(wildcard eco/release_3_1_release.txt) flow/kit.tcl \
+  $(CONSTRAINTS) FORCE
+	$(sign)
+$(METAL_ECO_DB) $(SPARES_USED) &: $(BUILD)/signatures/metal_eco.sha
+	$(call run_stage,$(METAL_ECO_DIR)/log.txt,FLOW_OUT=$(METAL_ECO_DIR) START_DB=$(START_DB) $(LAYOUT) eco/release_3_1.tcl)
+	@grep '^metal eco: ' $(METAL_ECO_DIR)/log.txt
+	$(call run_stage,$(METAL_ECO_DIR)/route.log,FLOW_OUT=$(METAL_ECO_DIR) PATCHED_DEF=$(METAL_ECO_DIR)/patched.def \
+	  CHANGED_NETS=$(METAL_ECO_DIR)/changed_nets.txt BRANCHES=$(METAL_ECO_DIR)/branches.txt \
+	  RELEASE=$(wildcard eco/release_3_1_release.txt) $(LAYOUT) eco/release_3_1_route.tcl)
+	@grep '^metal eco route: \|Number of violations' $(METAL_ECO_DIR)/route.log | tail -4
+	python3 scripts/splice_routes.py $(METAL_ECO_DIR)/patched.def $(METAL_ECO_DIR)/routed_changes.def \
+	  $(METAL_ECO_DIR)/spliced.def --nets $(METAL_ECO_DIR)/changed_nets.txt --branches $(METAL_ECO_DIR)/branches.txt
+	$(call run_stage,$(METAL_ECO_DIR)/finish.log,FLOW_OUT=$(METAL_ECO_DIR) SPLICED_DEF=$(METAL_ECO_DIR)/spliced.def \
+	  CHANGED_NETS=$(METAL_ECO_DIR)/changed_nets.txt $(LAYOUT) eco/release_3_1_finish.tcl)
+	@grep '^metal eco: ' $(METAL_ECO_DIR)/finish.log
+metal-eco: $(METAL_ECO_DB)
+
+# The ECO keeps every scan flop in its chain and every cell in its place, so
+# the chain record and the placed floorplan are release 3.0's.
+$(BUILD)/place/chains.txt: $(RELEASE_3_0)/place/chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+scan-shift: $(BUILD)/place/chains.txt
+
+# The masks below mcon: the merged li1 of both GDS files must be equal. The
+# other layers' differences are counted for the record.
+$(BUILD)/checks/masks.ok: $(FINAL_GDS) $(RELEASE_3_0_GDS) scripts/mask_xor.py
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) scripts/mask_xor.py $(RELEASE_3_0_GDS) $(FINAL_GDS) --same li1 \
+	  --report mcon met1 via met2 via2 met3 via3 met4 via4 met5 > $(@D)/masks.txt; status=$$?; cat $(@D)/masks.txt; exit $$status
+	@touch $@
+masks: $(BUILD)/checks/masks.ok
+
+# Slew, load and wire of the changed nets and timing of the new paths, in
+# both releases at ss and ff, one corner a session, for the run record
+metal-eco-report: $(FINAL_VIEWS) $(SPARES_USED) scripts/metal_eco_report.tcl
+	@mkdir -p $(BUILD)/checks
+	@rm -f $(BUILD)/checks/metal_eco_*.txt
+	@for release in $(RELEASE_3_0) $(BUILD); do for corner in $(WORST_PATH_CORNERS); do \
+	  report=$(BUILD)/checks/metal_eco_$$(basename $$release)_$$corner.txt; \
+	  DB=$$release/final/$(DESIGN_NAME).odb CORNER=$$corner SPEF=$$release/final/$(DESIGN_NAME)_$$corner.spef \
+	    NETS=$(METAL_ECO_DIR)/changed_nets.txt REPORT=$$report $(LAYOUT) scripts/metal_eco_report.tcl \
+	    > $$report.log 2>&1 || { tail -5 $$report.log; exit 1; }; \
+	  echo "$$report"; cat $$report; \
+	done; done
+endif
+
 # The derivative's branch ECO on the routed database: delay cells for the
 # memory and spare branches that the extracted wires leave early
 ifdef FLOWS
@@ -328,7 +425,7 @@ $(BRANCH_ECO_DB): $(BUILD)/signatures/branch_eco.sha
 	@grep '^branch eco: .*at most\|Number of violations' $(@D)/log.txt | tail -3
 branch-eco: $(BRANCH_ECO_DB)
 endif
-FINAL_SOURCE_DB = $(if $(FLOWS),$(BRANCH_ECO_DB),$(ROUTE_DB))
+FINAL_SOURCE_DB = $(if $(METAL_ECO),$(METAL_ECO_DB),$(if $(FLOWS),$(BRANCH_ECO_DB),$(ROUTE_DB)))
 
 # fill, layer check, final views, parasitics of each corner and their timing
 $(BUILD)/signatures/final.sha: $(FINAL_SOURCE_DB) flow/kit.tcl flow/final.tcl $(CONSTRAINTS) FORCE
@@ -611,7 +708,8 @@ $(STRAP_END_SOURCES): $(FINAL).def scripts/strap_end_sources.py
 OWN_CHECKS = $(BUILD)/checks/clocks.ok $(BUILD)/checks/worst_paths.ok $(BUILD)/checks/port_clocks.ok \
   $(BUILD)/checks/pins.txt $(if $(ECO),,$(BUILD)/checks/floorplan.ok) $(BUILD)/checks/withdrawn_final.ok \
   scan-shift reset-check views ir-edge $(if $(LOW_POWER),$(BUILD)/checks/memory_skew.ok) \
-  $(if $(LOW_POWER),$(if $(FLOWS),$(BUILD)/checks/spare_reach.ok $(BUILD)/checks/memory_skew_global.ok,unit-equivalence))
+  $(if $(LOW_POWER),$(if $(FLOWS),$(BUILD)/checks/spare_reach.ok,unit-equivalence)) \
+  $(if $(FLOWS),$(if $(METAL_ECO),$(BUILD)/checks/masks.ok,$(BUILD)/checks/memory_skew_global.ok))
 signoff: $(NETLIST) $(FINAL_GDS) $(VIEWS) $(STRAP_END_SOURCES) $(if $(ECO_SOURCE),$(ECO_SOURCE)/design.json)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
@@ -622,6 +720,7 @@ signoff: $(NETLIST) $(FINAL_GDS) $(VIEWS) $(STRAP_END_SOURCES) $(if $(ECO_SOURCE
 	$(if $(ECO)$(GRADE)$(LOW_POWER),,$(MAKE) --no-print-directory GRADE=90mhz signoff || status=1;) \
 	$(if $(ECO)$(GRADE)$(LOW_POWER),,$(MAKE) --no-print-directory LOW_POWER=1 signoff || status=1;) \
 	$(if $(ECO)$(GRADE)$(LOW_POWER),,$(MAKE) --no-print-directory LOW_POWER=1 FLOWS=64 signoff || status=1;) \
+	$(if $(ECO)$(GRADE)$(LOW_POWER),,$(MAKE) --no-print-directory LOW_POWER=1 FLOWS=64 METAL_ECO=1 signoff || status=1;) \
 	exit $$status
 
 # release 1.1: the patched copy's synthesis, which only the equivalence
@@ -639,9 +738,9 @@ eco-source:
 # after the kit copy that they share.
 SIGNOFF_JOBS =
 SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
-CI_RELEASES = ci-release-1-0 ci-release-1-1 ci-release-2-0 ci-release-1-2 ci-release-3-0
+CI_RELEASES = ci-release-1-0 ci-release-1-1 ci-release-2-0 ci-release-1-2 ci-release-3-0 ci-release-3-1
 ci: setup
-	$(MAKE) --no-print-directory -j 5 --output-sync=recurse SIGNOFF_JOBS=3 $(CI_RELEASES)
+	$(MAKE) --no-print-directory -j 6 --output-sync=recurse SIGNOFF_JOBS=3 $(CI_RELEASES)
 
 ci-release-1-0:
 	$(MAKE) --no-print-directory -j 1 function-release-1-0 ci-flow
@@ -653,20 +752,24 @@ ci-release-1-2:
 	$(MAKE) --no-print-directory -j 1 LOW_POWER=1 function-low-power ci-flow
 ci-release-3-0:
 	$(MAKE) --no-print-directory -j 1 LOW_POWER=1 FLOWS=64 function-derivative ci-flow
+ci-release-3-1:
+	$(MAKE) --no-print-directory -j 1 LOW_POWER=1 FLOWS=64 METAL_ECO=1 function-metal-eco
 
 function: function-release-1-0
 	$(MAKE) --no-print-directory ECO=1 function-eco
 	$(MAKE) --no-print-directory GRADE=90mhz function-grade
 	$(MAKE) --no-print-directory LOW_POWER=1 function-low-power
 	$(MAKE) --no-print-directory LOW_POWER=1 FLOWS=64 function-derivative
+	$(MAKE) --no-print-directory LOW_POWER=1 FLOWS=64 METAL_ECO=1 function-metal-eco
 
 function-release-1-0:
 	signoff run signoff/$(DESIGN_NAME).toml -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants \
 	  $(SIGNOFF_CORES) --out build/signoff-function
 
 # the function checks of release 1.1 (ECO=1), of the grade (GRADE=90mhz), of
-# release 1.2 (LOW_POWER=1) or of release 3.0 (LOW_POWER=1 FLOWS=64)
-function-eco function-grade function-low-power function-derivative: $(ECO_SOURCE)/design.json
+# release 1.2 (LOW_POWER=1), of release 3.0 (LOW_POWER=1 FLOWS=64) or of
+# release 3.1 (LOW_POWER=1 FLOWS=64 METAL_ECO=1)
+function-eco function-grade function-low-power function-derivative function-metal-eco: $(ECO_SOURCE)/design.json
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants \
 	  $(SIGNOFF_CORES) --out build/signoff-function-$(notdir $(BUILD))
 
