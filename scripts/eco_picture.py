@@ -2,7 +2,10 @@
 changed cells, with the wires of the nets that were routed again.
 
 Usage: python scripts/eco_picture.py DEF LEF CELLS NETS PNG_PREFIX
-CELLS is the ECO stage's cells.txt and NETS its nets.txt.
+CELLS is the ECO stage's cells.txt (lines "added NAME ...") or a metal-only
+ECO's list of the spare cells it used (lines "NAME MASTER X Y PINS"), and NETS
+its list of the nets routed again. A metal-only ECO's cells spread over the
+block, so its list gets one picture of all its cells and wires too.
 """
 import re
 import sys
@@ -24,7 +27,9 @@ for line in open(lef_file):
     if match and master:
         sizes[master] = (float(match.group(1)), float(match.group(2)))
 
-added = [line.split()[1] for line in open(cells_file) if line.startswith("added ")]
+lines = [line.split() for line in open(cells_file) if line.strip() and not line.startswith("#")]
+used_list = bool(lines) and lines[0][0] != "added"
+added = [fields[0] for fields in lines] if used_list else [fields[1] for fields in lines if fields[0] == "added"]
 if not added:
     sys.exit("eco_picture: no added cells in " + cells_file)
 rerouted = set(line.strip().replace("\\", "") for line in open(nets_file) if line.strip())
@@ -57,8 +62,10 @@ for block in nets.split("\n    - ")[1:]:
                 segments.append((layer, previous[0], previous[1], x, y))
             previous = (x, y)
 
-# changed cells in groups that lie close together
+# changed cells in groups that lie close together, and for a metal-only ECO
+# all of them
 groups = []
+overview = []
 for name in added:
     _, x, y = placed[name.replace("\\", "")]
     for group in groups:
@@ -67,6 +74,9 @@ for name in added:
             break
     else:
         groups.append([(x, y, name)])
+    overview.append((x, y, name))
+if used_list:
+    groups = [group for group in groups if len(group) > 1] + [overview]
 
 colours = {"li1": "#a0a0a0", "met1": "#4363d8", "met2": "#e6194b", "met3": "#3cb44b", "met4": "#f58231"}
 for number, group in enumerate(groups):
@@ -74,6 +84,8 @@ for number, group in enumerate(groups):
     right = max(x for x, _, _ in group) + MARGIN_UM
     bottom = min(y for _, y, _ in group) - MARGIN_UM
     top_edge = max(y for _, y, _ in group) + MARGIN_UM
+    # wires at least two pixels wide
+    width = max(0.3, 2.5 * (right - left) / 700)
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("eco")
@@ -92,7 +104,7 @@ for number, group in enumerate(groups):
     for layer, x1, y1, x2, y2 in segments:
         if max(x1, x2) < left or min(x1, x2) > right or max(y1, y2) < bottom or min(y1, y2) > top_edge:
             continue
-        top.shapes(wire_layers[layer]).insert(db.DPath([db.DPoint(x1, y1), db.DPoint(x2, y2)], 0.3))
+        top.shapes(wire_layers[layer]).insert(db.DPath([db.DPoint(x1, y1), db.DPoint(x2, y2)], width))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")

@@ -2,7 +2,13 @@
 """Spare groups of a placed DEF: their contents, connections and reach; and
 with --routed, the spare clock gates of the routed DEF.
 
-Usage: spare_reach.py [PLACED.def] [--routed FINAL.def]
+Usage: spare_reach.py [PLACED.def] [--routed FINAL.def] [--used USED.txt]
+
+After a metal-only ECO, --used names the spare cells that it took into use,
+each with its master, place and the pins that left its tie, as the ECO lists
+them; both DEF files are then the ECO's final one. A listed pin must be on the
+listed net, and every input of a spare cell that the list does not name must
+still be on its group's tie.
 Exits 1 on any fault, and 2 if an input can't be read.
 """
 import argparse
@@ -25,6 +31,9 @@ NOT_COUNTED = re.compile(r"__(tapvpwrvgnd|fill|decap)_")
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 DOMAINS = ["clk_core", "pclk"]
+MEMBERS = ["flop0", "flop1", "xor", "mux", "inv0", "inv1", "nand0", "nand1", "nor0", "nor1", "aoi", "oai", "tie"]
+INPUTS = {"inv": ["A"], "nand2": ["A", "B"], "nor2": ["A", "B"], "xor2": ["A", "B"], "a21oi": ["A1", "A2", "B1"],
+          "o21ai": ["A1", "A2", "B1"], "mux2": ["A0", "A1", "S"], "sdfrtp": ["D"]}
 
 faults = []
 
@@ -64,6 +73,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", nargs="?", default="build/f64/place/placed.def")
     parser.add_argument("--routed", help="routed DEF whose spare clock gates are checked")
+    parser.add_argument("--used", help="spare cells that a metal-only ECO used, with their new connections")
     arguments = parser.parse_args()
     platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "sky130hd", "lef")
     kit_dir = os.environ.get("KIT_DIR", "build/flow/kit")
@@ -73,9 +83,11 @@ def main():
         sizes, _ = read_lef_sizes(lefs)
         components, nets = read_def(arguments.def_file)
         routed = read_def(arguments.routed) if arguments.routed else None
+        used = read_used(arguments.used) if arguments.used else {}
     except (OSError, AttributeError, KeyError, ValueError) as error:
         print("spare_reach: can't read the inputs: %s" % error)
         return 2
+    used_pins = {(name, pin) for name, entry in used.items() for pin in entry[3]}
     missing = sorted({master for master, *_ in components.values() if master not in sizes})
     if missing:
         print("spare_reach: no LEF size for " + ", ".join(missing))
@@ -129,7 +141,7 @@ def main():
     # groups
     groups = defaultdict(list)
     for name in components:
-        match = re.fullmatch(r"spare_(\d+)_(\w+)", name)
+        match = re.fullmatch(r"spare_(\d+)_(%s)" % "|".join(MEMBERS), name)
         if match:
             groups[match.group(1)].append(name)
     if not groups:
@@ -180,7 +192,9 @@ def main():
                 fault("%s: RESET_B is on %s, not on a branch of the %s synchronized reset (%s)" % (
                     name, net_of.get((name, "RESET_B")), domain, resets[domain] and resets[domain][0]))
             data = driver.get(net_of.get((name, "D")))
-            if not data or "__conb_" not in components[data[0]][0] or data[1] != "LO":
+            if (name, "D") in used_pins:
+                pass
+            elif not data or "__conb_" not in components[data[0]][0] or data[1] != "LO":
                 fault("%s: D is not tied low" % name)
             if source(net_of.get((name, "SCE"))) != (port_net.get("scan_en"), 0):
                 fault("%s: SCE is not on scan_en" % name)
@@ -194,6 +208,9 @@ def main():
         points = [centre(name) for name in members]
         group_centres[group] = ((min(x for x, _ in points) + max(x for x, _ in points)) / 2,
                                 (min(y for _, y in points) + max(y for _, y in points)) / 2)
+
+    # cells that an ECO used, wired as its list says; every other input on the tie
+    check_used(components, used, net_of, driver, groups)
 
     # reach from every placed cell, taps, fill and spares aside
     cells = [name for name, (master, *_) in components.items()
@@ -221,13 +238,70 @@ def main():
         fault("%s is %.1f um from the nearest group" % (farthest, largest))
 
     if routed:
-        check_gates(*routed)
+        check_gates(*routed, used_pins)
 
     print("spare_reach: %s" % ("%d faults" % len(faults) if faults else "clean"))
     return 1 if faults else 0
 
 
-def check_gates(components, nets):
+def read_used(path):
+    """Used spare cells: name, master, x and y in um, then PIN=NET for each
+    pin that left the tie."""
+    used = {}
+    for line in open(path):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) < 5:
+            raise ValueError("%s: a used cell needs a master, a place and a pin: %s" % (path, line.strip()))
+        name, master, x, y = fields[:4]
+        pins = {}
+        for field in fields[4:]:
+            pin, _, net = field.partition("=")
+            if not net:
+                raise ValueError("%s: %s is not PIN=NET" % (path, field))
+            pins[pin] = unescape(net)
+        used[unescape(name)] = (master, float(x), float(y), pins)
+    if not used:
+        raise ValueError("%s names no used cell" % path)
+    return used
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def check_used(components, used, net_of, driver, groups):
+    for name, (master, x, y, pins) in sorted(used.items()):
+        if name not in components:
+            fault("used cell %s is not in the layout" % name)
+            continue
+        placed = components[name]
+        if placed[0] != master or abs(placed[1] - x) > 0.001 or abs(placed[2] - y) > 0.001:
+            fault("used cell %s is a %s at (%.3f, %.3f), the list says a %s at (%.3f, %.3f)" % (
+                name, placed[0], placed[1], placed[2], master, x, y))
+        for pin, net in sorted(pins.items()):
+            wired = unescape(net_of.get((name, pin), "none"))
+            if wired != net:
+                fault("used cell %s: %s is on %s, the list says %s" % (name, pin, wired, net))
+    if not used:
+        return
+    print("used spare cells %d, %d pins as listed" % (len(used), sum(len(entry[3]) for entry in used.values())))
+    for group, members in sorted(groups.items()):
+        tie = "spare_%s_tie" % group
+        for name in members:
+            master = components[name][0]
+            if "__conb_" in master:
+                continue
+            for pin in INPUTS.get(re.sub(r"_\d+$", "", master.replace(LIBRARY, "")), []):
+                if pin in used.get(name, (None, 0, 0, {}))[3]:
+                    continue
+                if driver.get(net_of.get((name, pin))) != (tie, "LO"):
+                    fault("%s: %s is on %s, neither on its tie nor in the list of used cells" % (
+                        name, pin, net_of.get((name, pin))))
+
+
+def check_gates(components, nets, used_pins=frozenset()):
     """Spare clock gates of a routed DEF, and the clocks of the spare flops.
 
     A spare flop of clk_core hangs either on a leaf net of the free tree or
@@ -269,7 +343,12 @@ def check_gates(components, nets):
             fault("%s: CLK is not on the free clk_core tree (%s)" % (name, clock_net))
         enable = driver.get(net_of.get((name, "GATE")))
         tie = name + "_tie"
-        if enable != (tie, "LO") or "__conb_" not in components.get(tie, ("",))[0]:
+        if (name, "GATE") in used_pins:
+            if enable != (tie, "HI") or "__conb_" not in components.get(tie, ("",))[0]:
+                fault("%s: GATE is listed as opened but is not tied high by %s" % (name, tie))
+            else:
+                print("%s opened: GATE tied high by %s" % (name, tie))
+        elif enable != (tie, "LO") or "__conb_" not in components.get(tie, ("",))[0]:
             fault("%s: GATE is not tied low by %s" % (name, tie))
         elif [load for load in loads[net_of[name, "GATE"]] if load != (name, "GATE")]:
             fault("%s: its tie low also drives other pins" % name)
