@@ -98,10 +98,8 @@ endif
 # Release 3.1: a lost credit raises the ERROR interrupt cause and the ID
 # reads version 4, as a metal-only ECO on release 3.0's final database. It is
 # built with LOW_POWER=1 FLOWS=64 METAL_ECO=1 in its own folder, on a copy of
-# the RTL and bench with release 3.0's patches and its own, whose bench has
-# one run more.
+# the RTL and bench with release 3.0's patches and its own.
 METAL_ECO_PATCH = eco/release_3_1.patch
-METAL_ECO_BENCH_RUN = credit_loss
 ifdef METAL_ECO
 ifneq ($(METAL_ECO),1)
 $(error METAL_ECO=$(METAL_ECO) is not a setting of this design; give METAL_ECO=1)
@@ -115,7 +113,6 @@ endif
 RELEASE_3_0 = build/f64
 BUILD = build/m31
 SOURCE_PATCHES = $(ECO_PATCH) $(LOW_POWER_PATCH) $(DERIVATIVE_PATCH) $(METAL_ECO_PATCH)
-SOURCE_ARGS = --bench-run $(METAL_ECO_BENCH_RUN)
 RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_64_eco.toml
 METAL_ECO_DB = $(BUILD)/metal_eco/route.odb

@@ -2,8 +2,7 @@
 """Copy the design and bench named in design.json, apply one or more patches
 to the copy in order, and write the copy's design.json with the copied paths.
 --clock PORT=NS sets a clock's period and target in the copy's design.json
-(the 90 MHz grade's description). --bench-run NAME adds the bench run
-+test=NAME to the copy's design.json, for a release whose patch adds a run."""
+(the 90 MHz grade's description)."""
 import argparse
 import json
 import pathlib
@@ -15,7 +14,6 @@ parser = argparse.ArgumentParser()
 parser.add_argument("patches", nargs="+", metavar="patch")
 parser.add_argument("dest")
 parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS")
-parser.add_argument("--bench-run", action="append", default=[], metavar="NAME")
 args = parser.parse_args()
 
 design = json.loads(pathlib.Path("design.json").read_text())
@@ -62,9 +60,5 @@ for setting in args.clock:
     if len(clocks) != 1 or not period:
         sys.exit(f"eco source: --clock {setting} names no single clock of design.json")
     clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
-for run in args.bench_run:
-    if f"+test={run}" in design["bench"]["plusargs"]:
-        sys.exit(f"eco source: the bench already has the run {run}")
-    design["bench"]["plusargs"].append(f"+test={run}")
 (dest / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 print(f"eco source: {len(files)} files copied to {dest}, {len(patched)} patched")

@@ -123,6 +123,23 @@ def main():
             net = net_of.get((driver[net][0], "A"))
         return net, inverters % 2
 
+    def clock_source(net):
+        """The clock net ahead of buffers, inverters and clock gates, as
+        after the clock tree is built, and the inverters' parity."""
+        inverters = 0
+        while net in driver:
+            instance, pin = driver[net]
+            master = components[instance][0]
+            if INVERTER.search(master):
+                inverters += 1
+            elif pin == "GCLK":
+                net = net_of.get((instance, "CLK"))
+                continue
+            elif not BUFFER.search(master):
+                break
+            net = net_of.get((instance, "A"))
+        return net, inverters % 2
+
     # Buffers and inverters that drive spare pins alone (scan hops between
     # spare flops, reset branches to them) count as spares.
     serving = set()
@@ -149,10 +166,16 @@ def main():
 
     # Each domain's synchronized reset is the source of the reset that most of
     # its port's own flops take.
+    # A flop's domain is its clock port, through the tree once it is built.
+    port_domains = {}
+    for (instance, pin), net in net_of.items():
+        if pin == "CLK" and not instance.startswith("spare_") and (instance, "RESET_B") in net_of:
+            clock = clock_source(net)
+            if not clock[1] and ports.get(clock[0]) in DOMAINS:
+                port_domains.setdefault(ports[clock[0]], []).append(instance)
     resets = {}
     for domain in DOMAINS:
-        taken = Counter(source(net_of[instance, "RESET_B"]) for instance, pin in nets.get(domain, [])
-                        if pin == "CLK" and not instance.startswith("spare_") and (instance, "RESET_B") in net_of)
+        taken = Counter(source(net_of[instance, "RESET_B"]) for instance in port_domains.get(domain, []))
         resets[domain] = taken.most_common(1)[0][0] if taken else None
         if resets[domain] is None or resets[domain][0] in ports:
             fault("no synchronized reset found among the %s flops" % domain)
@@ -182,7 +205,7 @@ def main():
         for name in members:
             if "__sdfrtp_" not in components[name][0]:
                 continue
-            clock = source(net_of.get((name, "CLK")))
+            clock = clock_source(net_of.get((name, "CLK")))
             domain = ports.get(clock[0]) if not clock[1] else None
             if domain not in DOMAINS:
                 fault("%s is clocked from %s, not from a clock port" % (name, clock))
@@ -213,9 +236,12 @@ def main():
     check_used(components, used, net_of, driver, groups)
 
     # reach from every placed cell, taps, fill and spares aside
+    # On a routed DEF the clock tree's and repair's buffers and inverters,
+    # which came after the groups were placed, are left out of the reach.
     cells = [name for name, (master, *_) in components.items()
-             if master.startswith(LIBRARY) and not NOT_COUNTED.search(master)]
-    spares = [name for name in cells if name.startswith("spare_")]
+             if master.startswith(LIBRARY) and not NOT_COUNTED.search(master)
+             and not (used and (BUFFER.search(master) or INVERTER.search(master) or "__clk" in master))]
+    spares = [name for name, (master, *_) in components.items() if name.startswith("spare_") and master.startswith(LIBRARY)]
     centres = list(group_centres.values())
     reach = []
     for name in cells:
