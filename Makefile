@@ -588,7 +588,7 @@ MEMORY_SKEW_REFERENCE ?= $(RELEASE_1_1_FINAL)
 MEMORY_SKEW_VIEWS = $(MEMORY_SKEW_REFERENCE).odb $(foreach corner,$(CORNERS),$(MEMORY_SKEW_REFERENCE)_$(corner).spef)
 ifeq ($(MEMORY_SKEW_REFERENCE),$(RELEASE_1_1_FINAL))
 $(MEMORY_SKEW_VIEWS) &: FORCE
-	$(MAKE) --no-print-directory LOW_POWER= FLOWS= ECO=1 final
+	$(MAKE) --no-print-directory LOW_POWER= FLOWS= METAL_ECO= ECO=1 final
 endif
 $(BUILD)/signatures/memory_skew.sha: $(FINAL_VIEWS) $(MEMORY_SKEW_VIEWS) scripts/memory_skew.tcl flow/memory_ports.tcl \
   $(CONSTRAINTS) FORCE

@@ -85,7 +85,7 @@ for number, group in enumerate(groups):
     bottom = min(y for _, y, _ in group) - MARGIN_UM
     top_edge = max(y for _, y, _ in group) + MARGIN_UM
     # wires at least two pixels wide
-    width = max(0.3, 2.5 * (right - left) / 700)
+    wire_width = max(0.3, 2.5 * (right - left) / (1400 if right - left > 500 else 700))
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("eco")
@@ -104,7 +104,7 @@ for number, group in enumerate(groups):
     for layer, x1, y1, x2, y2 in segments:
         if max(x1, x2) < left or min(x1, x2) > right or max(y1, y2) < bottom or min(y1, y2) > top_edge:
             continue
-        top.shapes(wire_layers[layer]).insert(db.DPath([db.DPoint(x1, y1), db.DPoint(x2, y2)], width))
+        top.shapes(wire_layers[layer]).insert(db.DPath([db.DPoint(x1, y1), db.DPoint(x2, y2)], wire_width))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -124,6 +124,7 @@ for number, group in enumerate(groups):
     view.max_hier()
     view.zoom_box(db.DBox(left, bottom, right, top_edge))
     png = f"{prefix}_{number + 1}.png"
-    view.save_image(png, 700, int(700 * (top_edge - bottom) / (right - left)))
+    pixels = 1400 if right - left > 500 else 700
+    view.save_image(png, pixels, int(pixels * (top_edge - bottom) / (right - left)))
     print(f"eco_picture: {png}: {', '.join(name for _, _, name in group)} in x {left:.0f} to {right:.0f}, "
           f"y {bottom:.0f} to {top_edge:.0f} um")
