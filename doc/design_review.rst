@@ -549,6 +549,116 @@ against the requirements, the plan and the first full pass's record.
        spare flop (seen to fail on a DEF whose first flop of chain 0 was
        renamed to a spare)
 
+Release 3.1
+-----------
+
+The plan's metal-only ECO for release 3.1 (a lost credit raises ERROR, ID
+version 4) was reviewed in one round against the requirements, the plan,
+release 3.0's layout and release 1.1's ECO record, before the change was
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 25 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - The plan allowed 500 um hops on the 1.3 mm wire west, taking 0.2 pF
+       as a spare gate's bound. The binding limit is the constraints' 0.75
+       ns slew: at ss an ``inv_2`` reaches it at about 0.104 pF, a
+       ``nand2_2`` at 0.091 pF and a spare flop's Q at 0.101 pF, and a 500
+       um hop is about 0.112 pF (0.80 to 0.92 ns). A metal-only ECO cannot
+       upsize.
+     - Hops of at most about 350 um, each driven by one ``inv_2``, in an
+       even count of stages; the flop's Q and every ``nand2_2`` or
+       ``nor2_2`` drive only local loads; each stage's slew is read from
+       the ECO's own extraction before the layout is kept; the integration
+       notes' ECO rule is corrected.
+     - Sign-off electrical on the ECO; the ECO stage's slew table of every
+       changed net at ss (run record of release 3.1)
+   * - F2
+     - serious
+     - A frozen layer list with ``li1`` fails: a new ``mcon`` via on a pin
+       that had no wire (a used gate's output, the opened tie's high
+       output) counts as an ``li1`` shape in the DEF, though its enclosure
+       lies inside the pin and the merged mask is unchanged.
+     - The frozen check's layers name ``via4`` and ``met5``, base layers
+       keep cells and fill, and the ``li1`` mask is shown unchanged by an
+       XOR of the merged ``li1`` of both GDS files.
+     - Sign-off frozen on the ECO; ``make LOW_POWER=1 FLOWS=64 METAL_ECO=1
+       masks``, seen to fail on a GDS with one ``li1`` shape added (fault
+       ``li1_shape_added``)
+   * - F3
+     - medium
+     - The spare reach check runs on every derivative build, so on the ECO
+       it reports the used flop's D and the opened gate's GATE as not tied
+       low, and it reads a placed DEF that the ECO never writes.
+     - The ECO writes a list of the spare cells it used with their new
+       connections; the check reads the ECO's final DEF, takes those cells
+       as listed, and fails a used cell wired otherwise and any other spare
+       input off its tie.
+     - Spare reach on the ECO's final DEF, seen to fail on a used cell
+       wired against the list (fault ``spare_used_miswired``)
+   * - F4
+     - medium
+     - Tapping the four count bits loads drive-1 flops that reach 0.75 ns
+       at 0.052 to 0.057 pF, and a group up to 141.5 um away adds 0.03 to
+       0.04 pF to each. Release 1.1's ECO took a net of this unit to 0.7502
+       ns with two added loads.
+     - Three taps: ``credit_return``, send, and the gate of the increment's
+       saturation, which tells whether the count is 6 while a credit
+       returns and no beat leaves (synthesis folded the compare into it).
+       The send tap is its strongest buffer copy. The ECO stage checks the
+       term against the RTL in all 64 cases of count, return and send.
+     - Sign-off electrical and equiv on the ECO; the ECO stage's log
+   * - F5
+     - medium
+     - With every neighbour held and the rerouted nets fixed at the named
+       ones, a router marker that only a neighbour's move clears stays a
+       violation. The wire passes release 3.0's most crowded area, and
+       release 1.1's ECO needed a neighbour moved.
+     - Neighbours are held where the router can do without them; the
+       routing session lists the held nets beside each marker it leaves,
+       and those released are named with the reason in the ECO's release
+       list. The goal allows the named nets plus ten.
+     - Sign-off routing, frozen figures and goals on the ECO
+   * - F6
+     - low
+     - Only a credit at the ceiling is seen. A credit returned twice below 6
+       raises the count unseen, and a seventh beat can then reach a
+       six-entry queue.
+     - The interface specification states what is detected and what is
+       not.
+     - Interface specification, Credits and Release 3.1
+   * - F7
+     - medium
+     - Synthesis folded ``irq_event[2]`` into the pending logic, so the old
+       net is the intake's error flop's Q, which also drives the next chain
+       flop's scan input. Moving every load of it puts the OR into the
+       chain, so a 1 in the new flop corrupts scan shift; equivalence holds
+       ``scan_en`` low and cannot see it.
+     - Only the functional inputs of the pending logic's gates move; the
+       scan input and every other load stay on the old net.
+     - Scan shift simulation through every chain of the ECO's netlist
+       (``make LOW_POWER=1 FLOWS=64 METAL_ECO=1 scan-shift``)
+   * - F8
+     - medium
+     - Read data bits 0 and 1 share the region-0 decode with GAP_TIMEOUT and
+       the other registers. A tie-off inside that decode makes an ID read
+       return ``gap_timeout[0]``, so ID reads 0x55524105 after software
+       writes 0x11, and equivalence fails.
+     - A spare ``mux2_2`` in front of each read data register's D pin for
+       bits 0 to 2, selected by the ID read term's net, gives 0, 0 and 1.
+       Only one group stands beside the registers, so the two far muxes
+       take the old data through a local ``nor2_2`` and ``inv_2`` of that
+       group.
+     - Equiv on the ECO; the ``findings`` run, case ``id_after_writes``
+
 Surviving mutants
 -----------------
 

@@ -8,8 +8,8 @@ side whole frames cut into clear beats and 8-byte (DES) or 16-byte (AES-128)
 CBC blocks. This document gives everything that can be seen at the ports and
 registers. The plan (Lungfish-URA design plan) explains how it is built.
 
-FLOWS is the number of flows tracked. It is 48 in this release (64 in release
-3.0), and every figure below that depends on it says so.
+FLOWS is the number of flows tracked. It is 48 in this release (64 in
+releases 3.0 and 3.1), and every figure below that depends on it says so.
 
 Ports
 -----
