@@ -672,11 +672,66 @@ A metal-only ECO that uses a gated group's flop moves the gate's GATE pin
 from its tie's low output to the same tie's high output, so that the branch
 runs in the functional mode. A load enable for the new flop is built beside
 it from its own group's ``mux2_2`` (the flop's Q back to one input), never
-wired back to the gate, which can stand over a millimetre away; a spare
-``nand2_2`` may drive about 0.2 pF at ss, and such a wire takes 0.2 to 0.3
-pF. The memory and spare branches' taps, gates, repeaters, drivers and
+wired back to the gate, which can stand over a millimetre away. The bound on
+a spare gate's load is the constraints' 0.75 ns slew at ss, not the cells'
+capacitance limit: a spare ``inv_2`` reaches it at about 0.10 pF, a
+``nand2_2`` at about 0.09 pF, a ``nor2_2`` at 0.086 pF and a spare flop's Q
+at about 0.10 pF, while 500 um of ``met3`` with a pin is about 0.11 pF. A
+long wire therefore goes in hops of at most about 350 um, each driven by a
+single ``inv_2``, with a flop's Q and every ``nand2_2`` or ``nor2_2`` driving
+only a local load, and each stage's slew read from the ECO's own extraction
+before it is kept. A net that an ECO taps keeps its wire and gains a branch,
+and a weak driver's wire is carried to a far gate through a local buffer of
+spare gates. The memory and spare branches' taps, gates, repeaters, drivers and
 delay cells, like the twenty memory gates and the seven delay cells ahead of
 memory gates, must not be touched otherwise.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with a lost credit raising the ERROR interrupt
+cause and ID 0x55524104 (interface specification, Release 3.1). It is a
+metal-only ECO on release 3.0's final database: ports, pins, outline, every
+cell, fill and tap, the clock tree and the supply grid are release 3.0's,
+and so are these notes but for what follows. Its hand-off views come from
+``build/m31`` (``make LOW_POWER=1 FLOWS=64 METAL_ECO=1 views``).
+
+The change uses 23 spare cells in 10 groups. ``spare_36`` beside the east
+unit builds the loss term from the saturation gate of the credit count,
+``credit_return`` and a buffer copy of the send decision, registers it in
+``spare_36_flop0`` and drives the first of eight ``inv_2`` stages that carry
+it west through ``spare_35`` to ``spare_30``. ``spare_29`` ORs it into the
+ERROR cause's pending logic in the register file. ``spare_36_gate``'s GATE is
+now on its tie's high output, so that branch runs in the functional mode and
+its case analysis is the truth there. The ID's read data bits 0 to 2 pass
+through the ``mux2_2`` of ``spare_18``, ``spare_29`` and ``spare_19``, the two
+far ones fed through a ``nor2_2`` and an ``inv_2`` of ``spare_18``. The run
+record of release 3.1 lists each cell with its connections.
+
+Near the east unit ``spare_44``, ``spare_50`` and ``spare_25`` are untouched,
+``spare_36`` keeps its second flop (now clocked), xor, mux, nand1, nor1,
+aoi, oai and inv1, and ``spare_35`` all but inv0. Near the register file
+``spare_28`` is untouched, ``spare_29`` keeps its flops, xor, nand0, nand1,
+nor0, aoi and oai, ``spare_18`` its flops, xor, nand0, nand1, aoi and oai,
+and ``spare_19`` all but its mux; its tie's high output is in use, so another
+constant 1 there shares that net.
+
+The masks that change are ``mcon``, ``met1``, ``via``, ``met2``, ``via2``
+and ``met3``. ``li1`` (merged), ``via3``, ``met4``, ``via4``, ``met5`` and
+every layer below are release 3.0's, by an XOR of both GDS files.
+
+===========================================  ==============  ==============
+Figure                                       Release 3.0     Release 3.1
+===========================================  ==============  ==============
+Setup slack at ss, hold slack at ff          +2.041, +0.044  +2.041, +0.044
+Loss term into its flop, setup at ss, ns                     +6.324
+The flop to the cause registers, ss, ns                      +6.718
+New flop's hold at ff, ns                                    +0.339
+ERROR cause registers' hold at ff, ns        +0.214          +0.286
+Worst changed net's slew at ss, ns                           0.638
+``power_mw``, ``macro_power_mw``             62.68, 25.91    62.69, 25.91
+Mean ``clk_core`` flop insertion at ss, ns   3.541           3.542
+===========================================  ==============  ==============
 
 What was not checked
 --------------------

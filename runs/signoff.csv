@@ -35,6 +35,24 @@ lungfish_ura_64,setup_slack_ns,2.04058
 lungfish_ura_64,synth_cells,39958
 lungfish_ura_64,timed_endpoints,66209
 lungfish_ura_64,wire_length_um,3.43563e+06
+lungfish_ura_64_eco,bench_block_latency_max_cycles,9
+lungfish_ura_64_eco,bench_cycles,6622
+lungfish_ura_64_eco,bench_input_words_per_kcycle,1000
+lungfish_ura_64_eco,bench_short_segment_latency_max_cycles,10
+lungfish_ura_64_eco,bench_short_segment_words_per_kcycle,1000
+lungfish_ura_64_eco,cell_area_um2,713349
+lungfish_ura_64_eco,core_area_um2,5.79886e+06
+lungfish_ura_64_eco,die_area_um2,5.90102e+06
+lungfish_ura_64_eco,excepted_endpoints,8566
+lungfish_ura_64_eco,exceptions,13
+lungfish_ura_64_eco,hold_slack_ns,0.044437
+lungfish_ura_64_eco,max_delays_ns,33.333
+lungfish_ura_64_eco,period_ns,13.333
+lungfish_ura_64_eco,power_mw,62.6938
+lungfish_ura_64_eco,setup_slack_ns,2.04058
+lungfish_ura_64_eco,synth_cells,41077
+lungfish_ura_64_eco,timed_endpoints,66211
+lungfish_ura_64_eco,wire_length_um,3.44001e+06
 lungfish_ura_90mhz,bench_block_latency_max_cycles,9
 lungfish_ura_90mhz,bench_cycles,6695
 lungfish_ura_90mhz,bench_input_words_per_kcycle,1000
