@@ -10,7 +10,7 @@ and hands the BPI+ decryption pipeline (east) whole frames as clear beats and
 descriptor memory and the residual memory. The 512x32 macro of the earlier
 plan is withdrawn from the kit and is not used.
 
-There are five signed-off releases. Release 1.0 sends beats against 8 credits. Release
+There are six releases. Release 1.0 sends beats against 8 credits. Release
 1.1 sends them against 6, for a decryption pipeline whose input queue holds
 six beats, and its ID register reads version 2. Release 1.1 is an ECO on
 release 1.0's routed database: six cells added and three removed, with every
@@ -19,7 +19,8 @@ out afresh on the same outline and pins. The 75 MHz hand-off views come from
 release 1.1 and the 90 MHz ones from release 2.0. Release 1.2 gates release
 1.1's clocks to save power. Release 3.0 is release 1.2 tracking 64 flows,
 laid out on a taller outline of its own with 103 groups of spare cells for
-metal-only ECOs.
+metal-only ECOs. Release 3.1 raises the ERROR interrupt cause on a lost
+credit, as a metal-only ECO on release 3.0's routed database.
 
 ![Routed layout: macros in grey, cells coloured by unit](doc/figures/placement.png)
 
@@ -371,6 +372,53 @@ on that layout. One of the derivative's own targets is open: the mean
 | Releases 1.0, 1.1, 2.0 and 1.2 | rebuild unchanged | 34 stage databases and GDS files, floorplan to final, equal byte for byte to those built from 49fee01; SIGNOFF PASS for each with its record check | `make signoff SIGNOFF_ARGS=--release` at 18a066c, and `make gds` of the four at 49fee01 | met |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks, with releases 1.0, 1.1, 2.0 and 1.2 in the same run | `make signoff SIGNOFF_ARGS=--release` at 18a066c | met |
 
+## Release 3.1: lost credits raise ERROR, as a metal-only ECO
+
+Release 3.1 is release 3.0 in which a credit that the decryption pipeline
+returns while the count is at its ceiling of 6 and no beat leaves, which is
+lost as before, also raises the ERROR interrupt cause (IRQ_STATUS bit 2), and
+the ID reads 0x55524104 (interface specification, Release 3.1). Rate,
+latency, ports, register map and counters are release 3.0's. The change is
+`eco/release_3_1.patch` on a copy of release 3.0's RTL and bench, and a
+metal-only ECO on release 3.0's final database: no cell is added, removed,
+moved or resized, and only the masks from `mcon` to `met3` change. It uses
+23 spare cells in 10 groups, one spare flop among them, and reroutes 42
+nets, 41 named by the change and one neighbour.
+`make LOW_POWER=1 FLOWS=64 METAL_ECO=1 ...` builds it in `build/m31` on top
+of release 3.0's final database, which `make` still builds from release
+3.0's unchanged RTL and scripts, and signs it off with
+`signoff/lungfish_ura_64_eco.toml`. The run record is
+[runs/eco_3_1.rst](runs/eco_3_1.rst), with a picture of each part of the
+change.
+
+![Release 3.1's changed cells (black) and rerouted wires: met1 blue, met2 red, met3 green](doc/figures/eco_3_1.png)
+
+Release 3.1 is signed off on its own: `make LOW_POWER=1 FLOWS=64
+METAL_ECO=1 signoff SIGNOFF_ARGS=--record` at d9fcfce gave SIGNOFF PASS with
+31 checks (faults 2 of 2, goals 10 of 10, the record check not applicable as
+it renewed the rows) and passed every project check, and its figures below
+come from that run and the targets that the rows name, on that layout. The
+clean-clone release run of all six releases with the release bars has not
+been run yet; until it has, release 3.1 is not released.
+
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| Function | the bench on the patched RTL: lost credits at the ceiling, with a beat, back to back, around a core reset, pending, with a pclk reset; no ERROR from credits in other runs; ID after region-0 writes | every case passes in the `findings` run; the model predicts IRQ_STATUS in all twelve runs | sign-off bench (16 items) | met |
+| Rate and latency | 1,000 words a kcycle, at most 11 cycles | 1,000, 9 cycles | sign-off bench and goals | met |
+| Mutants and coverage | 26 of 30, 14 of 20 control; 90% lines and branches | 29 of 30, 18 of 20; 99.5% lines, 98.5% branches | sign-off mutants and coverage | met |
+| Equivalence | equiv and rtl pass on the ECO's netlist | both pass, against the patched copy's synthesis and its RTL | sign-off equiv and rtl | met |
+| Frozen | ports, pins, pin order, outline, clock tree, placement and base layers, `via4` and `met5` | all held; 0 cells added, removed, moved or resized; 42 nets rerouted against a goal of 51 | sign-off frozen and goals | met |
+| Masks | `mcon` to `met3` only; `li1` unchanged | `li1`, `via3`, `met4`, `via4` and `met5` XOR empty | `make LOW_POWER=1 FLOWS=64 METAL_ECO=1 masks` | met |
+| Timing | no negative slack; the loss term and the wire at ss, the new flop's hold at ff; the used flop's clock within 0.3 ns of the mean at ss and ff | +2.041 ns setup, +0.044 ns hold; +6.324 and +6.718 ns; +0.339 ns; -0.056 and -0.005 ns | sign-off slack; `metal-eco-report`, `clock-report` | met |
+| Electrical | every changed and tapped net within 0.75 ns at ss; antenna clean with no diode | 0.638 ns at worst; antenna passes | sign-off electrical and antenna; the ECO stage's slew table | met |
+| Power | `power_mw` at most 66.0, `macro_power_mw` at most 27.0 | 62.69 and 25.91 mW (release 3.0: 62.68 and 25.91); the opened branch 0.031 mW | sign-off power and goals | met |
+| Spares | the spare reach check on the ECO's final DEF with its list of used cells, seen to fail on a miswired one | clean; fault `spare_used_miswired` fails it | `make LOW_POWER=1 FLOWS=64 METAL_ECO=1 spare-reach`, sign-off faults | met |
+| Project checks | those of release 3.0 | clock report, port clocks, pins, floorplan and scan (3,440 shifts through 8 chains), withdrawn memory, reset check, views, strap-end IR, memory skew and spare reach pass | `make LOW_POWER=1 FLOWS=64 METAL_ECO=1 signoff` | met |
+| Views | GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, each checked | all built from `build/m31` and checked | `make LOW_POWER=1 FLOWS=64 METAL_ECO=1 views` | met |
+| Sign-off | SIGNOFF PASS with the release bars | not yet run; the record run at d9fcfce gave SIGNOFF PASS, 31 checks | `make signoff SIGNOFF_ARGS=--release` | open |
+| Releases 1.0 to 3.0 | rebuilt unchanged; release 3.0's databases byte-identical to those built from 18a066c | release 3.0 built at 18a066c on a clean clone equals the working tree's build, stage by stage; the release run has not been made | `make signoff SIGNOFF_ARGS=--release`; `make LOW_POWER=1 FLOWS=64 gds` at 18a066c | open |
+| CI | release 3.1's function checks in CI, about 20 minutes | passed in 14.8 minutes at 1bf7142, with release 3.1's lock, design, bench, coverage and mutant checks | `.ci/run` on a clean clone, empty HOME | met |
+
 ## Documents
 
 | Document | Contents |
@@ -379,8 +427,8 @@ on that layout. One of the derivative's own targets is open: the mean
 | [doc/interface.rst](doc/interface.rst) | ports, segment and frame formats, beats, registers, counters, resets |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with the test or run behind each |
 | [doc/models.rst](doc/models.rst) | the Murphi models of reorder and release, and what they decided |
-| [doc/integration.rst](doc/integration.rst) | for the chip's top level: outline, pins, supplies and IR drop, clocks, resets, scan, power, the 90 MHz grade, release 1.2, release 3.0 with its spare groups, the two results |
-| [runs/](runs/) | the table of runs, the RTL freeze with its outline, and a record of each run that decided something, the release 1.1 ECO, the 90 MHz grade and release 1.2 among them |
+| [doc/integration.rst](doc/integration.rst) | for the chip's top level: outline, pins, supplies and IR drop, clocks, resets, scan, power, the 90 MHz grade, release 1.2, release 3.0 with its spare groups and the ECO rule, release 3.1, the two results |
+| [runs/](runs/) | the table of runs, the RTL freeze with its outline, and a record of each run that decided something, the release 1.1 ECO, the 90 MHz grade, release 1.2, release 3.0 and the release 3.1 ECO among them |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 
 ## Building and testing
@@ -391,15 +439,16 @@ The test command, which CI runs from a clean checkout:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on release 1.0, on release 1.1's patched copy, on the 90 MHz grade's
-copy (at 11.111 ns), on release 1.2's copy and on release 3.0's copy at 64
-flows, and, for releases 1.0, 2.0, 1.2 and 3.0, synthesis, floorplan and
+copy (at 11.111 ns), on release 1.2's copy, on release 3.0's copy at 64
+flows and on release 3.1's copy, and, for releases 1.0, 2.0, 1.2 and 3.0, synthesis, floorplan and
 global placement (with the spare groups in release 3.0) with the flow's own
 checks, the equivalence check of the placed netlist against the RTL, the
 early sign-off on the placed DEF, the floorplan and scan check, and the
-check that the withdrawn memory is in no netlist. The five releases run side
+check that the withdrawn memory is in no netlist. The six releases run side
 by side, the sign-off command on three cores each and the layout stages on
-their usual four threads. It took 13.7 minutes at 8f4d4a3 (14.2 at
-73fdf83) on a clean clone with an empty HOME and the machine to itself,
+their usual four threads. It took 14.8 minutes at 1bf7142 with release 3.1
+among them (13.7 at 8f4d4a3 with five releases) on a clean clone with an
+empty HOME and the machine to itself,
 against 22.2 minutes at 0a29ec4 for four releases one after another. CI stops at placement, so it
 leaves out the layout from the clock tree on, and with it the sign-off of
 the routed layouts, the memory skew report, the spare reach and the unit
@@ -422,8 +471,14 @@ on it, and then release 1.2 with `LOW_POWER=1` in the same way, with the
 memory skew report and the unit proofs among its project checks, and last
 release 3.0 with `LOW_POWER=1 FLOWS=64`, with the spare reach and the memory
 skew on the global routes in place of the unit proofs (`make LOW_POWER=1
-FLOWS=64 signoff` runs it alone). Release 1.0 alone took 28 minutes at
-14ade90.
+FLOWS=64 signoff` runs it alone). Last it builds release 3.1 with
+`LOW_POWER=1 FLOWS=64 METAL_ECO=1`: the patched copy and its synthesis, the
+ECO stage on release 3.0's final database, the final stage, GDS, views, the
+sign-off command with `signoff/lungfish_ura_64_eco.toml`, and release 3.0's
+project checks, with the floorplan check on release 3.0's placed DEF (the
+frozen check holds the placement), the memory skew on the routed layout
+only, and the `li1` mask XOR against release 3.0's GDS. Release 1.0 alone
+took 28 minutes at 14ade90.
 
 The sign-off command's faults check puts each case of `tests/cases/` (a
 damaged netlist, DEF or GDS, or a constraint that the layout misses) into a
@@ -460,6 +515,10 @@ Other targets:
 | `make LOW_POWER=1 FLOWS=64 branch-eco` | the branch ECO on the routed database, in `build/f64/branch_eco` |
 | `make LOW_POWER=1 FLOWS=64 spare-table` | the table of spare groups of the integration notes (`doc/spare_groups.rst`), from the final DEF and the clock reports |
 | `make LOW_POWER=1 FLOWS=64 ROW_GATE_SPLIT=1 TARGET` | the insertion attempt that is not kept (the aligner's row gates split before detailed placement), in `build/f64-split` |
+| `make LOW_POWER=1 FLOWS=64 METAL_ECO=1 TARGET` | any target above on release 3.1, the metal-only ECO, in `build/m31` (for example `make LOW_POWER=1 FLOWS=64 METAL_ECO=1 gds`, `... signoff`) |
+| `make LOW_POWER=1 FLOWS=64 METAL_ECO=1 metal-eco` | the ECO stage alone, in `build/m31/metal_eco`: the change, the routing with the neighbours held, the slew check, and the list of used spare cells |
+| `make LOW_POWER=1 FLOWS=64 METAL_ECO=1 masks` | the merged masks of release 3.0's and 3.1's GDS files compared layer by layer, failing on an `li1` difference |
+| `make LOW_POWER=1 FLOWS=64 METAL_ECO=1 metal-eco-report` | the changed nets' slew, load, wire and antenna ratios and the new paths' slack, in both releases at ss and ff |
 | `make unit-equivalence` | the sequential proofs of release 1.2's changed units against release 1.1 |
 | `make power-budget` | sign-off power by unit and kind (`POWER_RUN` names a sign-off run's folder; `make ECO=1 power-budget` for release 1.1) |
 
@@ -474,8 +533,9 @@ checks each one. `make views` does the same for release 1.0 into
 `build/g90/views/`, with its timing models at 90 MHz, `make LOW_POWER=1
 views` for release 1.2 into `build/lp/views/`, and `make LOW_POWER=1
 FLOWS=64 views` for release 3.0 into `build/f64/views/`, whose constraints
-also hold the spare gates' case analysis. `make signoff` builds and checks
-all five.
+also hold the spare gates' case analysis, and `make LOW_POWER=1 FLOWS=64
+METAL_ECO=1 views` for release 3.1 into `build/m31/views/`. `make signoff`
+builds and checks all six.
 
 | View | File | Check |
 |---|---|---|
@@ -508,6 +568,23 @@ equivalence checker, OpenROAD, Verilator, Yosys, KLayout and rumur. The tools, t
 which one runs each step are listed in [tools/README.rst](tools/README.rst).
 
 ## Open items and known weaknesses
+
+- Release 3.1 keeps release 3.0's clock tree, so its mean clk_core flop
+  insertion at ss is release 3.0's (3.542 ns against 3.2), listed in
+  `tb/pending` for both releases.
+- Release 3.1's ECO moved one neighbour (`u_regfile._01207_`): with every
+  neighbour held, the router left three shorts at the pins of `spare_18`,
+  which carries the ID's mux for bit 0 and the two buffers of the far bits.
+  One more neighbour there was released and came out unchanged, and a third
+  stays held because its wire has `met4` pieces.
+- Release 3.1's ID muxes stand in three groups, as the plan asks, but only
+  `spare_18` is beside the read data registers; the two far muxes take the
+  old data through a buffer of `spare_18`, since the registers' `a221o_1`
+  gates cannot drive the 230 um wires within the slew limit.
+- The bench does not check that a lost credit reaches IRQ_STATUS one
+  `clk_core` cycle later than a framing error (its `pclk` sampling cannot
+  resolve it), nor a lost credit meeting a clear of ERROR or a framing error
+  in the same cycle.
 
 - Release 3.0's mean clk_core flop insertion at ss is 3.54 ns against its
   target of 3.2 (3.48 ns at best, on the first pass). The tree builder keeps
