@@ -317,6 +317,11 @@ both flops) takes 0.031 mW, summed from the run's power table
 3.0 with their gates shut. The new gates switch only on lost credits and ID
 reads and take under 0.0001 mW each.
 
+The gatesim check ran all twelve bench runs, the lost-credit cases of the
+``findings`` run among them, on the patched copy's synthesis and on the
+ECO's final netlist, each from three random start states and from all ones,
+and every one passed.
+
 The project checks all passed: the clock report (the used group 0.056 ns
 before the mean at ss, every spare flop within -0.139 to +0.185 ns), worst
 paths, port clocks, pins, the floorplan check on release 3.0's placed DEF,

@@ -403,7 +403,7 @@ been run yet; until it has, release 3.1 is not released.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Function | the bench on the patched RTL: lost credits at the ceiling, with a beat, back to back, around a core reset, pending, with a pclk reset; no ERROR from credits in other runs; ID after region-0 writes | every case passes in the `findings` run; the model predicts IRQ_STATUS in all twelve runs | sign-off bench (16 items) | met |
+| Function | the bench on the patched RTL: lost credits at the ceiling, with a beat, back to back, around a core reset, pending, with a pclk reset; no ERROR from credits in other runs; ID after region-0 writes | every case passes in the `findings` run; the model predicts IRQ_STATUS in all twelve runs; all twelve also pass on the ECO's final netlist from three random starts and all ones | sign-off bench (16 items) and gatesim (24) | met |
 | Rate and latency | 1,000 words a kcycle, at most 11 cycles | 1,000, 9 cycles | sign-off bench and goals | met |
 | Mutants and coverage | 26 of 30, 14 of 20 control; 90% lines and branches | 29 of 30, 18 of 20; 99.5% lines, 98.5% branches | sign-off mutants and coverage | met |
 | Equivalence | equiv and rtl pass on the ECO's netlist | both pass, against the patched copy's synthesis and its RTL | sign-off equiv and rtl | met |
