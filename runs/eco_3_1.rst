@@ -344,6 +344,11 @@ What failed or was not checked
   checked by the bench, whose ``pclk`` sampling cannot resolve it; a lost
   credit and a clear of ERROR, or a framing error, in the same cycle are not
   tested.
+* Lost credits in the first cycles after ``presetn``'s release are not
+  tested: causes launched while the ``pclk`` side settles are dropped, and
+  the model ignores lost credits for 40 core cycles after that release. The
+  bench reads "a few ``pclk`` cycles" as at most 10 for ``irq`` to rise
+  (5 measured), and takes the core reset's synchronizer as two edges.
 * The mean ``clk_core`` flop insertion at ss is release 3.0's, 3.54 ns
   against 3.2 ns, and stays listed (``tb/pending``).
 * The spare reach bound is judged on the final DEF without the clock tree's
