@@ -408,7 +408,7 @@ been run yet; until it has, release 3.1 is not released.
 | Mutants and coverage | 26 of 30, 14 of 20 control; 90% lines and branches | 29 of 30, 18 of 20; 99.5% lines, 98.5% branches | sign-off mutants and coverage | met |
 | Equivalence | equiv and rtl pass on the ECO's netlist | both pass, against the patched copy's synthesis and its RTL | sign-off equiv and rtl | met |
 | Frozen | ports, pins, pin order, outline, clock tree, placement and base layers, `via4` and `met5` | all held; 0 cells added, removed, moved or resized; 42 nets rerouted against a goal of 51 | sign-off frozen and goals | met |
-| Masks | `mcon` to `met3` only; `li1` unchanged | `li1`, `via3`, `met4`, `via4` and `met5` XOR empty | `make LOW_POWER=1 FLOWS=64 METAL_ECO=1 masks` | met |
+| Masks | `mcon` to `met3` only; `li1` unchanged | `li1`, `via3`, `met4`, `via4` and `met5` XOR empty; fault `li1_shape_added` fails the check | `make LOW_POWER=1 FLOWS=64 METAL_ECO=1 masks`, sign-off faults | met |
 | Timing | no negative slack; the loss term and the wire at ss, the new flop's hold at ff; the used flop's clock within 0.3 ns of the mean at ss and ff | +2.041 ns setup, +0.044 ns hold; +6.324 and +6.718 ns; +0.339 ns; -0.056 and -0.005 ns | sign-off slack; `metal-eco-report`, `clock-report` | met |
 | Electrical | every changed and tapped net within 0.75 ns at ss; antenna clean with no diode | 0.638 ns at worst; antenna passes | sign-off electrical and antenna; the ECO stage's slew table | met |
 | Power | `power_mw` at most 66.0, `macro_power_mw` at most 27.0 | 62.69 and 25.91 mW (release 3.0: 62.68 and 25.91); the opened branch 0.031 mW | sign-off power and goals | met |
