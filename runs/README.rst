@@ -39,6 +39,7 @@ release 1.2, clean clone    49fee01  all four          +1.932  0.000  +0.028  2 
 3.0, closed, record run     b44ea13  GDS, branch ECO   +2.041  0.000  +0.044  1          0      5.799
 release 3.0, clean clone    18a066c  all five          +2.041  0.000  +0.044  1          0      5.799
 3.1 metal ECO, record run   d9fcfce  GDS, metal ECO    +2.041  0.000  +0.044  n/a        0      5.799
+release 3.1, clean clone    b5f848f  all six           +2.041  0.000  +0.044  n/a        0      5.799
 ==========================  =======  ================  ======  =====  ======  =========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out

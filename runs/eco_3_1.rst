@@ -332,6 +332,27 @@ corner against release 1.1's, the spare reach on the final DEF with the list
 of used cells (23 cells and 49 pins as listed, every other spare input on its
 tie, reach 141.5 um) and the mask XOR above.
 
+The release run
+---------------
+
+On a clean clone at b5f848f with an empty HOME, ``make signoff
+SIGNOFF_ARGS=--release`` rebuilt all six releases from synthesis and signed
+each off with the release bars in 223 minutes; make's exit status was
+0. Release 3.1's line:
+
+.. code-block:: text
+
+   SIGNOFF PASS lungfish_ura_64_eco: 31 passed; not applicable: lock, rebuilt, levels
+
+Releases 1.0 to 3.0 passed as well (30 or 31 checks each, record 20 of 20),
+and every project check of all six passed. The run's 37 stage files of
+releases 1.0 to 3.0 equal byte for byte those built the same day from a clean
+clone of 18a066c, and its release 3.1 files (the ECO stage's DEF files and
+database, the final database, DEF, netlist and GDS) equal the record run's.
+The clone's folder had no view of the locked copies, so the lock checks were
+not applicable in that run; each configuration's lock check passed on a
+clean clone at 288c224.
+
 What failed or was not checked
 ------------------------------
 

@@ -10,7 +10,7 @@ and hands the BPI+ decryption pipeline (east) whole frames as clear beats and
 descriptor memory and the residual memory. The 512x32 macro of the earlier
 plan is withdrawn from the kit and is not used.
 
-There are six releases. Release 1.0 sends beats against 8 credits. Release
+There are six signed-off releases. Release 1.0 sends beats against 8 credits. Release
 1.1 sends them against 6, for a decryption pipeline whose input queue holds
 six beats, and its ID register reads version 2. Release 1.1 is an ECO on
 release 1.0's routed database: six cells added and three removed, with every
@@ -393,13 +393,22 @@ change.
 
 ![Release 3.1's changed cells (black) and rerouted wires: met1 blue, met2 red, met3 green](doc/figures/eco_3_1.png)
 
-Release 3.1 is signed off on its own: `make LOW_POWER=1 FLOWS=64
-METAL_ECO=1 signoff SIGNOFF_ARGS=--record` at d9fcfce gave SIGNOFF PASS with
-31 checks (faults 2 of 2, goals 10 of 10, the record check not applicable as
-it renewed the rows) and passed every project check, and its figures below
-come from that run and the targets that the rows name, on that layout. The
-clean-clone release run of all six releases with the release bars has not
-been run yet; until it has, release 3.1 is not released.
+Release 3.1 is commit b5f848f. On a clean clone at that commit, with an
+empty HOME, `make signoff SIGNOFF_ARGS=--release` rebuilt and signed off all
+six releases with the release bars: release 1.0 (SIGNOFF PASS, 30 checks, 13
+of 13 faults), release 1.1 (SIGNOFF PASS, 31 checks, 2 of 2 faults), the 90
+MHz grade, release 1.2 and release 3.0 (SIGNOFF PASS, 30 checks each) and
+release 3.1 (SIGNOFF PASS, 31 checks, 2 of 2 faults, 10 of 10 goals), each
+with its record check, whose 20 figures all passed, and every project check
+and the hand-off views of each release passed. The run took 223 minutes and
+make's exit status was 0. The clone lay in a folder from which the locked copies
+are out of reach, so each release's lock check was not applicable in that
+run; `signoff run ... --only lock` of all six configurations on a clean
+clone at 288c224 passed. The 37 stage databases and GDS files of releases
+1.0 to 3.0 that the run built, floorplan to final, equal byte for byte those
+that `make gds` built on the same day from a clean clone of release 3.0's
+commit, 18a066c, and release 3.1's ECO database, DEF, netlist and GDS equal
+those of the record run at d9fcfce, whose figures the table gives.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -415,8 +424,8 @@ been run yet; until it has, release 3.1 is not released.
 | Spares | the spare reach check on the ECO's final DEF with its list of used cells, seen to fail on a miswired one | clean; fault `spare_used_miswired` fails it | `make LOW_POWER=1 FLOWS=64 METAL_ECO=1 spare-reach`, sign-off faults | met |
 | Project checks | those of release 3.0 | clock report, port clocks, pins, floorplan and scan (3,440 shifts through 8 chains), withdrawn memory, reset check, views, strap-end IR, memory skew and spare reach pass | `make LOW_POWER=1 FLOWS=64 METAL_ECO=1 signoff` | met |
 | Views | GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, each checked | all built from `build/m31` and checked | `make LOW_POWER=1 FLOWS=64 METAL_ECO=1 views` | met |
-| Sign-off | SIGNOFF PASS with the release bars | not yet run; the record run at d9fcfce gave SIGNOFF PASS, 31 checks | `make signoff SIGNOFF_ARGS=--release` | open |
-| Releases 1.0 to 3.0 | rebuilt unchanged; release 3.0's databases byte-identical to those built from 18a066c | release 3.0 built at 18a066c on a clean clone equals the working tree's build, stage by stage; the release run has not been made | `make signoff SIGNOFF_ARGS=--release`; `make LOW_POWER=1 FLOWS=64 gds` at 18a066c | open |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks (lock not applicable in that clone, passed apart), with the five earlier releases in the same run | `make signoff SIGNOFF_ARGS=--release` at b5f848f | met |
+| Releases 1.0 to 3.0 | rebuilt unchanged; release 3.0's databases byte-identical to those built from 18a066c | SIGNOFF PASS for each, with its record check; 37 stage databases and GDS files, floorplan to final, equal byte for byte to those built from 18a066c | `make signoff SIGNOFF_ARGS=--release` at b5f848f; `make gds` of the five at 18a066c | met |
 | CI | release 3.1's function checks in CI, about 20 minutes | passed in 14.8 minutes at 1bf7142, with release 3.1's lock, design, bench, coverage and mutant checks | `.ci/run` on a clean clone, empty HOME | met |
 
 ## Documents
