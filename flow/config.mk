@@ -4,6 +4,11 @@ DESIGN_NAME = lungfish_ura
 PLATFORM = sky130hd
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 
+# build: clock gates at the memory ports (LOW_POWER) and 64 flows with spare
+# groups (FLOWS), which the layout stages read from the environment
+LOW_POWER = 1
+FLOWS = 64
+
 # constraints of the two modes
 SDC_FUNC = constraints/lungfish_ura_func.sdc
 SDC_SHIFT = constraints/lungfish_ura_shift.sdc

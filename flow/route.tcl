@@ -46,7 +46,7 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_antennas
 
 # The derivative's memory skews are checked on these routes before the
-# detailed routing (make LOW_POWER=1 FLOWS=64 memory-skew-global), so its
+# detailed routing (make memory-skew-global), so its
 # estimates are written out, one file a scene.
 if {[info exists ::env(FLOWS)] && $::env(FLOWS) eq "64"} {
   estimate_parasitics -global_routing -spef_file $out_dir/global_route.spef

@@ -107,6 +107,7 @@ module lungfish_ura (
   ura_intake u_intake (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .seg_valid           (seg_valid),
     .seg_ready           (seg_ready),
     .seg_sop             (seg_sop),
@@ -201,6 +202,7 @@ module lungfish_ura (
   ura_counters u_counters (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .count_inc           (count_inc),
     .counter_request     (counter_request),
     .counter_index       (counter_index),
@@ -317,6 +319,7 @@ module lungfish_ura (
   ura_descriptors u_descriptors (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .push_valid       (seq_push_valid),
     .push_flush       (seq_push_flush),
     .push_flow        (seq_push_flow),
@@ -378,6 +381,7 @@ module lungfish_ura (
   ) u_payload (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .free_slot         (free_slot),
     .free_slot_valid   (free_slot_valid),
     .free_slot_spare   (free_slot_spare),
@@ -416,6 +420,7 @@ module lungfish_ura (
   ura_reader u_reader (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .rel_valid          (rel_valid),
     .rel_ready          (rel_ready),
     .rel_kind           (rel_kind),
@@ -535,6 +540,7 @@ module lungfish_ura (
   logic                          keyseq_count_holds;
   logic                          east_count_frames_out;
   logic                          east_count_beats_out;
+  logic                          east_credit_lost;
 
   ura_keyseq u_keyseq (
     .clk                (clk_core),
@@ -571,6 +577,7 @@ module lungfish_ura (
   ura_east u_east (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .push_valid       (push_valid),
     .push_flow        (push_flow),
     .push_first       (push_first),
@@ -594,7 +601,8 @@ module lungfish_ura (
     .blk_bytes        (blk_bytes),
     .blk_credit       (blk_credit),
     .count_frames_out (east_count_frames_out),
-    .count_beats_out  (east_count_beats_out)
+    .count_beats_out  (east_count_beats_out),
+    .credit_lost      (east_credit_lost)
   );
 
   // event counters, in the order of the register map
@@ -618,7 +626,7 @@ module lungfish_ura (
   // interrupt causes: gap, drop, error, abort
   assign irq_event[0] = tracker_irq_gap;
   assign irq_event[1] = tracker_irq_drop;
-  assign irq_event[2] = intake_irq_error | aligner_irq_error;
+  assign irq_event[2] = intake_irq_error | aligner_irq_error | east_credit_lost;
   assign irq_event[3] = aligner_irq_abort;
 
   // chains are stitched in the layout

@@ -571,6 +571,8 @@ module ura_aligner
 
   ura_sram_256x32 u_residual (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_mask    (write_mask),

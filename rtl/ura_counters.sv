@@ -8,6 +8,7 @@ module ura_counters
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // events of this cycle, 0 to 7 per counter
   input  logic [COUNTERS-1:0][2:0]     count_inc,
@@ -30,15 +31,71 @@ module ura_counters
   logic [15:0] held_high;
   logic        held_carry;
 
-  // counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // low halves
+  // A half with no increment and no carry to clear keeps its value, so halves
+  // can share a gate without an enable of their own. The words-in count moves
+  // in nearly every cycle and stays on the free clock, the three traffic
+  // counts get a gate each, and the error and event counts share one.
+  localparam logic [COUNTERS-1:0] FREE_COUNTS = 16'h0001;
+  localparam logic [COUNTERS-1:0] EVENT_COUNTS = 16'hd7fc;
+
+  logic [COUNTERS-1:0] count_moves;
+  logic                event_clk;
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      count_moves[i] = count_inc[i] != '0 || count_carry[i];
+    end
+  end
+
+  ura_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      ((count_moves & EVENT_COUNTS) != '0),
+    .scan_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_low
+    logic low_clk;
+
+    if (FREE_COUNTS[i]) begin : g_free
+      assign low_clk = clk;
+    end else if (EVENT_COUNTS[i]) begin : g_event
+      assign low_clk = event_clk;
+    end else begin : g_traffic
+      ura_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (count_moves[i]),
+        .scan_enable (scan_en),
+        .gated_clk   (low_clk)
+      );
+    end
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_low[i] <= '0;
+        count_carry[i] <= 1'b0;
+      end else begin
+        {count_carry[i], count_low[i]} <= {1'b0, count_low[i]} + {14'd0, count_inc[i]};
+      end
+    end
+  end
+
+  // high halves, on the carries
+  logic high_clk;
+
+  ura_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (count_carry != '0),
+    .scan_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_low <= '0;
       count_high <= '0;
-      count_carry <= '0;
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
-        {count_carry[i], count_low[i]} <= {1'b0, count_low[i]} + {14'd0, count_inc[i]};
         count_high[i] <= count_high[i] + {15'd0, count_carry[i]};
       end
     end
@@ -70,9 +127,29 @@ module ura_counters
   // The index is stable while the request is high, and load follows its synchronizer.
   // Outside the load cycle the pending carry is folded into the high half, which leaves the
   // word unchanged once the carry is clear.
-  always_ff @(posedge clk) begin
+  logic held_low_clk;
+  logic held_high_clk;
+
+  ura_clock_gate u_held_low_gate (
+    .clk         (clk),
+    .enable      (load),
+    .scan_enable (scan_en),
+    .gated_clk   (held_low_clk)
+  );
+
+  ura_clock_gate u_held_high_gate (
+    .clk         (clk),
+    .enable      (load || held_carry),
+    .scan_enable (scan_en),
+    .gated_clk   (held_high_clk)
+  );
+
+  always_ff @(posedge held_low_clk) begin
+    held_low <= count_low[counter_index];
+  end
+
+  always_ff @(posedge held_high_clk) begin
     if (load) begin
-      held_low <= count_low[counter_index];
       held_high <= count_high[counter_index];
       held_carry <= count_carry[counter_index];
     end else begin

@@ -10,6 +10,7 @@ module ura_descriptors
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // sequencer entries from the tracker
   input  logic                 push_valid,
@@ -123,8 +124,16 @@ module ura_descriptors
   logic              read_launch;
   logic [CTX_W-1:0]  read_ctx;
   logic [2:0]        read_index;
+  logic              pending_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ura_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      ((push_valid && push_mask != '0) || read_launch),
+    .scan_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CONTEXTS; c++) begin
         pending[c] <= '0;
@@ -189,28 +198,45 @@ module ura_descriptors
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // hold record
+  logic record_clk;
+  logic length_clk;
+
+  ura_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (hold_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_record_flow <= '0;
       hold_record_ctx <= '0;
       hold_record_index <= '0;
-    end else if (hold_valid) begin
+    end else begin
       hold_record_flow <= hold_flow;
       hold_record_ctx <= hold_ctx;
       hold_record_index <= hold_index;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_valid) begin
-      hold_record_seq_high <= hold_seq_high;
-      hold_record_pfv <= hold_pfv;
-      hold_record_pointer <= hold_pointer;
-      hold_record_slot <= hold_slot;
-    end
-    if (hold_end_now) begin
-      hold_record_length <= seg_end_length;
-    end
+  always_ff @(posedge record_clk) begin
+    hold_record_seq_high <= hold_seq_high;
+    hold_record_pfv <= hold_pfv;
+    hold_record_pointer <= hold_pointer;
+    hold_record_slot <= hold_slot;
+  end
+
+  ura_clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (hold_end_now),
+    .scan_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    hold_record_length <= seg_end_length;
   end
 
   assign hold_busy = hold_active;
@@ -225,6 +251,8 @@ module ura_descriptors
 
   ura_sram_256x32 u_memory (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_mask    (4'hf),
@@ -335,40 +363,71 @@ module ura_descriptors
       entry_read <= '0;
       entry_write <= '0;
       entry_count <= '0;
-      for (int i = 0; i < ENTRY_DEPTH; i++) begin
-        entries[i] <= '0;
-      end
     end else begin
-      for (int i = 0; i < ENTRY_DEPTH; i++) begin
-        if (direct_ends(entries[i].direct, entries[i].known, entries[i].slot,
-                        seg_end_valid, seg_end_hold, seg_end_slot)) begin
-          entries[i].length <= seg_end_length;
-          entries[i].known <= 1'b1;
-        end
-      end
-      if (launch && !entry_pop) begin
-        entries[entry_read] <= head_next;
-      end
       if (entry_pop) begin
-        entries[entry_read].direct <= 1'b0;
         entry_read <= entry_read + ENTRY_W'(1);
       end
       if (entry_push) begin
-        entries[entry_write].flush <= push_flush;
-        entries[entry_write].flow <= push_flow;
-        entries[entry_write].direct <= push_direct && !bypass;
-        entries[entry_write].slot <= push_slot;
-        entries[entry_write].pfv <= push_pfv;
-        entries[entry_write].pointer <= push_pointer;
-        entries[entry_write].length <= '0;
-        entries[entry_write].known <= 1'b0;
-        entries[entry_write].disc <= push_disc;
-        entries[entry_write].ctx <= push_ctx;
-        entries[entry_write].position <= push_start;
-        entries[entry_write].mask <= push_mask;
         entry_write <= entry_write + ENTRY_W'(1);
       end
       entry_count <= entry_count_next;
+    end
+  end
+
+  // entries, gated open at a push, at a launch from the head and at the end
+  // of a direct segment
+  // The gate opens on every push at the tail, also one that bypasses the
+  // entries or carries no mask. This keeps the entry decision, which sits
+  // behind the tracker's header compare, off the gate's enable.
+  for (genvar i = 0; i < ENTRY_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic entry_ends;
+    logic entry_head;
+    logic entry_pushed;
+    logic entry_tail;
+
+    assign entry_ends = direct_ends(entries[i].direct, entries[i].known, entries[i].slot,
+                                    seg_end_valid, seg_end_hold, seg_end_slot);
+    assign entry_head = launch && entry_read == ENTRY_W'(i);
+    assign entry_pushed = push_valid && entry_write == ENTRY_W'(i);
+    assign entry_tail = entry_push && entry_write == ENTRY_W'(i);
+
+    ura_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_ends || entry_head || entry_pushed),
+      .scan_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entries[i] <= '0;
+      end else begin
+        if (entry_ends) begin
+          entries[i].length <= seg_end_length;
+          entries[i].known <= 1'b1;
+        end
+        if (entry_head && !entry_pop) begin
+          entries[i] <= head_next;
+        end
+        if (entry_head && entry_pop) begin
+          entries[i].direct <= 1'b0;
+        end
+        if (entry_tail) begin
+          entries[i].flush <= push_flush;
+          entries[i].flow <= push_flow;
+          entries[i].direct <= push_direct && !bypass;
+          entries[i].slot <= push_slot;
+          entries[i].pfv <= push_pfv;
+          entries[i].pointer <= push_pointer;
+          entries[i].length <= '0;
+          entries[i].known <= 1'b0;
+          entries[i].disc <= push_disc;
+          entries[i].ctx <= push_ctx;
+          entries[i].position <= push_start;
+          entries[i].mask <= push_mask;
+        end
+      end
     end
   end
 
@@ -401,26 +460,42 @@ module ura_descriptors
 
   // read stage: memory data arrives after the falling edge and goes into the
   // output FIFO with no more than a field select in front
+  logic stage_ends;
+  logic stage_clk;
+
+  assign stage_ends = direct_ends(stage_item.kind == KIND_DATA && !stage_item.held, stage_item.known,
+                                  stage_item.slot, seg_end_valid, seg_end_hold, seg_end_slot);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_memory <= 1'b0;
-      stage_item <= '0;
     end else begin
       stage_valid <= launch;
       stage_memory <= launch_memory;
-      if (launch) begin
-        stage_item <= launch_item;
-        if (direct_ends(launch_item.kind == KIND_DATA && !launch_item.held, launch_item.known,
-                        launch_item.slot, seg_end_valid, seg_end_hold, seg_end_slot)) begin
-          stage_item.length <= seg_end_length;
-          stage_item.known <= 1'b1;
-        end
-      end else if (direct_ends(stage_item.kind == KIND_DATA && !stage_item.held, stage_item.known,
-                               stage_item.slot, seg_end_valid, seg_end_hold, seg_end_slot)) begin
+    end
+  end
+
+  ura_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (launch || stage_ends),
+    .scan_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_item <= '0;
+    end else if (launch) begin
+      stage_item <= launch_item;
+      if (direct_ends(launch_item.kind == KIND_DATA && !launch_item.held, launch_item.known,
+                      launch_item.slot, seg_end_valid, seg_end_hold, seg_end_slot)) begin
         stage_item.length <= seg_end_length;
         stage_item.known <= 1'b1;
       end
+    end else begin
+      stage_item.length <= seg_end_length;
+      stage_item.known <= 1'b1;
     end
   end
 
@@ -457,37 +532,73 @@ module ura_descriptors
     bypass_item.disc = push_disc;
   end
 
+  logic [OUT_DEPTH-1:0] item_ends;
+
   assign out_push = stage_valid || bypass;
   assign out_new = stage_valid ? stage_out : bypass_item;
   assign out_slot = out_count - 2'(out_pop);
 
+  always_comb begin
+    for (int i = 0; i < OUT_DEPTH; i++) begin
+      item_ends[i] = direct_ends(out_items[i].kind == KIND_DATA && !out_items[i].held,
+                                 out_items[i].known, out_items[i].slot,
+                                 seg_end_valid, seg_end_hold, seg_end_slot);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_count <= '0;
-      for (int i = 0; i < OUT_DEPTH; i++) begin
-        out_items[i] <= '0;
-      end
     end else begin
-      for (int i = 0; i < OUT_DEPTH; i++) begin
-        if (out_pop && i + 1 < OUT_DEPTH) begin
+      out_count <= out_count + 2'(out_push) - 2'(out_pop);
+    end
+  end
+
+  // output items, each taking the new item or the one behind it, or learning
+  // its length in place
+  for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_item
+    logic item_clk;
+    logic item_fill;
+    logic item_shift;
+
+    assign item_fill = out_push && out_slot == 2'(i);
+    assign item_shift = out_pop && i + 1 < OUT_DEPTH;
+
+    ura_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (item_fill || item_shift || item_ends[i]),
+      .scan_enable (scan_en),
+      .gated_clk   (item_clk)
+    );
+
+    if (i + 1 < OUT_DEPTH) begin : g_shift
+      always_ff @(posedge item_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          out_items[i] <= '0;
+        end else if (item_fill) begin
+          out_items[i] <= out_new;
+        end else if (item_shift) begin
           out_items[i] <= out_items[i + 1];
-          if (direct_ends(out_items[i + 1].kind == KIND_DATA && !out_items[i + 1].held,
-                          out_items[i + 1].known, out_items[i + 1].slot,
-                          seg_end_valid, seg_end_hold, seg_end_slot)) begin
+          if (item_ends[i + 1]) begin
             out_items[i].length <= seg_end_length;
             out_items[i].known <= 1'b1;
           end
-        end else if (direct_ends(out_items[i].kind == KIND_DATA && !out_items[i].held,
-                                 out_items[i].known, out_items[i].slot,
-                                 seg_end_valid, seg_end_hold, seg_end_slot)) begin
+        end else begin
           out_items[i].length <= seg_end_length;
           out_items[i].known <= 1'b1;
         end
       end
-      if (out_push) begin
-        out_items[out_slot] <= out_new;
+    end else begin : g_last
+      always_ff @(posedge item_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          out_items[i] <= '0;
+        end else if (item_fill) begin
+          out_items[i] <= out_new;
+        end else begin
+          out_items[i].length <= seg_end_length;
+          out_items[i].known <= 1'b1;
+        end
       end
-      out_count <= out_count + 2'(out_push) - 2'(out_pop);
     end
   end
 

@@ -5,6 +5,8 @@
 // otherwise. A beat leaves only with a credit. blk_credit lands in a flop and
 // the count and the output register act on it in the next cycle, so a returned
 // credit sends a beat from the second cycle after its return.
+// A credit returned while the count is at its ceiling and no beat leaves is
+// lost; the loss is registered and raised as the ERROR interrupt cause.
 module ura_east
   import ura_pkg::*;
 #(
@@ -12,6 +14,7 @@ module ura_east
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // beats from the key-sequence stage
   input  logic                          push_valid,
@@ -43,7 +46,10 @@ module ura_east
 
   // counter increments
   output logic                          count_frames_out,
-  output logic                          count_beats_out
+  output logic                          count_beats_out,
+
+  // a credit returned at the ceiling with no beat leaving, one cycle later
+  output logic                          credit_lost
 );
 
   typedef struct packed {
@@ -104,6 +110,15 @@ module ura_east
     end
   end
 
+  // lost credit: returned while the count is at its ceiling and no beat leaves
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_lost <= 1'b0;
+    end else begin
+      credit_lost <= credit_return && credits == 4'(CREDITS) && !send;
+    end
+  end
+
   // queue, head in entry 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,21 +137,53 @@ module ura_east
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < QUEUE; entry++) begin
-      if (dequeue && entry < QUEUE - 1) begin
-        queue[entry] <= queue[entry+1];
+  // queue entries, each taking the new beat or the one behind it
+  for (genvar entry = 0; entry < QUEUE; entry++) begin : g_queue
+    logic entry_clk;
+    logic entry_fill;
+    logic entry_shift;
+
+    assign entry_fill = enqueue && 3'(entry) == queue_count - 3'(dequeue);
+    assign entry_shift = dequeue && entry < QUEUE - 1;
+
+    ura_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_fill || entry_shift),
+      .scan_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (entry < QUEUE - 1) begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        queue[entry] <= entry_fill ? incoming : queue[entry+1];
       end
-      if (enqueue && 3'(entry) == queue_count - 3'(dequeue)) begin
+    end else begin : g_last
+      always_ff @(posedge entry_clk) begin
         queue[entry] <= incoming;
       end
     end
   end
 
   // output register
+  logic output_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blk_valid <= 1'b0;
+    end else begin
+      blk_valid <= send;
+    end
+  end
+
+  ura_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (send),
+    .scan_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       blk_first <= 1'b0;
       blk_last <= 1'b0;
       blk_abort <= 1'b0;
@@ -145,23 +192,18 @@ module ura_east
       blk_keyseq <= '0;
       blk_bytes <= '0;
     end else begin
-      blk_valid <= send;
-      if (send) begin
-        blk_first <= outgoing.first;
-        blk_last <= outgoing.last;
-        blk_abort <= outgoing.aborted;
-        blk_clear <= outgoing.clear;
-        blk_flow <= outgoing.flow;
-        blk_keyseq <= outgoing.keyseq;
-        blk_bytes <= outgoing.bytes;
-      end
+      blk_first <= outgoing.first;
+      blk_last <= outgoing.last;
+      blk_abort <= outgoing.aborted;
+      blk_clear <= outgoing.clear;
+      blk_flow <= outgoing.flow;
+      blk_keyseq <= outgoing.keyseq;
+      blk_bytes <= outgoing.bytes;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      blk_data <= outgoing.data;
-    end
+  always_ff @(posedge output_clk) begin
+    blk_data <= outgoing.data;
   end
 
   // beats inside

@@ -12,6 +12,7 @@ module ura_intake
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // west segment input
   input  logic              seg_valid,
@@ -239,31 +240,17 @@ module ura_intake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      open_flow <= '0;
-      open_refused <= 1'b0;
-      open_pfv <= 1'b0;
-      open_pointer_in_range <= 1'b0;
-      open_pointer <= '0;
-      open_chan <= '0;
       open_chan_error <= 1'b0;
-      open_slot <= '0;
       open_hold <= 1'b0;
       word_index <= '0;
     end else begin
       if (header0_taken) begin
         state <= HEADER;
-        open_flow <= in_data[FLOW_W-1:0];
-        open_refused <= int'(in_data[FLOW_W-1:0]) >= FLOWS;
-        open_pfv <= in_data[31];
-        open_pointer_in_range <= in_data[29:22] == 8'd0;
-        open_pointer <= in_data[21:16];
-        open_chan <= in_chan;
         open_chan_error <= 1'b0;
       end
 
       if (header1_taken) begin
         word_index <= '0;
-        open_slot <= free_slot;
         if (in_eop) begin
           state <= IDLE;
         end else if (open_refused) begin
@@ -292,6 +279,52 @@ module ura_intake
     end
   end
 
+  // header fields, from header word 0
+  logic header_clk;
+
+  ura_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header0_taken),
+    .scan_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_flow <= '0;
+      open_refused <= 1'b0;
+      open_pfv <= 1'b0;
+      open_pointer_in_range <= 1'b0;
+      open_pointer <= '0;
+      open_chan <= '0;
+    end else begin
+      open_flow <= in_data[FLOW_W-1:0];
+      open_refused <= int'(in_data[FLOW_W-1:0]) >= FLOWS;
+      open_pfv <= in_data[31];
+      open_pointer_in_range <= in_data[29:22] == 8'd0;
+      open_pointer <= in_data[21:16];
+      open_chan <= in_chan;
+    end
+  end
+
+  // payload slot, at header word 1
+  logic slot_clk;
+
+  ura_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (header1_taken),
+    .scan_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_slot <= '0;
+    end else begin
+      open_slot <= free_slot;
+    end
+  end
+
   // bank write stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -311,21 +344,11 @@ module ura_intake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seg_end_valid <= 1'b0;
-      seg_end_slot <= '0;
-      seg_end_length <= '0;
-      seg_end_hold <= 1'b0;
       live_valid <= 1'b0;
-      live_slot <= '0;
       live_words_written <= '0;
       live_done <= 1'b0;
-      live_length <= '0;
     end else begin
       seg_end_valid <= kept_end;
-      if (kept_end) begin
-        seg_end_slot <= open_slot;
-        seg_end_length <= end_length;
-        seg_end_hold <= decided ? dec_hold : open_hold;
-      end
 
       // The record of the last segment is dropped at the next header word 1,
       // before its slot can be handed out again.
@@ -334,7 +357,6 @@ module ura_intake
       end
       if (alloc) begin
         live_valid <= 1'b1;
-        live_slot <= open_slot;
         live_done <= 1'b0;
         live_words_written <= {4'd0, write_word};
       end else if (write_word) begin
@@ -342,8 +364,49 @@ module ura_intake
       end
       if (kept_end) begin
         live_done <= 1'b1;
-        live_length <= end_length;
       end
+    end
+  end
+
+  // segment end fields
+  logic end_clk;
+
+  ura_clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (kept_end),
+    .scan_enable (scan_en),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_end_slot <= '0;
+      seg_end_length <= '0;
+      seg_end_hold <= 1'b0;
+      live_length <= '0;
+    end else begin
+      seg_end_slot <= open_slot;
+      seg_end_length <= end_length;
+      seg_end_hold <= decided ? dec_hold : open_hold;
+      live_length <= end_length;
+    end
+  end
+
+  // live slot, at the allocation
+  logic live_clk;
+
+  ura_clock_gate u_live_gate (
+    .clk         (clk),
+    .enable      (alloc),
+    .scan_enable (scan_en),
+    .gated_clk   (live_clk)
+  );
+
+  always_ff @(posedge live_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_slot <= '0;
+    end else begin
+      live_slot <= open_slot;
     end
   end
 

@@ -12,6 +12,7 @@ module ura_payload
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // free map
   output logic [SLOT_W-1:0] free_slot,
@@ -71,16 +72,35 @@ module ura_payload
 
   assign count_after_release = free_count + COUNT_W'(free_release);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The map and the count change only with an allocation or a release. The
+  // gate is also open in reset: a two-state simulation has the core reset low
+  // from the start, with no falling edge, and the map would miss its reset to
+  // all ones.
+  logic map_clk;
+
+  ura_clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (alloc || free_release || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       free_map <= '1;
       free_count <= COUNT_W'(SLOTS);
+    end else begin
+      free_map <= (free_map & ~(allocated & {SLOTS{alloc}})) | released;
+      free_count <= count_after_release - COUNT_W'(alloc);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       free_slot <= '0;
       free_slot_valid <= 1'b0;
       free_slot_spare <= 1'b0;
     end else begin
-      free_map <= (free_map & ~(allocated & {SLOTS{alloc}})) | released;
-      free_count <= count_after_release - COUNT_W'(alloc);
       free_slot <= lowest_slot;
       free_slot_valid <= lowest_valid;
       free_slot_spare <= alloc ? count_after_release > COUNT_W'(2) : count_after_release > COUNT_W'(1);
@@ -93,6 +113,8 @@ module ura_payload
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     ura_sram_256x32 u_bank (
       .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .write_enable  (bank_write && bank_write_word[2:0] == 3'(bank)),
       .write_address ({bank_write_slot, bank_write_word[3]}),
       .write_mask    (4'hF),

@@ -2,7 +2,7 @@
 package ura_pkg;
 
   // bonded flows tracked (accepted 40 to 64)
-  parameter int FLOWS = 48;
+  parameter int FLOWS = 64;
   parameter int FLOW_W = 6;
 
   // A flow index past the last flow is refused at the intake and never
@@ -30,7 +30,7 @@ package ura_pkg;
   parameter int HOLD_LIMIT_DEFAULT = 110;
 
   // output credits after reset
-  parameter int CREDITS = 8;
+  parameter int CREDITS = 6;
 
   // counters
   parameter int COUNTERS = 16;

@@ -13,6 +13,7 @@ module ura_reader
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // release stream
   input  logic              rel_valid,
@@ -238,8 +239,17 @@ module ura_reader
     launched.flow = current.flow;
   end
 
-  // reader queue
-  always_ff @(posedge clk or negedge rst_n) begin
+  // reader queue pointers
+  logic pointer_clk;
+
+  ura_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (push || load_from_queue),
+    .scan_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head <= '0;
       queue_tail <= '0;
@@ -259,9 +269,29 @@ module ura_reader
     end
   end
 
-  always_ff @(posedge clk) begin
+  // reader queue entries
+  // The entries share one gate. With a gate for each entry the array reads
+  // as a memory with a write clock per entry, which the mutant proofs cannot
+  // turn into flops.
+  logic [READER_QUEUE-1:0] queue_learns;
+  logic                    queue_clk;
+
+  always_comb begin
     for (int entry = 0; entry < READER_QUEUE; entry++) begin
-      if (!queue[entry].known && live_valid && live_done && live_slot == queue[entry].slot) begin
+      queue_learns[entry] = !queue[entry].known && live_valid && live_done && live_slot == queue[entry].slot;
+    end
+  end
+
+  ura_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (release_take || queue_learns != '0),
+    .scan_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    for (int entry = 0; entry < READER_QUEUE; entry++) begin
+      if (queue_learns[entry]) begin
         queue[entry].known <= 1'b1;
         queue[entry].length <= live_length;
       end
@@ -274,14 +304,17 @@ module ura_reader
   end
 
   // current segment
+  logic current_learns;
+  logic current_clk;
+
+  assign current_learns = !current.known && live_match && live_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
-      current <= '0;
       current_word <= '0;
     end else if (load) begin
       current_valid <= 1'b1;
-      current <= next_segment;
       current_word <= '0;
     end else begin
       if (current_finish) begin
@@ -290,10 +323,25 @@ module ura_reader
       if (launch_data) begin
         current_word <= current_word + 4'd1;
       end
-      if (!current.known && live_match && live_done) begin
-        current.known <= 1'b1;
-        current.length <= live_length;
-      end
+    end
+  end
+
+  // segment fields, loaded from the next entry or given the length as it arrives
+  ura_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (load || current_learns),
+    .scan_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current <= '0;
+    end else if (load) begin
+      current <= next_segment;
+    end else begin
+      current.known <= 1'b1;
+      current.length <= live_length;
     end
   end
 
@@ -341,7 +389,17 @@ module ura_reader
     end
   end
 
-  always_ff @(posedge clk) begin
+  // held words, on one gate for the same reason as the queue
+  logic held_clk;
+
+  ura_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (hold_in || held_pop),
+    .scan_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     for (int entry = 0; entry < OUTPUT_DEPTH; entry++) begin
       if (held_pop && entry < OUTPUT_DEPTH - 1) begin
         held[entry] <= held[entry+1];

@@ -47,7 +47,7 @@ module ura_regfile
 );
 
   localparam int INDEX_W = $clog2(COUNTERS);
-  localparam logic [31:0] IDENTIFIER = 32'h5552_4101;
+  localparam logic [31:0] IDENTIFIER = 32'h5552_4104;
 
   // pclk registers
   logic [FLOWS-1:0][13:0]      cfg_said;

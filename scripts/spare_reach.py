@@ -71,7 +71,7 @@ def read_def(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_file", nargs="?", default="build/f64/place/placed.def")
+    parser.add_argument("def_file", nargs="?", default="build/flow/place/placed.def")
     parser.add_argument("--routed", help="routed DEF whose spare clock gates are checked")
     parser.add_argument("--used", help="spare cells that a metal-only ECO used, with their new connections")
     arguments = parser.parse_args()
