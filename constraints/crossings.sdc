@@ -1,8 +1,7 @@
 # Crossings between clk_core and pclk
-# Every crossing goes through a two-flop synchronizer, is data held stable
-# behind one (SAID and block size copies, the counter word), or is a setting
-# that changes only while every flow is idle (GAP_TIMEOUT, GAP_TICK,
-# HOLD_LIMIT). The bound keeps such data within one period of the receiving
+# Every crossing goes through a two-flop synchronizer or is data held stable
+# behind one (SAID and block size copies, the gap and hold settings, the
+# counter word). The bound keeps such data within one period of the receiving
 # clock, so it has settled before a synchronized qualifier lets it be used.
 
 # Held data and synchronizer inputs from the register file settle within one clk_core period.

@@ -798,8 +798,10 @@ module ura_aligner
     // Bytes after the cut. A frame that ends short of the pointer is followed
     // by a frame of the parser's own, which the pointer aborts when it is
     // reached. If the pointer lies in the same word, that frame starts in the
-    // next cycle, because a word has only one cut.
-    match_at_end = pending && pointer == word_base + 6'(end_at);
+    // next cycle, because a word has only one cut. A pointer to the byte after
+    // a frame that ends on the segment's last byte lies past the segment, so it
+    // stays pending and is counted as missed.
+    match_at_end = pending && {1'b0, pointer} == 7'(word_base) + 7'(end_at) && !(item_last && end_at == item_bytes);
     end_stop = end_first && pointer_here && pointer_at != end_at;
     clear_stop = clear_first && ((end_valid && end_at > clear_at) || (pointer_here && pointer_at >= clear_at));
     new_frame = !wrap_split && (hunt_start || pointer_first || (end_first && !end_stop));

@@ -2,8 +2,9 @@
 // Register accesses complete after one wait state, with read data, ready and error from
 // registers. Each flow enable reaches the core through a synchronizer. The core view of it
 // rises only while no flush runs and falls at once, and the core copy of SAID and AES is
-// loaded on that rise behind a clock gate per flow. Counter reads and interrupt causes cross
-// by four-phase request and acknowledge handshakes.
+// loaded on that rise behind a clock gate per flow. The core takes its copies of the gap and
+// hold settings only while every flow is idle. Counter reads and interrupt causes cross by
+// four-phase request and acknowledge handshakes.
 module ura_regfile
   import ura_pkg::*;
 (
@@ -67,6 +68,7 @@ module ura_regfile
   logic [FLOWS-1:0]            core_busy;
   logic [FLOWS-1:0]            busy_sync;
   logic [FLOWS-1:0]            copy_load;
+  logic                        settings_load;
   logic                        counter_ack_sync;
   logic                        apb_alive;
   logic [IRQ_CAUSES-1:0]       irq_pending;
@@ -214,28 +216,21 @@ module ura_regfile
     end
   end
 
-  // Static settings keep the written value for read-back and drive the core with the value
-  // that acts, so that the core reads a register and no clamp logic sits on the crossing.
+  // gap and hold settings
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       gap_timeout <= 7'd16;
-      cfg_gap_timeout <= 7'd16;
       gap_tick <= 16'h0400;
-      cfg_gap_tick <= 16'h0400;
       hold_limit <= 7'(HOLD_LIMIT_DEFAULT);
-      cfg_hold_limit <= 7'(HOLD_LIMIT_DEFAULT);
     end else begin
       if (write_ok & sel_gap_timeout) begin
         gap_timeout <= wdata_q[6:0];
-        cfg_gap_timeout <= (wdata_q[6:0] == 7'd0) ? 7'd1 : wdata_q[6:0];
       end
       if (write_ok & sel_gap_tick) begin
         gap_tick <= wdata_q[15:0];
-        cfg_gap_tick <= (wdata_q[15:0] < 16'd4) ? 16'd4 : wdata_q[15:0];
       end
       if (write_ok & sel_hold_limit) begin
         hold_limit <= wdata_q[6:0];
-        cfg_hold_limit <= (wdata_q[6:0] > 7'(HOLD_LIMIT_DEFAULT)) ? 7'(HOLD_LIMIT_DEFAULT) : wdata_q[6:0];
       end
     end
   end
@@ -350,6 +345,25 @@ module ura_regfile
       flow_enable <= enable_sync & (flow_enable | ~flow_flush_busy);
       enable_last <= flow_enable;
       core_busy <= enable_sync | flow_enable | enable_last | flow_flush_busy;
+    end
+  end
+
+  // core copies of the gap and hold settings
+  // They load only while the synchronized enables, the core's view, the cycle after it falls
+  // and the flushes show every flow idle. A reset of pclk alone clears the settings
+  // asynchronously, but the flows it disables stay busy until their flushes end, so the
+  // core never acts on a value that changes under it. The tracker applies the clamps.
+  assign settings_load = ~|(enable_sync | flow_enable | enable_last | flow_flush_busy);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_gap_timeout <= 7'd16;
+      cfg_gap_tick <= 16'h0400;
+      cfg_hold_limit <= 7'(HOLD_LIMIT_DEFAULT);
+    end else if (settings_load) begin
+      cfg_gap_timeout <= gap_timeout;
+      cfg_gap_tick <= gap_tick;
+      cfg_hold_limit <= hold_limit;
     end
   end
 

@@ -89,11 +89,11 @@ scheme = "qualified"
 from = ["u_regfile.cfg_said*", "u_regfile.cfg_aes*"]
 reason = "held stable while the flow's enable is set; the copy's clock gate opens only when the synchronized enable rises"
 
-# core settings read without synchronization
+# core copies of the gap and hold settings
 [[crossing]]
-scheme = "static"
-from = ["u_regfile.cfg_gap_timeout*", "u_regfile.cfg_gap_tick*", "u_regfile.cfg_hold_limit*"]
-reason = "GAP_TIMEOUT, GAP_TICK and HOLD_LIMIT may be changed only while every flow is disabled and not busy (the specification, Registers)"
+scheme = "qualified"
+from = ["u_regfile.gap_timeout*", "u_regfile.gap_tick*", "u_regfile.hold_limit*"]
+reason = "the core copies load only while the synchronized enables and the core's enable and flush state show every flow idle; software changes the settings only then (the specification, Registers), and a reset of pclk alone keeps the flows busy until their flushes end"
 
 # counter read
 [[crossing]]
@@ -113,11 +113,6 @@ from = ["u_regfile.irq_request*", "u_regfile.irq_ack*", "u_regfile.apb_settle*"]
 reason = "interrupt causes cross as request and acknowledge through two-flop synchronizers; the settle flag tells the core side that the pclk side is out of reset"
 
 # code that no input reaches
-[[coverage.exclude]]
-module = "ura_tracker"
-text = ["assign hold_limit = (cfg_hold_limit > 7'(HOLD_LIMIT_DEFAULT))"]
-reason = "the register file drives cfg_hold_limit with the limit that acts, already brought down to 110, so no value above 110 reaches the tracker"
-
 [[coverage.exclude]]
 module = "ura_aligner"
 text = ["if (desync) begin"]
