@@ -115,9 +115,10 @@ Each of these counts in ``FRAMING_ERRORS``, at most once for a word:
   kept with its first 64 bytes.
 * ``seg_chan`` changes within a segment. The segment is kept.
 
-A channel change and an overlong segment count once for the segment. A
-segment that ends on a header word counts as a framing error only, and is
-not judged by the tracker.
+A channel change counts once for the segment, on the word that first shows
+it, and so does an overlong segment. A segment with both counts twice, or once
+when both first show on the same word. A segment that ends on a header word
+counts as a framing error only, and is not judged by the tracker.
 
 A flow index of FLOWS or more is counted in ``DROP_REFUSED`` once both header
 words have arrived, and the segment is discarded.
@@ -170,10 +171,11 @@ runs in ticks of ``GAP_TICK`` core cycles.
   held after the release, and stops otherwise.
 * It expires when ``GAP_TIMEOUT`` ticks have passed. The expiry is seen no
   earlier than ``GAP_TIMEOUT`` ticks and no later than ``GAP_TIMEOUT`` + 1
-  ticks plus 3 x FLOWS core cycles after the start. A flow whose segment is
-  being received, or whose held segment's descriptor is not written yet, does
-  not expire until that is done, and each scanner visit that finds it so adds
-  up to 3 x FLOWS cycles to the bound.
+  ticks plus 3 x FLOWS core cycles after the start. A flow does not expire
+  while a segment of it that was passed on or held is still being received,
+  while a held segment's descriptor is not written yet, or, with segments
+  held, while the release sequencer has no room. Such a wait moves the bound
+  to 6 x FLOWS core cycles after the wait ends, where that is later.
 
 On expiry, counted in ``GAP_EXPIRIES``:
 
@@ -193,8 +195,8 @@ a segment boundary when no slot is free or the release sequencer is full, and
 a segment never stops inside its payload for a reason of the block's own.
 
 There are 32 hold contexts of eight entries each. A flow takes one with its
-first held segment and gives it back when it holds nothing and every release
-from it has been read.
+first held segment and gives it back within 6 x FLOWS core cycles after it
+holds nothing and every release from it has been read.
 
 A held segment takes the entry given by its sequence number modulo 8. If an
 earlier release from that entry has not been read yet, the new hold waits for
@@ -210,9 +212,11 @@ discarded and their slots and context freed, a frame that is open is ended as
 an abort (see `Output beats`_), and the flow's reorder and frame state is
 cleared. Segments that were passed on before the flush still leave first. A
 segment of the flow that is being received when the enable falls is received
-to its end and then flushed. The flow reads as busy until the flush has
-finished, and enabling it again takes effect only then. The flow starts again
-unsynchronized, with no residual bytes and no open frame.
+to its end and then flushed. The flush ends once every segment decided
+before it has been parsed, and a stalled output therefore holds it. The flow
+reads as busy until the flush has finished, and enabling it again takes effect
+only then. The flow starts again unsynchronized, with no residual bytes and no
+open frame.
 
 MAC frames
 ----------
@@ -257,7 +261,9 @@ discontinuity. While it hunts, it discards bytes (``HUNT_BYTES``) up to the
 byte that a valid pointer field names, and starts a frame there. A pointer
 field of 64 or more, or beyond the segment's last byte, is counted in
 ``POINTER_ERRORS`` and taken as absent. A pointer field of 64 or more is
-counted only for a segment that is passed on or held.
+counted only for a segment that is passed on or held. One below 64 that lies
+beyond the segment's last byte is counted when the frame parser reaches the
+segment, and therefore not for a held segment that a flush discards.
 
 A segment marked as a discontinuity ends the flow's open frame as an abort and
 makes the parser hunt from that segment's own pointer field.
@@ -267,15 +273,16 @@ the parser itself starts the next frame. If it names another byte, the open
 frame is ended as an abort, the mismatch is counted in ``POINTER_ERRORS``, and
 parsing restarts at the named byte.
 
-A pointer field can also name a byte a little past the end of a frame, with
-bytes between them that belong to no frame. The pointer names the first frame
-header that starts in the segment, so nothing starts before it, and the frame
-that ended there is whole. That frame leaves with ``blk_last`` and counts in
+A pointer field can also name a byte past the end of a frame, with bytes
+between them that belong to no frame. The pointer names the first frame header
+that starts in the segment, so nothing starts before it, and the frame that
+ended there is whole. That frame leaves with ``blk_last`` and counts in
 ``FRAMES_OUT``. The parser takes the bytes after it as the start of a frame of
-its own, and the pointer cuts that frame before any beat of it has left. It
-sends nothing and counts once in ``FRAMES_ABORTED``, and the mismatch counts
-once in ``POINTER_ERRORS``. The frame that the pointer names then starts at
-the named byte. For example, a segment whose first 9 bytes end a frame, with a
+its own, and the pointer cuts that frame as any mismatch does. The cut frame
+sends nothing if no beat of it has been formed and an abort beat otherwise,
+and counts once in ``FRAMES_ABORTED``. The mismatch counts once in
+``POINTER_ERRORS``. The frame that the pointer names then starts at the named
+byte. For example, a segment whose first 9 bytes end a frame, with a
 pointer field of 10, gives two frames out (the one ending at byte 8 and the
 one starting at byte 10), one pointer error and one aborted frame.
 
@@ -297,12 +304,12 @@ Each frame leaves as one or more beats of one flow, in stream order.
 * ``blk_first`` marks the first beat of a frame and ``blk_last`` its last
   beat. A one-beat frame has both.
 * A frame that ends unfinished (a discontinuity, a pointer mismatch, or a
-  flush) after its first beat has left is closed by an abort beat: ``blk_last``
-  and ``blk_abort`` high, ``blk_clear`` high and ``blk_bytes`` zero. Its
-  partial block is discarded. A frame that ends so before its first beat has
-  left sends nothing. Both count in ``FRAMES_ABORTED``. A frame that is
-  already being discarded for a SAID mismatch sends nothing when it is cut,
-  and is not counted again.
+  flush) after any beat of it has been formed, even one still queued in the
+  block, is closed by an abort beat: ``blk_last`` and ``blk_abort`` high,
+  ``blk_clear`` high and ``blk_bytes`` zero. Its partial block is discarded. A
+  frame that ends so before any beat of it is formed sends nothing. Both count
+  in ``FRAMES_ABORTED``. A frame that is already being discarded for a SAID
+  mismatch sends nothing when it is cut, and is not counted again.
 * ``blk_keyseq`` carries the frame's key sequence on every beat of an
   encrypted frame, the abort beat included. Clear frames carry the flow's current key sequence, or 0 if
   it has none yet.
@@ -312,13 +319,16 @@ Each completed frame counts in ``FRAMES_OUT`` and each beat in ``BEATS_OUT``.
 Key sequence
 ~~~~~~~~~~~~
 
-Each flow has a current key sequence, which the first encrypted frame after the
-flow is enabled, or after a flush, sets. A flush clears it. An encrypted frame with another key sequence waits at
-the block's output, with every beat behind it, until no beat of its flow is
-left in the block's output queue or output register. Its key sequence then
-becomes the flow's current one. Each such wait counts in ``KEYSEQ_HOLDS``.
-Decryption therefore sees a flow's key change only at a frame boundary, after
-every frame under the old key has left.
+Each flow has a current key sequence, which the first encrypted frame after
+the flow is enabled, or after a flush, sets. A flush clears it. An encrypted
+frame with another key sequence waits at the block's output, with every beat
+behind it, until no beat of its flow is left in the block's output queue (four
+beats) or output register. Its key sequence then becomes the flow's current
+one. Each such wait counts in ``KEYSEQ_HOLDS``. A frame that finds no such
+beat does not wait and is not counted. A frame that sends no beat, because it
+is cut before its first beat or discarded for its SAID, leaves the current key
+sequence as it is. Decryption therefore sees a flow's key change only at a
+frame boundary, after every frame under the old key has left.
 
 Credits
 ~~~~~~~
@@ -346,7 +356,8 @@ A contention-free cipher block is one of a segment that was expected when it
 arrived, that found nothing ahead of it in the release sequencer or the reader
 queue, and that found room in the output queue and a credit. Its latency is
 counted from the input cycle of the word that completes the block to the cycle
-in which its beat has ``blk_valid`` high. It is 8 cycles, and at most 11.
+in which its beat has ``blk_valid`` high. It is 8 cycles for most blocks, and
+at most 11.
 
 Registers
 ---------
@@ -354,8 +365,9 @@ Registers
 The register file is an APB slave on ``pclk``. Addresses are byte addresses of
 32-bit registers, and bits 1:0 are ignored. A register access takes one wait
 state (``apb_pready`` high in the second cycle of the access phase). A counter
-read keeps ``apb_pready`` low until the core has answered, which takes about
-ten ``pclk`` cycles.
+read keeps ``apb_pready`` low until the core has answered, at most 12 ``pclk``
+cycles after the access phase starts, or that long after the end of a core
+reset that the read meets.
 
 ==============  ===============  ======  ===========  ================================================
 Address         Name             Access  Reset value  Function
@@ -389,10 +401,13 @@ Flow configuration
 AES selects 16-byte blocks when set and 8-byte (DES) blocks when clear. BUSY
 reads 1 while the core's view of the flow's enable differs from ENABLE, while
 the core holds the flow enabled, and while a flush is running. It also reads 1
-for every flow in the first two ``pclk`` cycles after ``presetn`` is released.
+for every flow in a read that completes on or before the fifth rising ``pclk``
+edge after ``presetn`` rises.
 
 A write to FLOW_CFG that leaves SAID and AES unchanged always succeeds, so
-ENABLE can be set and cleared at any time. A write that changes SAID or AES
+ENABLE can be set and cleared at any time. The core acts on an ENABLE change
+within 3 ``clk_core`` cycles after the write completes, or, for a set that
+meets a flush, once the flush has finished. A write that changes SAID or AES
 while ENABLE or BUSY is set gets ``apb_pslverr`` and changes nothing. The core
 takes its own copy of SAID and AES when it sees ENABLE rise, and a later reset
 of ``pclk`` alone never changes that copy under a running frame.
@@ -438,9 +453,10 @@ Bit           Cause
 3             ABORT: a frame ended unfinished
 ============  =====================================================================
 
-A cause sets its IRQ_STATUS bit a few ``pclk`` cycles after the event. ``irq``
-is high while any status bit with its enable set is high. When an event and a
-write that clears the same bit meet in one cycle, the bit stays set.
+A cause sets its IRQ_STATUS bit within 16 ``pclk`` cycles after the event.
+``irq`` is high while any status bit with its enable set is high. When an
+event and a write that clears the same bit meet in one cycle, the bit stays
+set.
 
 Resets
 ------
@@ -464,8 +480,11 @@ Reset           Minimum length          Why
 While ``rst_core_n`` is asserted, and until its synchronizer releases it,
 ``seg_ready`` and ``blk_valid`` are low and ``blk_credit`` is ignored. A
 counter read that meets a core reset never hangs and returns a whole count,
-taken either just before the reset or after it. After ``rst_core_n`` alone, every flow that is enabled is taken up again
-unsynchronized and hunting, with the SAID and AES in its FLOW_CFG.
+taken either just before the reset or after it. After ``rst_core_n`` alone,
+every flow that is enabled is taken up again unsynchronized and hunting, with
+the SAID and AES in its FLOW_CFG. This is done before the first segment after
+the reset is judged, and that segment is therefore judged as one of an enabled
+flow.
 
 While ``presetn`` is asserted, ``apb_pready``, ``apb_pslverr`` and ``irq`` are
 low. A reset of ``pclk`` alone clears every ENABLE, so the core flushes every
@@ -582,11 +601,10 @@ Address         Name             Access  Reset value  Function
 0x500 to 0x7FC  none                                  unmapped, ``apb_pslverr``
 ==============  ===============  ======  ===========  ================================================
 
-The gap timer's scanner visits 64 flows, so an expiry is seen no later than
-``GAP_TIMEOUT`` + 1 ticks plus 192 core cycles after the start, and each
-scanner visit that finds the flow receiving or its descriptor unwritten adds
-up to 192 cycles more. At the reset values (16 ticks of 1,024 cycles) that is
-at most 17,600 cycles, 235 us at 75 MHz.
+With 64 flows an expiry is seen no later than ``GAP_TIMEOUT`` + 1 ticks plus
+192 core cycles after the start, or 384 core cycles after a wait that holds it
+back (`Gap timer`_) ends, where that is later. At the reset values (16 ticks
+of 1,024 cycles) the first bound is 17,600 cycles, 235 us at 75 MHz.
 
 Rates and latency are those of release 1.2. The sustained workload of the
 testbench still drives 48 of the flows, so its figures are measured on 48
@@ -613,12 +631,12 @@ the count stays at 6, and nothing is raised. Each lost credit is an event of
 the cause, and lost credits in consecutive cycles are events in consecutive
 cycles.
 
-The cause is handled as the other causes are (`Interrupt`_): it sets
-IRQ_STATUS bit 2 a few ``pclk`` cycles after the event, one ``clk_core``
-cycle later than a framing error in the same cycle would, ``irq`` follows the
-bit and its enable, and writing 1 to the bit clears it. Events that come while
-the bit is set, or while an earlier ERROR event is still on its way to it,
-leave it set and are not counted apart. No counter counts lost credits.
+The cause is handled as the other causes are (`Interrupt`_). It reaches
+IRQ_STATUS bit 2 one ``clk_core`` cycle later than a framing error in the same
+cycle would. ``irq`` follows the bit and its enable, and writing 1 to the bit
+clears it. Events that come while the bit is set, or while an earlier ERROR
+event is still on its way to it, leave it set and are not counted apart. No
+counter counts lost credits.
 
 A credit returned while ``rst_core_n`` is asserted, or before its
 synchronizer releases it, is ignored (`Resets`_) and is not lost. The count is
