@@ -18,6 +18,3 @@ RESET_CHECK = tools/reset_check.sh $(BUILD)/checks/reset_check $(FINAL).v
 # every bench run in the four-state simulator
 bench-sim:
 	tools/bench.sh $(BENCH_DIR)-sim $(BENCH_DESIGN)
-
-# sequential proofs of release 1.2's changed units against release 1.1
-UNIT_EQUIVALENCE = tools/unit_equivalence.sh
