@@ -237,8 +237,10 @@ Reset           Minimum length          What it does alone                      
                                         and hunting, with its FLOW_CFG settings.
 ``presetn``     3 ``pclk`` cycles       Returns every register to its reset value   An APB access may start in the first
                                         and clears every ENABLE, so the core        ``pclk`` cycle. FLOW_CFG reads BUSY for
-                                        flushes every flow. Segments passed on      every flow in the first two cycles, and
-                                        before the flush still leave.               an ENABLE takes effect when BUSY falls.
+                                        flushes every flow. Segments passed on      every flow in a read that completes by
+                                        before the flush still leave. The core      the fifth rising ``pclk`` edge after
+                                        keeps the gap and hold settings that it     ``presetn`` rises, and an ENABLE takes
+                                        took up until the flushes end.              effect when BUSY falls.
 ==============  ======================  ==========================================  ===========================================
 
 Each minimum lets the other domain's synchronizers see the reset's effect:

@@ -391,9 +391,10 @@ Unused bits read as 0. An access to an unmapped address, or a write to a
 read-only register, gets ``apb_pslverr`` and changes nothing; a read then
 returns 0. FLOW_CFG exists for f = 0 to FLOWS-1.
 
-GAP_TIMEOUT, GAP_TICK and HOLD_LIMIT are read by the core without
-synchronization and must be changed only while every flow is disabled and not
-busy.
+The core acts on its own copies of GAP_TIMEOUT, GAP_TICK and HOLD_LIMIT, which
+it takes up only while every flow is disabled and not busy. A value written
+while a flow is enabled or busy therefore acts once every flow is idle. The
+three must be changed only while every flow is disabled and not busy.
 
 Flow configuration
 ~~~~~~~~~~~~~~~~~~
@@ -488,8 +489,11 @@ flow.
 
 While ``presetn`` is asserted, ``apb_pready``, ``apb_pslverr`` and ``irq`` are
 low. A reset of ``pclk`` alone clears every ENABLE, so the core flushes every
-flow, and returns every register to its reset value. Events during and before
-it are not reported, and neither reset alone raises ``irq``.
+flow, and returns every register to its reset value. Until every flush has
+ended, the core goes on acting on the GAP_TIMEOUT, GAP_TICK and HOLD_LIMIT
+that it took up before the reset, and it takes up the reset values then.
+Events during and before it are not reported, and neither reset alone raises
+``irq``.
 
 Everything above holds with ``test_mode`` low. While ``test_mode`` is high,
 both synchronizers hold their resets inactive, so that scan controls every
