@@ -275,6 +275,8 @@ module ura_aligner
   logic                   wrap_split;
   logic [2:0]             split_at;
   logic                   match_at_end;
+  logic [6:0]             pointer_step;
+  logic                   pointer_at_length;
   logic                   end_stop;
   logic                   clear_stop;
   logic                   new_frame;
@@ -732,6 +734,8 @@ module ura_aligner
     // the pointer stays pending until the word that holds its byte. One that
     // is still pending after the last word lay past the segment's end.
     pointer_at = {1'b0, pointer[1:0]};
+    pointer_step = 7'(pointer) - 7'(word_base);
+    pointer_at_length = item_last && 7'(pointer) == 7'(word_base) + 7'(item_bytes);
     pointer_here = pending && pointer[5:2] == word_base[5:2] && pointer_at >= start_offset && pointer_at < item_bytes;
     start_match = !hunt && active.position == 4'd0 && pointer_here && pointer_at == start_offset;
     pointer_later = !hunt && pointer_here && (active.position != 4'd0 || pointer_at != start_offset);
@@ -800,8 +804,9 @@ module ura_aligner
     // reached. If the pointer lies in the same word, that frame starts in the
     // next cycle, because a word has only one cut. A pointer to the byte after
     // a frame that ends on the segment's last byte lies past the segment, so it
-    // stays pending and is counted as missed.
-    match_at_end = pending && {1'b0, pointer} == 7'(word_base) + 7'(end_at) && !(item_last && end_at == item_bytes);
+    // stays pending and is counted as missed. Both compares are set up from
+    // the word's fields, ahead of the frame end, which comes late.
+    match_at_end = pending && pointer_step == 7'(end_at) && !pointer_at_length;
     end_stop = end_first && pointer_here && pointer_at != end_at;
     clear_stop = clear_first && ((end_valid && end_at > clear_at) || (pointer_here && pointer_at >= clear_at));
     new_frame = !wrap_split && (hunt_start || pointer_first || (end_first && !end_stop));
