@@ -328,13 +328,16 @@ if {[llength $spare_pins]} {
     regexp {^(spare_[^_]+)_} [[$pin getInst] getName] -> group
     dict lappend groups $group $pin
   }
-  # A gate's clock pin is a small load, so up to four gates share a tree
-  # net; a net with a memory tap takes none.
+  # A gate's clock pin is a small load, so up to eight gates share a tree
+  # net; a net with a memory tap takes none. With four, a layout whose tree
+  # came out 0.6 ns shallower than release 3.0's left ten groups a single
+  # start, their leaf's input net, and 19 groups lay 0.3 to 0.76 ns late at
+  # ss once routed.
   set tapped [dict create]
-  foreach entry $memory_branches { dict set tapped [[[[lindex $entry 0] findITerm A] getNet] getName] 4 }
+  foreach entry $memory_branches { dict set tapped [[[[lindex $entry 0] findITerm A] getNet] getName] 8 }
   proc tap_full {net} {
     global tapped
-    expr {[dict exists $tapped [$net getName]] && [dict get $tapped [$net getName]] >= 4}
+    expr {[dict exists $tapped [$net getName]] && [dict get $tapped [$net getName]] >= 8}
   }
 
   # the scan enable after its port buffer

@@ -258,9 +258,15 @@ foreach pass {1 2} {
     set gap_before [memory_branch_gap $pin_name $registers]
     if {$pass == 1} { set worst_before [expr {$worst_before eq "" ? $gap_before : max($worst_before, $gap_before)}] }
 
-    # sizes of tap and gate, and of the delay cell where the branch has one
+    # Sizes of tap and gate, and of the delay cell where the branch has one.
+    # They are held to a slew of 0.5 ns at the gate's clock pin at ss (limit
+    # 0.75), or, where none is, to the smallest slew: a weak tap on a
+    # 1.6 mm branch to a write port, sized for its late skew alone, reached
+    # 1.26 ns once routed.
     set masters [expr {$delay_cell eq "" ? {{}} : {clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}}]
+    set gate_clock [get_pins [$gate getName]/CLK]
     set best ""
+    set sharpest ""
     foreach master $masters {
       if {$master ne ""} { replace_cell $delay_cell sky130_fd_sc_hd__$master }
       foreach tap_size {4 8 16} {
@@ -268,12 +274,24 @@ foreach pass {1 2} {
         foreach gate_size {1 2 4} {
           replace_cell $gate_cell sky130_fd_sc_hd__sdlclkp_$gate_size
           set gap [memory_branch_gap $pin_name $registers]
+          set slew [get_property $gate_clock slew_max]
+          if {$sharpest eq "" || $slew < $sharpest_slew} {
+            set sharpest [list $master $tap_size $gate_size]
+            set sharpest_slew $slew
+            set sharpest_gap $gap
+          }
+          if {$slew > 0.5} continue
           if {$best eq "" || $gap < $best_gap} {
             set best [list $master $tap_size $gate_size]
             set best_gap $gap
           }
         }
       }
+    }
+    if {$best eq ""} {
+      puts [format "memory branches: %s keeps no slew within 0.5 ns, %.3f ns at best" $pin_name $sharpest_slew]
+      set best $sharpest
+      set best_gap $sharpest_gap
     }
     lassign $best master tap_size gate_size
     if {$master ne ""} { replace_cell $delay_cell sky130_fd_sc_hd__$master }
@@ -295,6 +313,7 @@ foreach pass {1 2} {
       $delay setLocation {*}[$gate getLocation]
       $delay setPlacementStatus PLACED
       set candidate [get_cells [$delay getName]]
+      set delay_input [get_pins [$delay getName]/A]
       set delay_best ""
       foreach master {clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1} {
         replace_cell $candidate sky130_fd_sc_hd__$master
@@ -303,6 +322,7 @@ foreach pass {1 2} {
           foreach gate_size {1 2 4} {
             replace_cell $gate_cell sky130_fd_sc_hd__sdlclkp_$gate_size
             set gap [memory_branch_gap $pin_name $registers]
+            if {[get_property $delay_input slew_max] > 0.5 || [get_property $gate_clock slew_max] > 0.5} continue
             if {$delay_best eq "" || $gap < $delay_gap} {
               set delay_best [list $master $tap_size $gate_size]
               set delay_gap $gap
@@ -310,7 +330,7 @@ foreach pass {1 2} {
           }
         }
       }
-      if {$delay_gap < $best_gap - 0.02} {
+      if {$delay_best ne "" && $delay_gap < $best_gap - 0.02} {
         lassign $delay_best master tap_size gate_size
         replace_cell $candidate sky130_fd_sc_hd__$master
         set best_gap $delay_gap
