@@ -478,8 +478,11 @@ if {[llength $spare_pins]} {
       foreach pin $pins { $pin disconnect }
     }
 
-    # starts: the input net of the nearest leaf cell and the nets above it
-    # that carry the clock unturned, up to ten levels up
+    # Starts: the input net of the nearest leaf cell and the nets above it
+    # that carry the clock unturned, up to the root. In a tree 0.6 ns
+    # shallower than release 3.0's, the groups 1.9 to 2.4 mm from the nearest
+    # leaf came 0.8 to 1.1 ns late from the highest start below the root,
+    # since their gate, tap, repeaters and driver take about 2.9 ns at ss.
     set leaf_start ""
     foreach entry $leaves {
       lassign $entry leaf_x leaf_y net
@@ -493,12 +496,13 @@ if {[llength $spare_pins]} {
     if {$leaf_start eq ""} { error "cts: no tree net to tap for $group" }
     set starts [list $leaf_start]
     set net [lindex $leaf_start 0]
-    for {set step 0} {$step < 10} {incr step} {
+    while 1 {
       set entry [dict get $above [$net getName]]
       if {![llength $entry]} break
       lassign $entry beside net
       set net_entry [dict get $above [$net getName]]
-      if {[llength $net_entry] && [lindex $net_entry 2] == 0 && ![tap_full $net]} {
+      set unturned [expr {[llength $net_entry] ? [lindex $net_entry 2] == 0 : 1}]
+      if {$unturned && ![tap_full $net]} {
         lappend starts [list $net {*}[$beside getLocation]]
       }
     }
