@@ -11,8 +11,11 @@
 # 1.1's skews, and each gated spare branch whose flops lie over 0.15 ns from
 # the flops' mean, while early, gets a clock delay cell: ahead of the memory
 # port's gate, beside it, or between the spare branch's driver and its
-# flops. Only early branches can be mended so; no cell moves, and only the
-# nets whose pins change are routed again.
+# flops. A memory branch that lies over 0.12 ns off while late gets other
+# sizes of its tap, delay cell and gate where that brings it nearer. Last,
+# the payload read is held to its budget by a setup repair of its paths
+# alone. Only the new and resized cells move, and only the nets whose pins
+# change are routed again.
 source flow/kit.tcl
 set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir
@@ -120,6 +123,8 @@ proc eco_read_slack {pins} {
 }
 
 set memory_delays 0
+set memory_resized 0
+set resized_cells {}
 set memory_worst_before 0.0
 set memory_worst_after 0.0
 foreach memory [$block getInsts] {
@@ -177,12 +182,79 @@ foreach memory [$block getInsts] {
         puts [format "branch eco: %s %.3f ns off release 1.1's skews at ss, no delay cell brings it nearer" $pin_name $gap]
       }
       $gate setDoNotTouch 1
+    } elseif {$gap > 0.12} {
+      # a late branch: sizes of its tap, delay cell and gate, wires as routed
+      set gate [eco_driver_of [[$memory findITerm clk$port] getNet]]
+      set cells [list $gate]
+      set cell [eco_driver_of [[$gate findITerm CLK] getNet]]
+      while {[string match clk_memory_delay_* [$cell getName]] || [string match clk_memory_eco_delay_* [$cell getName]]} {
+        lappend cells $cell
+        set cell [eco_driver_of [[$cell findITerm A] getNet]]
+      }
+      if {![string match clk_memory_tap_* [$cell getName]]} {
+        error "branch eco: no tap found behind [$gate getName]"
+      }
+      lappend cells $cell
+      set choices {}
+      foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        if {[regexp {__sdlclkp_\d+$} $master]} {
+          lappend choices {sdlclkp_1 sdlclkp_2 sdlclkp_4}
+        } elseif {[regexp {__(clkbuf|clkinv)_\d+$} $master -> kind] && [string match clk_memory_tap_* [$inst getName]]} {
+          lappend choices [list ${kind}_4 ${kind}_8 ${kind}_16]
+        } else {
+          lappend choices $delay_masters
+        }
+        $inst setDoNotTouch 0
+      }
+      set read_data ""
+      if {$port == 1 && [string match u_payload* [$memory getName]]} {
+        set read_data [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [string map {\\ {}} [$memory getName]]]] \
+          -filter "direction == output && name =~ dout1*"]
+      }
+      set sizes_before [lmap inst $cells { regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {} }]
+      set best $sizes_before
+      set best_gap $gap
+      # every combination of the branch's sizes, from the gate back to the tap
+      set combinations {{}}
+      foreach options $choices {
+        set longer {}
+        foreach combination $combinations {
+          foreach option $options { lappend longer [list {*}$combination $option] }
+        }
+        set combinations $longer
+      }
+      foreach combination $combinations {
+        foreach inst $cells size $combination { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
+        set candidate [lindex [eco_memory_gap $pin_name $registers 0.0] 0]
+        if {$read_data ne "" && [eco_read_slack $read_data] < 0} continue
+        if {$candidate < $best_gap} {
+          set best $combination
+          set best_gap $candidate
+        }
+      }
+      foreach inst $cells size $best { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
+      if {$best ne $sizes_before && $best_gap < $gap - 0.02} {
+        foreach inst $cells size $best before $sizes_before {
+          if {$size eq $before} continue
+          lappend resized_cells $inst
+          foreach pin [$inst getITerms] {
+            if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} { lappend touched_nets [$pin getNet] }
+          }
+        }
+        incr memory_resized
+        set result $best_gap
+        puts [format "branch eco: %s %.3f ns off release 1.1's skews at ss, late, %.3f with %s" $pin_name $gap $best_gap [join $best]]
+      } else {
+        puts [format "branch eco: %s %.3f ns off release 1.1's skews at ss, late, no sizes bring it nearer" $pin_name $gap]
+      }
+      foreach inst $cells { $inst setDoNotTouch 1 }
     }
     set memory_worst_after [expr {max($memory_worst_after, $result)}]
   }
 }
-puts [format "branch eco: %d memory branches given a delay cell, pins at most %.3f ns off release 1.1's skews at ss (%.3f before)" \
-  $memory_delays $memory_worst_after $memory_worst_before]
+puts [format "branch eco: %d memory branches given a delay cell and %d resized, pins at most %.3f ns off release 1.1's skews at ss (%.3f before)" \
+  $memory_delays $memory_resized $memory_worst_after $memory_worst_before]
 
 # Spare branches: the gated groups' flops against the mean
 proc eco_flop_mean {property} {
@@ -254,19 +326,59 @@ foreach gate [$block getInsts] {
 puts [format "branch eco: %d spare branches given a delay cell, gated spare flops at most %.3f ns off the mean at ss or ff (%.3f before)" \
   $spare_delays $spare_worst_after $spare_worst_before]
 
-# Legalize the new cells, unchanged cells held in place, and route the nets
-# whose pins changed.
+# Payload read
+# The route stage holds the payload read to its budget on the global routes,
+# which can differ from the extracted wires. Its paths alone get the budget
+# as a maximum delay here (from the falling launch edge, as in the stages),
+# with the extracted values, and a setup repair; no other path misses setup,
+# so the repair touches only these.
+set read_pins [get_pins u_payload.g_bank*.u_bank.u_macro/dout1*]
+set read_budget [expr {$core_period / 2.0 + 4.233}]
+set masters_before [dict create]
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+set read_before [expr {$read_budget - [eco_read_slack $read_pins] - 0.05}]
+set read_ends [get_pins u_payload.read_data*/D]
+set_max_delay [expr {$read_budget - $core_period / 2.0}] -through $read_pins -to $read_ends
+repair_timing -setup -setup_margin 0.05
+unset_path_exceptions -through $read_pins -to $read_ends
+set read_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+  if {[lsearch -exact $added_cells $inst] >= 0} continue
+  lappend resized_cells $inst
+  incr read_cells
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} { lappend touched_nets [$pin getNet] }
+  }
+}
+puts [format "branch eco: payload read %.3f ns before the repair, %.3f after (budget %.3f), %d cells added or resized" \
+  $read_before [expr {$read_budget - [eco_read_slack $read_pins] - 0.05}] $read_budget $read_cells]
+
+# Legalize the new and resized cells, unchanged cells held in place, and
+# route the nets whose pins changed.
 set statuses [dict create]
+set touch [dict create]
 foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added_cells $inst] < 0} { $inst setPlacementStatus LOCKED }
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added_cells $inst] < 0 && [lsearch -exact $resized_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+  }
+  # a resized cell must move where its new width overlaps
+  if {[lsearch -exact $resized_cells $inst] >= 0} {
+    dict set touch [$inst getName] [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+  }
 }
 remove_fillers
 detailed_placement
 foreach inst [$block getInsts] {
   if {[dict exists $statuses [$inst getName]]} { $inst setPlacementStatus [dict get $statuses [$inst getName]] }
+  if {[dict exists $touch [$inst getName]]} { $inst setDoNotTouch [dict get $touch [$inst getName]] }
 }
 check_placement -verbose
+set touched_nets [lsort -unique $touched_nets]
 foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
