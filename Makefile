@@ -24,10 +24,6 @@ ifdef ROW_GATE_SPLIT
 BUILD = build/flow-split
 export ROW_GATE_SPLIT
 endif
-# the payload read budget, for the repair after the tree and on the global
-# routes
-PAYLOAD_READ_NS = 10.9
-REPAIR_AIMS = PAYLOAD_READ_NS=$(PAYLOAD_READ_NS)
 # The constraints, and the settings that make passes to them and to the
 # stages in the environment, which a stage's signature must see too
 STAGE_ENVIRONMENT = $(BUILD)/signatures/environment.txt
@@ -89,7 +85,7 @@ endef
 
 $(STAGE_ENVIRONMENT): FORCE
 	@mkdir -p $(@D)
-	@echo "CORE_PERIOD_NS=$(CORE_PERIOD_NS) LOW_POWER=$(LOW_POWER) PAYLOAD_READ_NS=$(PAYLOAD_READ_NS) FLOWS=$(FLOWS)$(if $(ROW_GATE_SPLIT), ROW_GATE_SPLIT=$(ROW_GATE_SPLIT))" > $@.new
+	@echo "CORE_PERIOD_NS=$(CORE_PERIOD_NS) LOW_POWER=$(LOW_POWER) FLOWS=$(FLOWS)$(if $(ROW_GATE_SPLIT), ROW_GATE_SPLIT=$(ROW_GATE_SPLIT))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # kit copy without the withdrawn memory
@@ -189,14 +185,14 @@ $(BUILD)/signatures/cts.sha: $(PLACE_DB) flow/config.mk flow/kit.tcl flow/cts.tc
   flow/memory_ports.tcl flow/memory_skew_release_1_1.txt $(CONSTRAINTS) FORCE
 	$(sign)
 $(CTS_DB): $(BUILD)/signatures/cts.sha
-	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) PLACE_DB=$(PLACE_DB) $(REPAIR_AIMS) $(LAYOUT) flow/cts.tcl)
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) PLACE_DB=$(PLACE_DB) $(LAYOUT) flow/cts.tcl)
 	@grep '^cts ' $(@D)/log.txt
 
 # global routing, antennas and detailed routing
 $(BUILD)/signatures/route.sha: $(CTS_DB) flow/config.mk flow/kit.tcl flow/route.tcl flow/global_branches.tcl $(CONSTRAINTS) FORCE
 	$(sign)
 $(ROUTE_DB): $(BUILD)/signatures/route.sha
-	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) CTS_DB=$(CTS_DB) $(REPAIR_AIMS) $(LAYOUT) flow/route.tcl)
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) CTS_DB=$(CTS_DB) $(LAYOUT) flow/route.tcl)
 	@grep '^global route \|Number of violations\|Found .* violations' $(@D)/log.txt | tail -8
 
 # The branch ECO on the routed database: delay cells for the memory and spare

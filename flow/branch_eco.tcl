@@ -183,7 +183,10 @@ foreach memory [$block getInsts] {
       }
       $gate setDoNotTouch 1
     } elseif {$gap > 0.12} {
-      # a late branch: sizes of its tap, delay cell and gate, wires as routed
+      # A late branch: sizes of its tap, delay cell and gate, wires as routed,
+      # and the tap's input moved up the tree to a net of the same parity,
+      # up to three levels. The tap stays beside the old start's driver, which
+      # hangs on the net above, so the moved input's wire is short.
       set gate [eco_driver_of [[$memory findITerm clk$port] getNet]]
       set cells [list $gate]
       set cell [eco_driver_of [[$gate findITerm CLK] getNet]]
@@ -212,8 +215,20 @@ foreach memory [$block getInsts] {
         set read_data [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [string map {\\ {}} [$memory getName]]]] \
           -filter "direction == output && name =~ dout1*"]
       }
+      set tap $cell
+      set start [[$tap findITerm A] getNet]
+      set starts [list $start]
+      set net $start
+      set flips 0
+      for {set level 0} {$level < 3} {incr level} {
+        set driver [eco_driver_of $net]
+        if {$driver eq "" || ![regexp {__(clk)?(buf|inv)_\d+$} [[$driver getMaster] getName] -> clock kind]} break
+        if {$kind eq "inv"} { set flips [expr {!$flips}] }
+        set net [[$driver findITerm A] getNet]
+        if {!$flips} { lappend starts $net }
+      }
       set sizes_before [lmap inst $cells { regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {} }]
-      set best $sizes_before
+      set best [list $start $sizes_before]
       set best_gap $gap
       # every combination of the branch's sizes, from the gate back to the tap
       set combinations {{}}
@@ -224,28 +239,40 @@ foreach memory [$block getInsts] {
         }
         set combinations $longer
       }
-      foreach combination $combinations {
-        foreach inst $cells size $combination { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
-        set candidate [lindex [eco_memory_gap $pin_name $registers 0.0] 0]
-        if {$read_data ne "" && [eco_read_slack $read_data] < 0} continue
-        if {$candidate < $best_gap} {
-          set best $combination
-          set best_gap $candidate
+      foreach candidate_start $starts {
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $candidate_start
+        foreach combination $combinations {
+          foreach inst $cells size $combination { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
+          set candidate [lindex [eco_memory_gap $pin_name $registers 0.0] 0]
+          if {$read_data ne "" && [eco_read_slack $read_data] < 0} continue
+          if {$candidate < $best_gap} {
+            set best [list $candidate_start $combination]
+            set best_gap $candidate
+          }
         }
       }
-      foreach inst $cells size $best { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
-      if {$best ne $sizes_before && $best_gap < $gap - 0.02} {
-        foreach inst $cells size $best before $sizes_before {
+      lassign $best best_start best_sizes
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $best_start
+      foreach inst $cells size $best_sizes { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
+      if {$best ne [list $start $sizes_before] && $best_gap < $gap - 0.02} {
+        foreach inst $cells size $best_sizes before $sizes_before {
           if {$size eq $before} continue
           lappend resized_cells $inst
           foreach pin [$inst getITerms] {
             if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} { lappend touched_nets [$pin getNet] }
           }
         }
+        if {$best_start ne $start} { lappend touched_nets $start $best_start }
         incr memory_resized
         set result $best_gap
-        puts [format "branch eco: %s %.3f ns off release 1.1's skews at ss, late, %.3f with %s" $pin_name $gap $best_gap [join $best]]
+        puts [format "branch eco: %s %.3f ns off release 1.1's skews at ss, late, %.3f with %s on start %d of %d" $pin_name $gap $best_gap \
+          [join $best_sizes] [expr {[lsearch -exact $starts $best_start] + 1}] [llength $starts]]
       } else {
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $start
+        foreach inst $cells size $sizes_before { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
         puts [format "branch eco: %s %.3f ns off release 1.1's skews at ss, late, no sizes bring it nearer" $pin_name $gap]
       }
       foreach inst $cells { $inst setDoNotTouch 1 }
@@ -327,11 +354,15 @@ puts [format "branch eco: %d spare branches given a delay cell, gated spare flop
   $spare_delays $spare_worst_after $spare_worst_before]
 
 # Payload read
-# The route stage holds the payload read to its budget on the global routes,
-# which can differ from the extracted wires. Its paths alone get the budget
-# as a maximum delay here (from the falling launch edge, as in the stages),
-# with the extracted values, and a setup repair; no other path misses setup,
-# so the repair touches only these.
+# Its paths alone get the budget as a maximum delay here, with the extracted
+# values, and a setup repair; no other path misses setup, so the repair
+# touches only these. The paths start at the memory's falling clock edge,
+# and a maximum delay counts from the launching edge, so the budget from the
+# rising edge loses half a period. The tree and route stages once held the
+# paths to the budget itself, which held nothing (6.4 ns of slack against it
+# while the read took 11.172 ns), and with the half period taken off there
+# the memory branches, sized around the repaired paths, came out up to 0.26
+# ns off release 1.1's skews at 17 of 20 pins.
 set read_pins [get_pins u_payload.g_bank*.u_bank.u_macro/dout1*]
 set read_budget [expr {$core_period / 2.0 + 4.233}]
 set masters_before [dict create]

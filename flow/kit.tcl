@@ -117,26 +117,11 @@ proc read_constraints {file} {
     error "constraints $file: a command matched nothing or was dropped"
   }
   east_target $file
-  payload_read_target $file
 
   # the derivative's spare clock gates, once the tree stage has made them
   if {[info exists ::env(FLOWS)] && $::env(FLOWS) eq "64"} {
     read_sdc constraints/lungfish_ura_64_spares.sdc
   }
-}
-
-# The payload read, from a bank's read data pins to the read data register,
-# must keep within its budget of 10.9 ns of the period (PAYLOAD_READ_NS). The
-# tree and routing stages hold those paths to it with a maximum delay, so
-# that their repair keeps the budget. No other session sees it. The paths
-# start at the memory's falling clock edge, and a maximum delay counts from
-# the launching edge, so the budget from the rising edge loses half a
-# period: 10.9 ns as the delay itself left the read 6.4 ns of slack against
-# it while it took 11.17 ns of the period.
-proc payload_read_target {file} {
-  if {![info exists ::env(PAYLOAD_READ_NS)] || ![string match *_func.sdc $file]} return
-  set delay [expr {$::env(PAYLOAD_READ_NS) - [get_property [get_clocks clk_core] period] / 2.0}]
-  set_max_delay $delay -through [get_pins u_payload.g_bank*.u_bank.u_macro/dout1*] -to [get_pins u_payload.read_data*/D]
 }
 
 # The 90 MHz grade leaves 2.411 ns inside the block at the east ports. Its
