@@ -21,6 +21,13 @@ set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir
 
 read_db $::env(ROUTE_DB)
+# The ECO runs in rounds, each on the last one's routed database, and names
+# its cells by round.
+set round $::env(ECO_ROUND)
+proc eco_report {text} {
+  global round
+  puts "branch eco round $round: $text"
+}
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_scenes
@@ -153,7 +160,7 @@ foreach memory [$block getInsts] {
           -filter "direction == output && name =~ dout1*"]
       }
       set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
-      lassign [eco_delay $net [list $gate_clock] $gate clk_memory_eco_delay_$memory_delays] delay delayed
+      lassign [eco_delay $net [list $gate_clock] $gate clk_memory_eco_delay_${round}_$memory_delays] delay delayed
       # The branch wire loses its extracted values once its pins change, so
       # the arrival is moved by what the wire took up to the gate.
       set offset [expr {$gate_arrival - [get_property [get_pins [$delay getName]/A] arrival_max_rise]}]
@@ -175,11 +182,11 @@ foreach memory [$block getInsts] {
         lappend added_cells $delay
         incr memory_delays
         set result $best_gap
-        puts [format "branch eco: %s %.3f ns off release 1.1's skews at ss, %.3f with %s ahead of its gate" \
+        eco_report [format "%s %.3f ns off release 1.1's skews at ss, %.3f with %s ahead of its gate" \
           $pin_name $gap $best_gap $best]
       } else {
         eco_undo $delay $delayed $net [list $gate_clock]
-        puts [format "branch eco: %s %.3f ns off release 1.1's skews at ss, no delay cell brings it nearer" $pin_name $gap]
+        eco_report [format "%s %.3f ns off release 1.1's skews at ss, no delay cell brings it nearer" $pin_name $gap]
       }
       $gate setDoNotTouch 1
     } elseif {$gap > 0.12} {
@@ -267,20 +274,20 @@ foreach memory [$block getInsts] {
         if {$best_start ne $start} { lappend touched_nets $start $best_start }
         incr memory_resized
         set result $best_gap
-        puts [format "branch eco: %s %.3f ns off release 1.1's skews at ss, late, %.3f with %s on start %d of %d" $pin_name $gap $best_gap \
+        eco_report [format "%s %.3f ns off release 1.1's skews at ss, late, %.3f with %s on start %d of %d" $pin_name $gap $best_gap \
           [join $best_sizes] [expr {[lsearch -exact $starts $best_start] + 1}] [llength $starts]]
       } else {
         [$tap findITerm A] disconnect
         [$tap findITerm A] connect $start
         foreach inst $cells size $sizes_before { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
-        puts [format "branch eco: %s %.3f ns off release 1.1's skews at ss, late, no sizes bring it nearer" $pin_name $gap]
+        eco_report [format "%s %.3f ns off release 1.1's skews at ss, late, no sizes bring it nearer" $pin_name $gap]
       }
       foreach inst $cells { $inst setDoNotTouch 1 }
     }
     set memory_worst_after [expr {max($memory_worst_after, $result)}]
   }
 }
-puts [format "branch eco: %d memory branches given a delay cell and %d resized, pins at most %.3f ns off release 1.1's skews at ss (%.3f before)" \
+eco_report [format "%d memory branches given a delay cell and %d resized, pins at most %.3f ns off release 1.1's skews at ss (%.3f before)" \
   $memory_delays $memory_resized $memory_worst_after $memory_worst_before]
 
 # Spare branches: the gated groups' flops against the mean
@@ -325,7 +332,7 @@ foreach gate [$block getInsts] {
   if {$gap > 0.15 && $early} {
     set net [[lindex $flops 0] getNet]
     set driver [eco_driver_of $net]
-    lassign [eco_delay $net $flops $driver clk_spare_eco_delay_$spare_delays] delay delayed
+    lassign [eco_delay $net $flops $driver clk_spare_eco_delay_${round}_$spare_delays] delay delayed
     set cell [get_cells [$delay getName]]
     set best ""
     foreach master $delay_masters {
@@ -343,14 +350,14 @@ foreach gate [$block getInsts] {
       lappend added_cells $delay
       incr spare_delays
       set result $best_gap
-      puts [format "branch eco: %s %.3f ns off the flops' mean, %.3f with %s after its driver" $group $gap $best_gap $best]
+      eco_report [format "%s %.3f ns off the flops' mean, %.3f with %s after its driver" $group $gap $best_gap $best]
     } else {
       eco_undo $delay $delayed $net $flops
     }
   }
   set spare_worst_after [expr {max($spare_worst_after, $result)}]
 }
-puts [format "branch eco: %d spare branches given a delay cell, gated spare flops at most %.3f ns off the mean at ss or ff (%.3f before)" \
+eco_report [format "%d spare branches given a delay cell, gated spare flops at most %.3f ns off the mean at ss or ff (%.3f before)" \
   $spare_delays $spare_worst_after $spare_worst_before]
 
 # Payload read
@@ -383,7 +390,7 @@ foreach inst [$block getInsts] {
     if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} { lappend touched_nets [$pin getNet] }
   }
 }
-puts [format "branch eco: payload read %.3f ns before the repair, %.3f after (budget %.3f), %d cells added or resized" \
+eco_report [format "payload read %.3f ns before the repair, %.3f after (budget %.3f), %d cells added or resized" \
   $read_before [expr {$read_budget - [eco_read_slack $read_pins] - 0.05}] $read_budget $read_cells]
 
 # Legalize the new and resized cells, unchanged cells held in place, and
@@ -414,7 +421,7 @@ foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-puts "branch eco: [llength $added_cells] delay cells, [llength $touched_nets] nets routed again"
+eco_report "[llength $added_cells] delay cells, [llength $touched_nets] nets routed again"
 
 lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
 detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
