@@ -12,7 +12,9 @@
 # the flops' mean, while early, gets a clock delay cell: ahead of the memory
 # port's gate, beside it, or between the spare branch's driver and its
 # flops. A memory branch that lies over 0.12 ns off while late gets other
-# sizes of its tap, delay cell and gate where that brings it nearer. Last,
+# sizes of its tap, delay cell and gate, or a higher start, and a late
+# spare branch over 0.15 ns other sizes of its gate, tap and driver, where
+# that brings it nearer. Last,
 # the payload read is held to its budget by a setup repair of its paths
 # alone. Only the new and resized cells move, and only the nets whose pins
 # change are routed again.
@@ -320,6 +322,7 @@ proc eco_spare_gap {pins} {
 }
 
 set spare_delays 0
+set spare_resized 0
 set spare_worst_before 0.0
 set spare_worst_after 0.0
 foreach gate [$block getInsts] {
@@ -354,11 +357,57 @@ foreach gate [$block getInsts] {
     } else {
       eco_undo $delay $delayed $net $flops
     }
+  } elseif {$gap > 0.15} {
+    # a late branch: sizes of its gate, tap and driver, wires as routed
+    set driver [eco_driver_of [[lindex $flops 0] getNet]]
+    while {[string match clk_spare_eco_delay_* [$driver getName]]} { set driver [eco_driver_of [[$driver findITerm A] getNet]] }
+    set tap [eco_driver_of [[$driver findITerm A] getNet]]
+    while {[string match clk_spare_repeater_* [$tap getName]]} { set tap [eco_driver_of [[$tap findITerm A] getNet]] }
+    if {![string match clk_spare_driver_* [$driver getName]] || ![string match clk_spare_tap_* [$tap getName]]} {
+      error "branch eco: no driver and tap found on the branch of $group"
+    }
+    set cells [list $gate $tap $driver]
+    set choices [list {sdlclkp_1 sdlclkp_2 sdlclkp_4} {clkbuf_4 clkbuf_8 clkbuf_16} {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}]
+    set sizes_before [lmap inst $cells { regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {} }]
+    foreach inst $cells { $inst setDoNotTouch 0 }
+    set best $sizes_before
+    set best_gap $gap
+    foreach gate_size [lindex $choices 0] {
+      foreach tap_size [lindex $choices 1] {
+        foreach driver_size [lindex $choices 2] {
+          foreach inst $cells size [list $gate_size $tap_size $driver_size] {
+            replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size
+          }
+          set candidate [lindex [eco_spare_gap $pins] 0]
+          if {$candidate < $best_gap} {
+            set best [list $gate_size $tap_size $driver_size]
+            set best_gap $candidate
+          }
+        }
+      }
+    }
+    foreach inst $cells size $best { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
+    if {$best ne $sizes_before && $best_gap < $gap - 0.02} {
+      foreach inst $cells size $best before $sizes_before {
+        if {$size eq $before} continue
+        lappend resized_cells $inst
+        foreach pin [$inst getITerms] {
+          if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} { lappend touched_nets [$pin getNet] }
+        }
+      }
+      incr spare_resized
+      set result $best_gap
+      eco_report [format "%s %.3f ns off the flops' mean, late, %.3f with %s" $group $gap $best_gap [join $best]]
+    } else {
+      foreach inst $cells size $sizes_before { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
+      eco_report [format "%s %.3f ns off the flops' mean, late, no sizes bring it nearer" $group $gap]
+    }
+    foreach inst $cells { $inst setDoNotTouch 1 }
   }
   set spare_worst_after [expr {max($spare_worst_after, $result)}]
 }
-eco_report [format "%d spare branches given a delay cell, gated spare flops at most %.3f ns off the mean at ss or ff (%.3f before)" \
-  $spare_delays $spare_worst_after $spare_worst_before]
+eco_report [format "%d spare branches given a delay cell and %d resized, gated spare flops at most %.3f ns off the mean at ss or ff (%.3f before)" \
+  $spare_delays $spare_resized $spare_worst_after $spare_worst_before]
 
 # Payload read
 # Its paths alone get the budget as a maximum delay here, with the extracted
