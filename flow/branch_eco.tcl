@@ -361,29 +361,41 @@ foreach gate [$block getInsts] {
     # a late branch: sizes of its gate, tap and driver, wires as routed
     set driver [eco_driver_of [[lindex $flops 0] getNet]]
     while {[string match clk_spare_eco_delay_* [$driver getName]]} { set driver [eco_driver_of [[$driver findITerm A] getNet]] }
+    # The route stage may have put a delay cell on the branch, which gets
+    # the delay cells' sizes too.
+    set cells [list $gate]
+    set choices [list {sdlclkp_1 sdlclkp_2 sdlclkp_4}]
     set tap [eco_driver_of [[$driver findITerm A] getNet]]
-    while {[string match clk_spare_repeater_* [$tap getName]]} { set tap [eco_driver_of [[$tap findITerm A] getNet]] }
+    while {[string match clk_spare_repeater_* [$tap getName]] || [string match clk_spare_delay_* [$tap getName]]} {
+      if {[string match clk_spare_delay_* [$tap getName]]} {
+        lappend cells $tap
+        lappend choices $delay_masters
+      }
+      set tap [eco_driver_of [[$tap findITerm A] getNet]]
+    }
     if {![string match clk_spare_driver_* [$driver getName]] || ![string match clk_spare_tap_* [$tap getName]]} {
       error "branch eco: no driver and tap found on the branch of $group"
     }
-    set cells [list $gate $tap $driver]
-    set choices [list {sdlclkp_1 sdlclkp_2 sdlclkp_4} {clkbuf_4 clkbuf_8 clkbuf_16} {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}]
+    lappend cells $tap $driver
+    lappend choices {clkbuf_4 clkbuf_8 clkbuf_16} {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
     set sizes_before [lmap inst $cells { regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {} }]
     foreach inst $cells { $inst setDoNotTouch 0 }
     set best $sizes_before
     set best_gap $gap
-    foreach gate_size [lindex $choices 0] {
-      foreach tap_size [lindex $choices 1] {
-        foreach driver_size [lindex $choices 2] {
-          foreach inst $cells size [list $gate_size $tap_size $driver_size] {
-            replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size
-          }
-          set candidate [lindex [eco_spare_gap $pins] 0]
-          if {$candidate < $best_gap} {
-            set best [list $gate_size $tap_size $driver_size]
-            set best_gap $candidate
-          }
-        }
+    set combinations {{}}
+    foreach options $choices {
+      set longer {}
+      foreach combination $combinations {
+        foreach option $options { lappend longer [list {*}$combination $option] }
+      }
+      set combinations $longer
+    }
+    foreach combination $combinations {
+      foreach inst $cells size $combination { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
+      set candidate [lindex [eco_spare_gap $pins] 0]
+      if {$candidate < $best_gap} {
+        set best $combination
+        set best_gap $candidate
       }
     }
     foreach inst $cells size $best { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
