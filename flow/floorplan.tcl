@@ -49,11 +49,20 @@ if {![info exists ::env(FLOWS)] || $::env(FLOWS) ne "64"} {
   set core_area [expr {($macro_area + $cell_area) / (0.45 - 0.01075)}]
   set core_width 2599.92
   set rows [expr {int(ceil($core_area / $core_width / 2.72))}]
-  set core_height [expr {$rows * 2.72}]
   puts [format "outline: logic %.4f mm2, %d flops, cells with scan, tree, repair and spares %.4f mm2,\
-    macros %.4f mm2, core %.4f mm2, %.2f by %.2f um (%d rows), aspect %.3f" \
+    macros %.4f mm2, core %.4f mm2, %d rows" \
     [expr {$logic_area / 1e6}] $flops [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] \
-    [expr {$core_area / 1e6}] $core_width $core_height $rows [expr {$core_width / $core_height}]]
+    [expr {$core_area / 1e6}] $rows]
+
+  # The rule gave 820 rows at release 3.0's freeze, and the outline stays
+  # there, so that the block keeps its size and pin places for the chip.
+  # Later synthesis moves the rule by a row or so (819 for release 3.2),
+  # which only has to fit.
+  set frozen_rows 820
+  if {$rows > $frozen_rows} { error "outline: the cells need $rows rows, more than the frozen $frozen_rows" }
+  set core_height [expr {$frozen_rows * 2.72}]
+  puts [format "outline: core %.2f by %.2f um (%d rows), aspect %.3f" $core_width $core_height $frozen_rows \
+    [expr {$core_width / $core_height}]]
   initialize_floorplan -site unithd \
     -die_area [list 0 0 2620.16 [format %.2f [expr {$core_height + 21.76}]]] \
     -core_area [list 10.12 10.88 2610.04 [format %.2f [expr {$core_height + 10.88}]]]
