@@ -13,8 +13,8 @@
 # port's gate, beside it, or between the spare branch's driver and its
 # flops. A memory branch that lies over 0.12 ns off while late gets other
 # sizes of its tap, delay cell and gate, or a higher start, and a late
-# spare branch over 0.15 ns other sizes of its gate, tap and driver, where
-# that brings it nearer. Last,
+# spare branch over 0.15 ns other sizes of its gate, delay cells and driver,
+# where that brings it nearer. Last,
 # the payload read is held to its budget by a setup repair of its paths
 # alone. Only the new and resized cells move, and only the nets whose pins
 # change are routed again.
@@ -358,7 +358,7 @@ foreach gate [$block getInsts] {
       eco_undo $delay $delayed $net $flops
     }
   } elseif {$gap > 0.15} {
-    # a late branch: sizes of its gate, tap and driver, wires as routed
+    # a late branch: sizes of its gate, delay cells and driver, wires as routed
     set driver [eco_driver_of [[lindex $flops 0] getNet]]
     while {[string match clk_spare_eco_delay_* [$driver getName]]} { set driver [eco_driver_of [[$driver findITerm A] getNet]] }
     # The route stage may have put a delay cell on the branch, which gets
@@ -376,8 +376,9 @@ foreach gate [$block getInsts] {
     if {![string match clk_spare_driver_* [$driver getName]] || ![string match clk_spare_tap_* [$tap getName]]} {
       error "branch eco: no driver and tap found on the branch of $group"
     }
-    lappend cells $tap $driver
-    lappend choices {clkbuf_4 clkbuf_8 clkbuf_16} {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
+    # The tap keeps its clkbuf_8, which the spare plan fixes (scripts/spare_reach.py).
+    lappend cells $driver
+    lappend choices {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
     set sizes_before [lmap inst $cells { regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {} }]
     foreach inst $cells { $inst setDoNotTouch 0 }
     set best $sizes_before
@@ -429,8 +430,8 @@ eco_report [format "%d spare branches given a delay cell and %d resized, gated s
 # rising edge loses half a period. The tree and route stages once held the
 # paths to the budget itself, which held nothing (6.4 ns of slack against it
 # while the read took 11.172 ns), and with the half period taken off there
-# the memory branches, sized around the repaired paths, came out up to 0.26
-# ns off release 1.1's skews at 17 of 20 pins.
+# the memory branches, sized around the repaired paths, came out with 12 of
+# 20 pins over 0.2 ns off release 1.1's skews (0.268 at worst).
 set read_pins [get_pins u_payload.g_bank*.u_bank.u_macro/dout1*]
 set read_budget [expr {$core_period / 2.0 + 4.233}]
 set masters_before [dict create]
