@@ -75,6 +75,23 @@ proc eco_delay {net loads beside name} {
   list $delay $delayed
 }
 
+# Whether a resized or moved branch puts any pin of its cells, or of the
+# nets that they load, over 0.5 ns of slew at ss (limit 0.75). A gate on a
+# shared upper tree net, sized up for its own branch, once reached 0.904 ns
+# there.
+proc eco_slew_over {cells} {
+  foreach inst $cells {
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] eq "NULL" || [$pin getSigType] in {POWER GROUND}} continue
+      foreach load [[$pin getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[get_property [get_pins [$load getName]] slew_max] > 0.5} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
 proc eco_undo {delay delayed net loads} {
   foreach load $loads {
     $load disconnect
@@ -255,6 +272,7 @@ foreach memory [$block getInsts] {
           foreach inst $cells size $combination { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
           set candidate [lindex [eco_memory_gap $pin_name $registers 0.0] 0]
           if {$read_data ne "" && [eco_read_slack $read_data] < 0} continue
+          if {[eco_slew_over $cells]} continue
           if {$candidate < $best_gap} {
             set best [list $candidate_start $combination]
             set best_gap $candidate
@@ -394,6 +412,7 @@ foreach gate [$block getInsts] {
     foreach combination $combinations {
       foreach inst $cells size $combination { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
       set candidate [lindex [eco_spare_gap $pins] 0]
+      if {[eco_slew_over $cells]} continue
       if {$candidate < $best_gap} {
         set best $combination
         set best_gap $candidate
