@@ -14,7 +14,8 @@
 # flops. A memory branch that lies over 0.12 ns off while late gets other
 # sizes of its tap, delay cell and gate, or a higher start, and a late
 # spare branch over 0.15 ns other sizes of its gate, delay cells and driver,
-# where that brings it nearer. Last,
+# where that brings it nearer. A tree net that carries spare gates and
+# lies over 0.5 ns of slew gets a stronger driver first. Last,
 # the payload read is held to its budget by a setup repair of its paths
 # alone. Only the new and resized cells move, and only the nets whose pins
 # change are routed again.
@@ -148,9 +149,60 @@ proc eco_read_slack {pins} {
   expr {[get_property [lindex $paths 0] slack] - $read_slack_floor}
 }
 
+set resized_cells {}
+
+# Start nets of the spare gates
+# The tree builder sized each tree cell for its own loads before the spare
+# gates were hung on its net, and one clkbuf_1 with eight gates on its net
+# reached 0.855 ns of slew at ss (limit 0.75), its eight groups 0.34 to 0.54
+# ns late. Such a driver gets the smallest size of its kind that holds every
+# load of its net within 0.5 ns.
+proc eco_net_slew {net} {
+  set slew 0.0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} { set slew [expr {max($slew, [get_property [get_pins [$load getName]] slew_max])}] }
+  }
+  return $slew
+}
+set tree_resized 0
+set start_nets [dict create]
+foreach gate [$block getInsts] {
+  if {![regexp {^spare_\d+_gate$} [$gate getName]]} continue
+  dict set start_nets [[[$gate findITerm CLK] getNet] getName] [[$gate findITerm CLK] getNet]
+}
+dict for {name net} $start_nets {
+  set slew [eco_net_slew $net]
+  if {$slew <= 0.5} continue
+  set driver [eco_driver_of $net]
+  if {$driver eq "" || ![regexp {__(clkbuf|buf|clkinv|inv)_(\d+)$} [[$driver getMaster] getName] -> kind size]} {
+    eco_report [format "start net %s at %.3f ns of slew, driver not a tree cell" $name $slew]
+    continue
+  }
+  set sizes [dict get {clkbuf {1 2 4 8 16} buf {1 2 4 6 8 12 16} clkinv {1 2 4 8 16} inv {1 2 4 6 8 12 16}} $kind]
+  set before [[$driver getMaster] getName]
+  $driver setDoNotTouch 0
+  set chosen ""
+  foreach candidate $sizes {
+    if {$candidate <= $size} continue
+    replace_cell [get_cells [$driver getName]] sky130_fd_sc_hd__${kind}_$candidate
+    if {[eco_net_slew $net] <= 0.5} {
+      set chosen $candidate
+      break
+    }
+  }
+  if {$chosen eq ""} { set chosen [lindex $sizes end] }
+  lappend resized_cells $driver
+  foreach pin [$driver getITerms] {
+    if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} { lappend touched_nets [$pin getNet] }
+  }
+  incr tree_resized
+  eco_report [format "start net %s at %.3f ns of slew, driver %s to %s_%s, %.3f ns" $name $slew \
+    [regsub {^sky130_fd_sc_hd__} $before {}] $kind $chosen [eco_net_slew $net]]
+}
+eco_report "$tree_resized drivers of spare gates' start nets resized"
+
 set memory_delays 0
 set memory_resized 0
-set resized_cells {}
 set memory_worst_before 0.0
 set memory_worst_after 0.0
 foreach memory [$block getInsts] {
