@@ -512,6 +512,14 @@ set read_ends [get_pins u_payload.read_data*/D]
 set_max_delay [expr {$read_budget - $core_period / 2.0}] -through $read_pins -to $read_ends
 repair_timing -setup -setup_margin 0.05
 unset_path_exceptions -through $read_pins -to $read_ends
+
+# Slews
+# A round's routing and antenna diodes can put a net over the slew limit:
+# after the first round, a diode on the scan enable's branch to bank 4's
+# write gate left 11 pins at 0.781 ns at ss (limit 0.75). Each round repairs
+# the slews that it finds on the extracted wires, and the next round sees
+# what the last one's routing left.
+repair_design -slew_margin 0 -cap_margin 0
 set read_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -523,7 +531,7 @@ foreach inst [$block getInsts] {
     if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} { lappend touched_nets [$pin getNet] }
   }
 }
-eco_report [format "payload read %.3f ns before the repair, %.3f after (budget %.3f), %d cells added or resized" \
+eco_report [format "payload read %.3f ns before the repair, %.3f after (budget %.3f); %d cells added or resized for it and for slews" \
   $read_before [expr {$read_budget - [eco_read_slack $read_pins] - 0.05}] $read_budget $read_cells]
 
 # Legalize the new and resized cells, unchanged cells held in place, and
