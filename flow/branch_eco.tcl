@@ -519,8 +519,10 @@ unset_path_exceptions -through $read_pins -to $read_ends
 # write gate left 11 pins at 0.781 ns at ss (limit 0.75). Each round repairs
 # the slews that it finds on the extracted wires, and the next round sees
 # what the last one's routing left. The scan enable is held by case
-# analysis, so its nets need -case_ports, as at placement.
-repair_design -slew_margin 0 -cap_margin 0 -case_ports
+# analysis, so its nets need -case_ports, as at placement. This session's
+# extraction put that branch under the limit, and the sign-off's over it,
+# so the repair keeps a margin of 10%.
+repair_design -slew_margin 10 -cap_margin 0 -case_ports
 set read_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
