@@ -514,14 +514,13 @@ repair_timing -setup -setup_margin 0.05
 unset_path_exceptions -through $read_pins -to $read_ends
 
 # Slews
-# A round's routing and antenna diodes can put a net over the slew limit:
-# after the first round, a diode on the scan enable's branch to bank 4's
-# write gate left 11 pins at 0.781 ns at ss (limit 0.75). Each round repairs
-# the slews that it finds on the extracted wires, and the next round sees
-# what the last one's routing left. The scan enable is held by case
-# analysis, so its nets need -case_ports, as at placement. This session's
-# extraction put that branch under the limit, and the sign-off's over it,
-# so the repair keeps a margin of 10%.
+# A round's routing and antenna diodes can put a net over the slew limit.
+# Each round repairs the slews that it finds on the extracted wires, with a
+# margin of 10%, and the next round sees what the last one's routing left.
+# The scan enable's nets are held constant by case analysis in both modes,
+# and the repair leaves them as they are even with -case_ports: the branch
+# to bank 4's write gate, with two antenna diodes of the route stage on it,
+# stays at 0.781 ns at ss by the sign-off's extraction (limit 0.75).
 repair_design -slew_margin 10 -cap_margin 0 -case_ports
 set read_cells 0
 foreach inst [$block getInsts] {
