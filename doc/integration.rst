@@ -417,15 +417,21 @@ completes the block to the cycle in which its beat has ``blk_valid`` high. It
 is measured only on blocks without contention: the segment was expected on
 arrival, found nothing ahead of it in the release sequencer or the reader
 queue, and found room in the output queue and a credit. The testbench decides
-that from the ports and its reference model. The sustained run offers a word
-in every cycle on 16 channels, with DES and AES flows, reordering, key changes
-and back-to-back segments, and took 1,000 words per 1,000 cycles. Of its 519
-contention-free cipher blocks the worst took 9 cycles (flow 39, segment 926,
-word in cycle 4,004, beat in cycle 4,013), against 8 in the plan's pipeline.
-These come from the sign-off's own bench run of the case, whose gate-level
-runs on the synthesized and final netlists passed as well. Release 1.1's
-bench, with a partner of six entries that returns each credit in the cycle
-after its beat, measured the same rate and 9 cycles (sign-off at 5743ac6).
+that from the ports and its reference model, and counts a narrower set than
+that definition: it also leaves out a block whose beat follows another beat in
+the cycle before, one whose word came before the credit count last stood at
+zero, and every block of a segment that a beat of an earlier segment left 8 or
+more cycles after its first word. Over the definition's wider set the
+specification gives 8 cycles for most blocks and at most 11. The sustained run
+offers a word in every cycle on 16 channels, with DES and AES flows,
+reordering, key changes and back-to-back segments, and took 1,000 words per
+1,000 cycles. Of its 519 contention-free cipher blocks the worst took 9 cycles
+(flow 39, segment 926, word in cycle 4,004, beat in cycle 4,013), against 8 in
+the plan's pipeline. These come from the sign-off's own bench run of the case,
+whose gate-level runs on the synthesized and final netlists passed as well.
+Release 1.1's bench, with a partner of six entries that returns each credit in
+the cycle after its beat, measured the same rate and 9 cycles (sign-off at
+5743ac6).
 
 The withdrawn 512x32 memory is taken out of the kit's copy before synthesis.
 The check reads each netlist as text and each GDS through KLayout's cell list,
@@ -735,6 +741,40 @@ Worst changed net's slew at ss, ns                           0.638
 Mean ``clk_core`` flop insertion at ss, ns   3.541           3.542
 ===========================================  ==============  ==============
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1's function with two RTL defects mended, laid
+out afresh (interface specification, Registers, Resets, and Pointer field
+and synchronization). Its die, core and every pin shape are release 3.0's
+and 3.1's (its final DEF's pins equal release 3.1's as text), and so are
+the supply grid and the macro places. Its spare groups follow release
+3.0's plan, a staggered grid over the area that placement fills, which
+gives 99 groups here (release 3.0: 103). Every
+cell place, the clock tree and the routing are its own, so the spare cells
+that release 3.1 used are spare again. Its hand-off views come from
+``build/flow`` (``make views``).
+
+Two behaviours change at the ports. A pointer field equal to the
+segment's length now counts in ``POINTER_ERRORS`` and raises ERROR. After a
+reset of ``pclk`` alone the core keeps the GAP_TIMEOUT, GAP_TICK and
+HOLD_LIMIT that it took up until every flush has ended, and then takes up
+the reset values, so software that writes them after such a reset does so
+while every flow is disabled and idle, as before. The ID reads 0x55524104,
+as in release 3.1.
+
+=============================================  ==============  ==============
+Figure                                         Release 3.1     Release 3.2
+=============================================  ==============  ==============
+Setup slack at ss, hold slack at ff, ns        +2.041, +0.044  +1.073, +0.020
+``power_mw``, ``macro_power_mw``               62.69, 25.91    63.58, 25.91
+Mean ``clk_core`` flop insertion at ss, ns     3.542           3.555
+Memory pins over 0.2 ns off release 1.1's      0               1 (0.440 ns)
+Spare groups over 0.3 ns off the mean at ss    0               1 (+0.312 ns)
+Payload read at ss, of 10.9 ns                 10.744          10.847
+Cells of the first synthesis                   39,958          39,346
+=============================================  ==============  ==============
+
 What was not checked
 --------------------
 
@@ -770,13 +810,10 @@ Chains                                ``make place``: build/flow/place/chains.tx
 Power                                 ``make signoff``: the power check in the sign-off report
 Block latency                         ``make signoff``: bench run ``workload`` in the sign-off report
 Worst hold path                       ``make worst-paths``: build/flow/checks/worst_paths_MODE_CORNER.txt
-Views and their checks                ``make ECO=1 views``: build/eco/views/ and its checks/ folder
-Release 1.1 ECO                       ``make eco``: build/eco/route/cells.txt and nets.txt
+Views and their checks                ``make views``: build/flow/views/ and its checks/ folder
 Withdrawn memory                      ``make signoff``: build/flow/checks/withdrawn_final.ok
-The 90 MHz grade                      the same targets with ``GRADE=90mhz``, in build/g90/
-Release 1.2                           the same targets with ``LOW_POWER=1``, in build/lp/
-Release 3.0                           the same targets with ``LOW_POWER=1 FLOWS=64``, in build/f64/
-Spare groups                          ``make LOW_POWER=1 FLOWS=64 spare-table``: doc/spare_groups.rst
+Releases 1.0 to 3.1                   the targets of commit 1b61b1e (``ECO=1``, ``GRADE=90mhz``, ``LOW_POWER=1``, and ``FLOWS=64``)
+Spare groups                          ``make spare-table``: doc/spare_groups.rst
 ====================================  =============================================================
 
 In make signoff at 14ade90 the sign-off command failed at its faults check

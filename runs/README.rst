@@ -40,6 +40,11 @@ release 1.2, clean clone    49fee01  all four          +1.932  0.000  +0.028  2 
 release 3.0, clean clone    18a066c  all five          +2.041  0.000  +0.044  1          0      5.799
 3.1 metal ECO, record run   d9fcfce  GDS, metal ECO    +2.041  0.000  +0.044  n/a        0      5.799
 release 3.1, clean clone    b5f848f  all six           +2.041  0.000  +0.044  n/a        0      5.799
+3.2 run 1, flow figures     10360ad  GDS               +1.006  0.000  +0.031  n/a        0      5.792
+3.2 run 4                   de78e51  GDS, branch ECO   +1.478  0.000  +0.039  n/a        0      5.792
+3.2 run 8, flow figures     f47c957  GDS, ECO rounds   +0.768  0.000  +0.039  n/a        0      5.792
+3.2 run 11, flow figures    ef879e2  GDS, ECO rounds   +0.928  0.000  +0.015  n/a        0      5.799
+3.2 sign-off, record run    9a615d8  GDS, ECO rounds   +1.073  0.000  +0.020  n/a        0      5.799
 ==========================  =======  ================  ======  =====  ======  =========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out
@@ -83,6 +88,9 @@ Records:
   fixes, the RTL freeze, and the closure: the cause of the aligner's whole
   row gates, the three insertion attempts, the spare clock gates, the spare
   arrival and memory skew through five layouts, and the released layout.
+* release_3_2.rst: release 3.2: the two RTL defects, their mends and
+  tests, the fold of the earlier releases' patches into the RTL, and the
+  eleven layouts with the clock branch changes that each one led to.
 * eco_1_1.rst: the release 1.1 ECO on release 1.0's database: the gate
   change, the nets routed again, the frozen check and its goals, timing
   before and after, and the sign-off of both releases with the new limits.
