@@ -11,8 +11,8 @@ descriptor memory and the residual memory. The 512x32 macro of the earlier
 plan is withdrawn from the kit and is not used.
 
 This repository builds release 3.2: release 3.1's function with two RTL
-defects mended, laid out afresh on release 3.0's outline, pins and spare
-groups. It is not signed off: its sign-off run passed 28 checks and failed
+defects mended, laid out afresh on release 3.0's outline, pins and plan of
+spare groups. It is not signed off: its sign-off run passed 28 checks and failed
 two, electrical (11 pins of one branch of `scan_en` at 0.781 ns of slew
 against 0.75) and faults (the clock-slew fault cannot be told apart while
 the clock report fails on one spare group), and four targets of the
@@ -99,14 +99,14 @@ layout, at commit 9a615d8, unless the row names another run.
 | Mean clk_core flop insertion at ss | at most 3.2 ns | 3.555 ns | `make clock-report` | open (`tb/pending`) |
 | Clock slew | at most 150 ps at tt at every clock pin | 131 ps at tt at a clock pin (bank 2's read port) | sign-off clocks; `make clock-report` | met |
 | `power_mw`, `macro_power_mw` | at most 66.0 and 27.0 mW | 63.58 and 25.91 mW (release 3.1: 62.69 and 25.91) | sign-off power and goals | met |
-| IR, strap-end | within 3% | 0.173% (3.1 mV) by the sign-off ir check, fed at the 164 strap ends of each rail | sign-off ir; `make ir-edge` | met |
+| IR, strap-end | within 3% | 0.173% (3.1 mV) by the sign-off ir check, fed at the 164 strap ends of each rail; 0.312% by `make ir-edge` with 5 mW a memory | sign-off ir; `make ir-edge` | met |
 | Rate and latency | 1,000 words a kcycle; at most 11 cycles (workload on 48 flows) | 1,000; 9 cycles, the worst over the blocks that the bench counts as contention-free: cipher blocks of in-sequence segments, leaving out a block whose beat follows another beat in the cycle before, one whose word came before the credit count last stood at zero, and every block of a segment that a beat of an earlier segment left 8 or more cycles after its first word | sign-off bench and goals | met |
 | Scan, reset | 8 chains within 10%, shift clean; no X after reset | 8 chains of 1,686 and 1,687, 3,438 shifts clean; reset check clean | `make scan-shift reset-check` | met |
 | DRC and LVS | clean | no DRC marker (236 rules and the density rules), LVS clean (memories not checked inside) | sign-off drc, lvs | met |
 | Hand-off views | GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, each checked | all built and checked | `make views` | met |
 | Own checks seen to fail | each project check fails on a bad input | 12 of 13 in a faults run after the reset fault's script was mended (it named its flop as release 1.0's synthesis had); `clock_slew_limit` open, since the clock report already fails on the spare arrival (`tb/pending`) | sign-off faults | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, electrical and faults failed; with both items in `tb/pending` a run of those two checks reads OPEN | the sign-off run above; `signoff run ... --only faults,electrical` after the mend | open |
-| CI | about 20 minutes | CITIME | `.ci/run` on a clean clone, empty HOME | met |
+| CI | about 20 minutes | passed in 9.6 minutes at ee3e93d | `.ci/run` on a clean clone, empty HOME | met |
 
 ## Releases 1.0 to 3.1
 
@@ -542,7 +542,8 @@ spare groups, the flow's own checks, the equivalence check of the placed
 netlist against the RTL, the early sign-off on the placed DEF, the
 floorplan and scan check, and the check that the withdrawn memory is in no
 netlist. The sign-off command takes eight cores and the layout stages four
-threads. CI_TIME_LINE CI stops at placement, so it leaves out the layout
+threads. It passed in 9.6 minutes at ee3e93d on a clean clone with an
+empty HOME. CI stops at placement, so it leaves out the layout
 from the clock tree on, and with it the sign-off of the routed layout, the
 memory skew reports and the spare reach, which `make signoff` runs.
 
