@@ -8,8 +8,13 @@ side whole frames cut into clear beats and 8-byte (DES) or 16-byte (AES-128)
 CBC blocks. This document gives everything that can be seen at the ports and
 registers. The plan (Lungfish-URA design plan) explains how it is built.
 
-FLOWS is the number of flows tracked. It is 48 in this release (64 in
-releases 3.0 and 3.1), and every figure below that depends on it says so.
+This specification describes release 3.2, which this repository builds:
+release 3.1 with two defects mended, so that a pointer field equal to the
+segment's length is counted and a reset of ``pclk`` alone no longer changes
+the gap and hold settings under a running core. The sections named after
+earlier releases say where those releases differ. FLOWS is the number of
+flows tracked: 64 in release 3.2, as in releases 3.0 and 3.1, and 48 in
+earlier releases. Every figure below that depends on it says so.
 
 Ports
 -----
@@ -172,10 +177,11 @@ runs in ticks of ``GAP_TICK`` core cycles.
 * It expires when ``GAP_TIMEOUT`` ticks have passed. The expiry is seen no
   earlier than ``GAP_TIMEOUT`` ticks and no later than ``GAP_TIMEOUT`` + 1
   ticks plus 3 x FLOWS core cycles after the start. A flow does not expire
-  while a segment of it that was passed on or held is still being received,
-  while a held segment's descriptor is not written yet, or, with segments
-  held, while the release sequencer has no room. Such a wait moves the bound
-  to 6 x FLOWS core cycles after the wait ends, where that is later.
+  while a segment of it is being received (one that is discarded, only until
+  its header is judged), while a held segment's descriptor is not written
+  yet, or, with segments held, while the release sequencer has no room. Such
+  a wait moves the bound to 6 x FLOWS core cycles after the wait ends, where
+  that is later.
 
 On expiry, counted in ``GAP_EXPIRIES``:
 
@@ -372,7 +378,7 @@ reset that the read meets.
 ==============  ===============  ======  ===========  ================================================
 Address         Name             Access  Reset value  Function
 ==============  ===============  ======  ===========  ================================================
-0x000           ID               RO      0x55524102   block identifier and version
+0x000           ID               RO      0x55524104   block identifier and version
 0x004           GAP_TIMEOUT      RW      0x00000010   bits 6:0, gap timeout in ticks, 0 acts as 1
 0x008           GAP_TICK         RW      0x00000400   bits 15:0, core cycles per tick, below 4 acts
                                                       as 4
@@ -385,7 +391,8 @@ Address         Name             Access  Reset value  Function
 ==============  ===============  ======  ===========  ================================================
 
 ID holds the block identifier 0x555241 in bits 31:8 and the version in bits
-7:0, which is 0x02 for release 1.1. Release 1.0 read 0x55524101.
+7:0: 0x04 in releases 3.2 and 3.1, 0x03 in release 3.0, 0x02 in releases
+1.1, 1.2 and 2.0, and 0x01 in release 1.0.
 
 Unused bits read as 0. An access to an unmapped address, or a write to a
 read-only register, gets ``apb_pslverr`` and changes nothing; a read then
@@ -454,7 +461,8 @@ Bit           Cause
 3             ABORT: a frame ended unfinished
 ============  =====================================================================
 
-A cause sets its IRQ_STATUS bit within 16 ``pclk`` cycles after the event.
+A cause sets its IRQ_STATUS bit within 16 ``pclk`` cycles after the event,
+apart from the events near a reset of ``pclk`` that `Resets`_ names.
 ``irq`` is high while any status bit with its enable set is high. When an
 event and a write that clears the same bit meet in one cycle, the bit stays
 set.
@@ -492,7 +500,8 @@ low. A reset of ``pclk`` alone clears every ENABLE, so the core flushes every
 flow, and returns every register to its reset value. Until every flush has
 ended, the core goes on acting on the GAP_TIMEOUT, GAP_TICK and HOLD_LIMIT
 that it took up before the reset, and it takes up the reset values then.
-Events during and before it are not reported, and neither reset alone raises
+Events before and during it are not reported, and events in the first 6
+``pclk`` cycles after ``presetn`` rises may not be. Neither reset alone raises
 ``irq``.
 
 Everything above holds with ``test_mode`` low. While ``test_mode`` is high,
@@ -646,9 +655,8 @@ A credit returned while ``rst_core_n`` is asserted, or before its
 synchronizer releases it, is ignored (`Resets`_) and is not lost. The count is
 6 after a core reset, so a credit returned after the release and before any
 beat is sent is lost and raises ERROR. A core reset alone leaves IRQ_STATUS as
-it is. A reset of ``pclk`` alone clears IRQ_STATUS, and a lost credit during
-it or before it, whose cause has not reached IRQ_STATUS, is not reported, as
-for every cause.
+it is. A reset of ``pclk`` alone clears IRQ_STATUS, and a lost credit near
+it is reported or not as any cause's event is (`Resets`_).
 
 Only a credit returned at the ceiling is seen. A correct decryption pipeline
 returns one credit for each beat that it takes and never loses one, so it

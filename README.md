@@ -91,7 +91,7 @@ layout, at commit 9a615d8, unless the row names another run.
 | Outline and pins | release 3.0's die, core and pins; die at most 5,901,100 um2 (locked) | 5,901,020 um2, aspect 1.17; die, core and all 297 pin shapes equal to release 3.1's final DEF | sign-off goals and placement; floorplan check; DEF compared as text | met |
 | Placed utilization | at most 46% | 45.5% placed | floorplan check | met |
 | Setup and hold, every mode and corner | no negative slack | +1.073 ns setup at ss, +0.020 ns hold at ff | sign-off slack | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 11 pins over the slew limit on one branch of `scan_en` (0.781 ns against 0.75 at ss); all else passes | sign-off electrical | open (`signoff/pending`) |
+| Slew, capacitance, fanout | Liberty and SDC limits | 11 pins over the slew limit on one branch of `scan_en` (0.781 ns against 0.75 at ss); all else passes | sign-off electrical | open (`tb/pending`) |
 | Payload read | within 10.9 ns at ss | 10.847 ns routed (11.258 on the global routes, before the branch ECO's repair) | `make memory-skew` | met |
 | Memory skew, 20 pins, every corner | within 0.2 ns of release 1.1's skews | routed: bank 2's read port 0.440 ns at ss, the other 19 within 0.2; none over at tt or ff; on the global routes 10 pins over at ss (0.443) | `make memory-skew memory-skew-global` | open (`tb/pending`) |
 | Spare flop arrival | within 0.3 ns of the clock's mean at ss and ff | spare_67 +0.312 ns at ss, the other 86 gated groups within 0.3; within 0.16 ns at tt and 0.09 at ff | `make clock-report` | open (`tb/pending`) |
@@ -104,7 +104,7 @@ layout, at commit 9a615d8, unless the row names another run.
 | Scan, reset | 8 chains within 10%, shift clean; no X after reset | 8 chains of 1,686 and 1,687, 3,438 shifts clean; reset check clean | `make scan-shift reset-check` | met |
 | DRC and LVS | clean | no DRC marker (236 rules and the density rules), LVS clean (memories not checked inside) | sign-off drc, lvs | met |
 | Hand-off views | GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, each checked | all built and checked | `make views` | met |
-| Own checks seen to fail | each project check fails on a bad input | 12 of 13 in a faults run after the reset fault's script was mended (it named its flop as release 1.0's synthesis had); `clock_slew_limit` open, since the clock report already fails on the spare arrival (`tb/pending`) | sign-off faults | met |
+| Own checks seen to fail | each project check fails on a bad input | 12 of 13 in a faults run after the reset fault's script was mended (it named its flop as release 1.0's synthesis had); `clock_slew_limit` open, since the clock report already fails on the spare arrival (`tb/pending`) | sign-off faults | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, electrical and faults failed; with both items in `tb/pending` a run of those two checks reads OPEN | the sign-off run above; `signoff run ... --only faults,electrical` after the mend | open |
 | CI | about 20 minutes | passed in 9.6 minutes at ee3e93d | `.ci/run` on a clean clone, empty HOME | met |
 
@@ -137,7 +137,7 @@ Release 1.0 is commit 006b386. On a clean clone at that commit,
 GDS, built the hand-off views, ran the sign-off command with the release
 bars (SIGNOFF PASS, 31 checks with the release bars) and then every project check of the block and its views.
 The record is runs/release_1_0.rst, with the report lines by class. What
-stays open is listed at the end; `signoff/pending` is empty.
+stays open is listed at the end; `signoff/pending` at that commit is empty.
 
 ### Release 1.0: targets and results
 
@@ -219,7 +219,7 @@ its database and signed that off too (SIGNOFF PASS, 32 checks with the
 release bars, the frozen check and the ECO goals among them), ran every
 project check of release 1.1 and built and checked its hand-off views. `make`
 exited 0 after 67 minutes. Every figure of both reports equals the figures
-below. `signoff/pending` is empty.
+below. `signoff/pending` at that commit is empty.
 
 Figures come from the sign-off command on the ECO's layout at 5743ac6 and
 from `make ECO=1` targets on the same layout, unless the row names another
@@ -634,7 +634,7 @@ Release 3.2:
   of `scan_en`, 0.781 ns of slew at ss against 0.75, which carries two
   antenna diodes of the route stage. Case analysis holds `scan_en` constant
   in both modes, so the layout's slew repair leaves that net as it is. The
-  item stands in `signoff/pending`; a layout of the same RTL on an outline
+  item stands in `tb/pending`; a layout of the same RTL on an outline
   one row lower passed electrical.
 - Four targets of the project are open, each in `tb/pending` with its
   figure: the mean `clk_core` flop insertion at ss (3.555 ns against 3.2),
