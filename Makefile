@@ -197,9 +197,10 @@ $(ROUTE_DB): $(BUILD)/signatures/route.sha
 
 # The branch ECO on the routed database: delay cells, sizes and starts for the
 # memory and spare branches that the extracted wires leave early or late,
-# and the payload read. It runs in two rounds, the second on the first's
-# routed database, since the first round's changes and routing move the
-# arrivals under the tree nets that the branches share.
+# and the payload read. It runs in three rounds, each on the last one's
+# routed database, since a round's changes and routing move the arrivals
+# under the tree nets that the branches share; the third mends only the
+# branches near or over their bounds.
 BRANCH_ECO_DB = $(BUILD)/branch_eco/route.odb
 BRANCH_ECO_2_DB = $(BUILD)/branch_eco_2/route.odb
 BRANCH_ECO_INPUTS = flow/kit.tcl flow/branch_eco.tcl flow/memory_ports.tcl flow/memory_skew_release_1_1.txt $(CONSTRAINTS)
@@ -213,8 +214,14 @@ $(BUILD)/signatures/branch_eco_2.sha: $(BRANCH_ECO_DB) $(BRANCH_ECO_INPUTS) FORC
 $(BRANCH_ECO_2_DB): $(BUILD)/signatures/branch_eco_2.sha
 	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) ROUTE_DB=$(BRANCH_ECO_DB) ECO_ROUND=2 $(LAYOUT) flow/branch_eco.tcl)
 	@grep '^branch eco round 2: .*at most\|payload read\|Number of violations' $(@D)/log.txt | tail -4
-branch-eco: $(BRANCH_ECO_2_DB)
-FINAL_SOURCE_DB = $(BRANCH_ECO_2_DB)
+BRANCH_ECO_3_DB = $(BUILD)/branch_eco_3/route.odb
+$(BUILD)/signatures/branch_eco_3.sha: $(BRANCH_ECO_2_DB) $(BRANCH_ECO_INPUTS) FORCE
+	$(sign)
+$(BRANCH_ECO_3_DB): $(BUILD)/signatures/branch_eco_3.sha
+	$(call run_stage,$(@D)/log.txt,FLOW_OUT=$(@D) ROUTE_DB=$(BRANCH_ECO_2_DB) ECO_ROUND=3 $(LAYOUT) flow/branch_eco.tcl)
+	@grep '^branch eco round 3: .*at most\|payload read\|Number of violations' $(@D)/log.txt | tail -4
+branch-eco: $(BRANCH_ECO_3_DB)
+FINAL_SOURCE_DB = $(BRANCH_ECO_3_DB)
 
 # fill, layer check, final views, parasitics of each corner and their timing
 $(BUILD)/signatures/final.sha: $(FINAL_SOURCE_DB) flow/kit.tcl flow/final.tcl $(CONSTRAINTS) FORCE

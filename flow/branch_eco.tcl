@@ -12,9 +12,10 @@
 # the flops' mean, while early, gets a clock delay cell: ahead of the memory
 # port's gate, beside it, or between the spare branch's driver and its
 # flops. A memory branch that lies over 0.12 ns off while late gets other
-# sizes of its tap, delay cell and gate, or a higher start, and a late
-# spare branch over 0.15 ns other sizes of its gate, delay cells and driver,
-# where that brings it nearer. A tree net that carries spare gates and
+# sizes of its tap, delay cell and gate, a higher start or a delay cell
+# ahead of its tap, and a late spare branch over 0.15 ns other sizes of its
+# gate, delay cells and driver or a higher start for its gate, where that
+# brings it nearer. A tree net that carries spare gates and
 # lies over 0.5 ns of slew gets a stronger driver first. Last,
 # the payload read is held to its budget by a setup repair of its paths
 # alone. Only the new and resized cells move, and only the nets whose pins
@@ -31,6 +32,13 @@ proc eco_report {text} {
   global round
   puts "branch eco round $round: $text"
 }
+# The branches that a round mends: memory pins over 0.12 ns off release
+# 1.1's skews and spare groups over 0.15 ns off the mean in the first two
+# rounds. Each round's timer misses some of what its own moves cost, so the
+# third round mends only what lies near or over the bounds (0.2 and 0.3 ns),
+# so that it disturbs as little as it can.
+set memory_act [expr {$round >= 3 ? 0.18 : 0.12}]
+set spare_act [expr {$round >= 3 ? 0.25 : 0.15}]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_scenes
@@ -51,6 +59,11 @@ global_route -start_incremental
 set touched_nets {}
 set added_cells {}
 set delay_masters {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+# A delay cell ahead of a memory tap drives the wire from the start's driver
+# to the tap, which can be long: bank 2's read port, with a clkbuf_2 there,
+# stood 0.227 ns late after three rounds, and no delay cell's size brought
+# it nearer. Stronger buffers are among its sizes.
+set ahead_masters [list {*}$delay_masters clkbuf_4 clkbuf_8]
 
 proc eco_driver_of {net} {
   foreach pin [$net getITerms] {
@@ -100,6 +113,42 @@ proc eco_undo {delay delayed net loads} {
   }
   odb::dbInst_destroy $delay
   odb::dbNet_destroy $delayed
+}
+
+# Whether a cell lies within 40 um of a cell on a net, so that hanging it
+# on that net adds only a short stub. A load moved up the tree costs the
+# other loads of its new net the wire that reaches it, and the timer, which
+# loses a net's extracted values once its pins change, does not see that
+# wire: four spare gates and a delay cell moved onto one buf_6 net, each up
+# to three levels, made the payload's read registers 0.56 ns later once
+# extracted, which the round had not seen.
+proc eco_near {inst net} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach pin [$net getITerms] {
+    set other [$pin getInst]
+    if {$other eq $inst} continue
+    set box [$other getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance <= 40000} { return 1 }
+  }
+  return 0
+}
+
+# Hangs a branch's head on a start net, directly or through the delay cell
+# ahead, sized to the given master ("" for none).
+proc eco_hang {head ahead start master} {
+  [$head findITerm A] disconnect
+  if {$ahead ne ""} { [$ahead findITerm A] disconnect }
+  if {$master eq ""} {
+    [$head findITerm A] connect $start
+  } else {
+    replace_cell [get_cells [$ahead getName]] sky130_fd_sc_hd__$master
+    $ahead setLocation {*}[[eco_driver_of $start] getLocation]
+    [$ahead findITerm A] connect $start
+    [$head findITerm A] connect [[$ahead findITerm X] getNet]
+  }
 }
 
 # Memory branches: release 1.1's skews, and the registers of each port
@@ -214,7 +263,7 @@ foreach memory [$block getInsts] {
     lassign [eco_memory_gap $pin_name $registers 0.0] gap early
     set memory_worst_before [expr {max($memory_worst_before, $gap)}]
     set result $gap
-    if {$gap > 0.12 && $early} {
+    if {$gap > $memory_act && $early} {
       set gate [eco_driver_of [[$memory findITerm clk$port] getNet]]
       if {![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]]} {
         error "branch eco: [$memory getName]/clk$port is not driven by its gate"
@@ -260,7 +309,7 @@ foreach memory [$block getInsts] {
         eco_report [format "%s %.3f ns off release 1.1's skews at ss, no delay cell brings it nearer" $pin_name $gap]
       }
       $gate setDoNotTouch 1
-    } elseif {$gap > 0.12} {
+    } elseif {$gap > $memory_act} {
       # A late branch: sizes of its tap, delay cell and gate, wires as routed,
       # and the tap's input moved up the tree to a net of the same parity,
       # up to three levels. The tap stays beside the old start's driver, which
@@ -276,6 +325,15 @@ foreach memory [$block getInsts] {
         error "branch eco: no tap found behind [$gate getName]"
       }
       lappend cells $cell
+      set tap $cell
+      # the branch's head: the tap, or a delay cell that an earlier round put
+      # ahead of it
+      set head $tap
+      set driver [eco_driver_of [[$tap findITerm A] getNet]]
+      if {$driver ne "" && [string match clk_memory_eco_ahead_* [$driver getName]]} {
+        lappend cells $driver
+        set head $driver
+      }
       set choices {}
       foreach inst $cells {
         set master [[$inst getMaster] getName]
@@ -283,6 +341,8 @@ foreach memory [$block getInsts] {
           lappend choices {sdlclkp_1 sdlclkp_2 sdlclkp_4}
         } elseif {[regexp {__(clkbuf|clkinv)_\d+$} $master -> kind] && [string match clk_memory_tap_* [$inst getName]]} {
           lappend choices [list ${kind}_4 ${kind}_8 ${kind}_16]
+        } elseif {[string match clk_memory_eco_ahead_* [$inst getName]]} {
+          lappend choices $ahead_masters
         } else {
           lappend choices $delay_masters
         }
@@ -293,8 +353,7 @@ foreach memory [$block getInsts] {
         set read_data [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [string map {\\ {}} [$memory getName]]]] \
           -filter "direction == output && name =~ dout1*"]
       }
-      set tap $cell
-      set start [[$tap findITerm A] getNet]
+      set start [[$head findITerm A] getNet]
       set starts [list $start]
       set net $start
       set flips 0
@@ -306,7 +365,24 @@ foreach memory [$block getInsts] {
         if {!$flips} { lappend starts $net }
       }
       set sizes_before [lmap inst $cells { regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {} }]
-      set best [list $start $sizes_before]
+      # A tap strong enough for its long branch wire arrives too early from
+      # one start and too late from the next: bank 2's read port, whose
+      # clkbuf_16 tap drives 860 um, stood 0.467 ns late, 0.345 with its tap
+      # a level up (which overloaded the buf_2 there) and 0.477 early with it
+      # two levels up. A delay cell may therefore go ahead of the tap, beside
+      # the start's driver, on a branch that has none yet.
+      set ahead ""
+      set aheads [list ""]
+      if {$head eq $tap} {
+        set ahead [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] clk_memory_eco_ahead_${round}_$memory_resized]
+        set ahead_net [odb::dbNet_create $block clk_memory_eco_ahead_${round}_${memory_resized}_out]
+        $ahead_net setSigType CLOCK
+        [$ahead findITerm X] connect $ahead_net
+        $ahead setLocation {*}[$tap getLocation]
+        $ahead setPlacementStatus PLACED
+        lappend aheads {*}$ahead_masters
+      }
+      set best [list $start "" $sizes_before]
       set best_gap $gap
       # every combination of the branch's sizes, from the gate back to the tap
       set combinations {{}}
@@ -318,24 +394,45 @@ foreach memory [$block getInsts] {
         set combinations $longer
       }
       foreach candidate_start $starts {
-        [$tap findITerm A] disconnect
-        [$tap findITerm A] connect $candidate_start
-        foreach combination $combinations {
-          foreach inst $cells size $combination { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
-          set candidate [lindex [eco_memory_gap $pin_name $registers 0.0] 0]
-          if {$read_data ne "" && [eco_read_slack $read_data] < 0} continue
-          if {[eco_slew_over $cells]} continue
-          if {$candidate < $best_gap} {
-            set best [list $candidate_start $combination]
-            set best_gap $candidate
+        set near [expr {$candidate_start eq $start || [eco_near $head $candidate_start]}]
+        foreach ahead_master $aheads {
+          # the tap itself only where it lies near the start; the delay cell
+          # ahead of it goes beside the start's driver and takes the long wire
+          if {$ahead_master eq "" && !$near} continue
+          eco_hang $head $ahead $candidate_start $ahead_master
+          set checked $cells
+          if {$ahead_master ne ""} { lappend checked $ahead }
+          foreach combination $combinations {
+            foreach inst $cells size $combination { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
+            set candidate [lindex [eco_memory_gap $pin_name $registers 0.0] 0]
+            if {$read_data ne "" && [eco_read_slack $read_data] < 0} continue
+            if {[eco_slew_over $checked]} continue
+            if {$candidate < $best_gap} {
+              set best [list $candidate_start $ahead_master $combination]
+              set best_gap $candidate
+            }
           }
         }
       }
-      lassign $best best_start best_sizes
-      [$tap findITerm A] disconnect
-      [$tap findITerm A] connect $best_start
+      lassign $best best_start best_ahead best_sizes
+      if {$best_gap >= $gap - 0.02} {
+        set best_start $start
+        set best_ahead ""
+        set best_sizes $sizes_before
+      }
+      eco_hang $head $ahead $best_start $best_ahead
       foreach inst $cells size $best_sizes { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
-      if {$best ne [list $start $sizes_before] && $best_gap < $gap - 0.02} {
+      if {$ahead ne ""} {
+        if {$best_ahead ne ""} {
+          set_dont_touch [get_cells [$ahead getName]]
+          lappend added_cells $ahead
+          lappend touched_nets $ahead_net
+        } else {
+          odb::dbInst_destroy $ahead
+          odb::dbNet_destroy $ahead_net
+        }
+      }
+      if {[list $best_start $best_ahead $best_sizes] ne [list $start "" $sizes_before]} {
         foreach inst $cells size $best_sizes before $sizes_before {
           if {$size eq $before} continue
           lappend resized_cells $inst
@@ -343,15 +440,13 @@ foreach memory [$block getInsts] {
             if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} { lappend touched_nets [$pin getNet] }
           }
         }
-        if {$best_start ne $start} { lappend touched_nets $start $best_start }
+        if {$best_start ne $start || $best_ahead ne ""} { lappend touched_nets $start $best_start }
         incr memory_resized
         set result $best_gap
-        eco_report [format "%s %.3f ns off release 1.1's skews at ss, late, %.3f with %s on start %d of %d" $pin_name $gap $best_gap \
-          [join $best_sizes] [expr {[lsearch -exact $starts $best_start] + 1}] [llength $starts]]
+        eco_report [format "%s %.3f ns off release 1.1's skews at ss, late, %.3f with %s%s on start %d of %d" $pin_name $gap $best_gap \
+          [join $best_sizes] [expr {$best_ahead eq "" ? "" : " and $best_ahead ahead of the tap"}] \
+          [expr {[lsearch -exact $starts $best_start] + 1}] [llength $starts]]
       } else {
-        [$tap findITerm A] disconnect
-        [$tap findITerm A] connect $start
-        foreach inst $cells size $sizes_before { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
         eco_report [format "%s %.3f ns off release 1.1's skews at ss, late, no sizes bring it nearer" $pin_name $gap]
       }
       foreach inst $cells { $inst setDoNotTouch 1 }
@@ -402,7 +497,7 @@ foreach gate [$block getInsts] {
   lassign [eco_spare_gap $pins] gap early
   set spare_worst_before [expr {max($spare_worst_before, $gap)}]
   set result $gap
-  if {$gap > 0.15 && $early} {
+  if {$gap > $spare_act && $early} {
     set net [[lindex $flops 0] getNet]
     set driver [eco_driver_of $net]
     lassign [eco_delay $net $flops $driver clk_spare_eco_delay_${round}_$spare_delays] delay delayed
@@ -427,7 +522,7 @@ foreach gate [$block getInsts] {
     } else {
       eco_undo $delay $delayed $net $flops
     }
-  } elseif {$gap > 0.15} {
+  } elseif {$gap > $spare_act} {
     # a late branch: sizes of its gate, delay cells and driver, wires as routed
     set driver [eco_driver_of [[lindex $flops 0] getNet]]
     while {[string match clk_spare_eco_delay_* [$driver getName]]} { set driver [eco_driver_of [[$driver findITerm A] getNet]] }
@@ -451,7 +546,22 @@ foreach gate [$block getInsts] {
     lappend choices {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
     set sizes_before [lmap inst $cells { regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {} }]
     foreach inst $cells { $inst setDoNotTouch 0 }
-    set best $sizes_before
+    # The gate's clock input may also move up the tree, to a net of the same
+    # parity up to three levels above: spare_67's gate hung on a buf_1 with
+    # five loads, which took 0.45 ns, and stood 0.328 ns late with no size
+    # of its branch bringing it nearer.
+    set start [[$gate findITerm CLK] getNet]
+    set starts [list $start]
+    set net $start
+    set flips 0
+    for {set level 0} {$level < 3} {incr level} {
+      set up [eco_driver_of $net]
+      if {$up eq "" || ![regexp {__(clk)?(buf|inv)_\d+$} [[$up getMaster] getName] -> clock kind]} break
+      if {$kind eq "inv"} { set flips [expr {!$flips}] }
+      set net [[$up findITerm A] getNet]
+      if {!$flips} { lappend starts $net }
+    }
+    set best [list $start $sizes_before]
     set best_gap $gap
     set combinations {{}}
     foreach options $choices {
@@ -461,30 +571,40 @@ foreach gate [$block getInsts] {
       }
       set combinations $longer
     }
-    foreach combination $combinations {
-      foreach inst $cells size $combination { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
-      set candidate [lindex [eco_spare_gap $pins] 0]
-      if {[eco_slew_over $cells]} continue
-      if {$candidate < $best_gap} {
-        set best $combination
-        set best_gap $candidate
+    foreach candidate_start $starts {
+      if {$candidate_start ne $start && ![eco_near $gate $candidate_start]} continue
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $candidate_start
+      foreach combination $combinations {
+        foreach inst $cells size $combination { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
+        set candidate [lindex [eco_spare_gap $pins] 0]
+        if {[eco_slew_over $cells]} continue
+        if {$candidate < $best_gap} {
+          set best [list $candidate_start $combination]
+          set best_gap $candidate
+        }
       }
     }
-    foreach inst $cells size $best { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
-    if {$best ne $sizes_before && $best_gap < $gap - 0.02} {
-      foreach inst $cells size $best before $sizes_before {
+    if {$best_gap >= $gap - 0.02} { set best [list $start $sizes_before] }
+    lassign $best best_start best_sizes
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $best_start
+    foreach inst $cells size $best_sizes { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
+    if {$best ne [list $start $sizes_before]} {
+      foreach inst $cells size $best_sizes before $sizes_before {
         if {$size eq $before} continue
         lappend resized_cells $inst
         foreach pin [$inst getITerms] {
           if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} { lappend touched_nets [$pin getNet] }
         }
       }
+      if {$best_start ne $start} { lappend touched_nets $start $best_start }
       incr spare_resized
       set result $best_gap
-      eco_report [format "%s %.3f ns off the flops' mean, late, %.3f with %s" $group $gap $best_gap [join $best]]
+      eco_report [format "%s %.3f ns off the flops' mean, late, %.3f with %s on start %d of %d" $group $gap $best_gap \
+        [join $best_sizes] [expr {[lsearch -exact $starts $best_start] + 1}] [llength $starts]]
     } else {
-      foreach inst $cells size $sizes_before { replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__$size }
-      eco_report [format "%s %.3f ns off the flops' mean, late, no sizes bring it nearer" $group $gap]
+      eco_report [format "%s %.3f ns off the flops' mean, late, no sizes or start bring it nearer" $group $gap]
     }
     foreach inst $cells { $inst setDoNotTouch 1 }
   }
@@ -515,13 +635,23 @@ unset_path_exceptions -through $read_pins -to $read_ends
 
 # Slews
 # A round's routing and antenna diodes can put a net over the slew limit.
-# Each round repairs the slews that it finds on the extracted wires, with a
-# margin of 10%, and the next round sees what the last one's routing left.
-# The scan enable's nets are held constant by case analysis in both modes,
-# and the repair leaves them as they are even with -case_ports: the branch
-# to bank 4's write gate, with two antenna diodes of the route stage on it,
-# stays at 0.781 ns at ss by the sign-off's extraction (limit 0.75).
-repair_design -slew_margin 10 -cap_margin 0 -case_ports
+# Each round repairs the slews that it finds on the extracted wires, and the
+# next round sees what the last one's routing left. The scan enable's nets
+# are held constant by case analysis in both modes, so the timer gives them
+# no slew and a plain repair, even with -case_ports, passed them by: the
+# branch to bank 4's write gate, an inv_1 with two antenna diodes of the
+# route stage on its wire, stood at 0.781 ns at ss by the sign-off's
+# extraction (limit 0.75) and at 0.710 by this one. The repair here takes
+# the case analysis off, and its margin of 20% covers the difference
+# between the two extractions.
+repair_design_with_test_nets -slew_margin 20 -cap_margin 0
+
+# Hold
+# The branches' new arrivals move hold at their registers, and the route
+# stage's hold repair saw the tree as it was: branch changes that made the
+# payload's read registers later left 9 ends 31 ps short of hold at ff by
+# the sign-off's timing. Each round repairs hold on the extracted wires.
+repair_timing -hold -hold_margin 0.05 {*}[hold_repair_scope]
 set read_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -533,7 +663,7 @@ foreach inst [$block getInsts] {
     if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} { lappend touched_nets [$pin getNet] }
   }
 }
-eco_report [format "payload read %.3f ns before the repair, %.3f after (budget %.3f); %d cells added or resized for it and for slews" \
+eco_report [format "payload read %.3f ns before the repair, %.3f after (budget %.3f); %d cells added or resized for it, for slews and for hold" \
   $read_before [expr {$read_budget - [eco_read_slack $read_pins] - 0.05}] $read_budget $read_cells]
 
 # Legalize the new and resized cells, unchanged cells held in place, and
