@@ -368,8 +368,8 @@ foreach memory [$block getInsts] {
       # A tap strong enough for its long branch wire arrives too early from
       # one start and too late from the next: bank 2's read port, whose
       # clkbuf_16 tap drives 860 um, stood 0.467 ns late, 0.345 with its tap
-      # a level up (which overloaded the buf_2 there) and 0.477 early with it
-      # two levels up. A delay cell may therefore go ahead of the tap, beside
+      # a level up (over the 0.5 ns slew bound) and 0.477 early with it two
+      # levels up. A delay cell may therefore go ahead of the tap, beside
       # the start's driver, on a branch that has none yet.
       set ahead ""
       set aheads [list ""]
