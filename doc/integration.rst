@@ -763,14 +763,19 @@ the reset values, so software that writes them after such a reset does so
 while every flow is disabled and idle, as before. The ID reads 0x55524104,
 as in release 3.1.
 
+Release 3.2's figures come from ``make signoff SIGNOFF_ARGS="--record -j 8"``
+at 81a7385 (SIGNOFF PASS) and the project's own checks in that run. Two
+targets of the project stay open, the mean insertion below and the memory
+skews on the global routes before the branch ECO (README, Open items).
+
 =============================================  ==============  ==============
 Figure                                         Release 3.1     Release 3.2
 =============================================  ==============  ==============
-Setup slack at ss, hold slack at ff, ns        +2.041, +0.044  +1.073, +0.020
-``power_mw``, ``macro_power_mw``               62.69, 25.91    63.58, 25.91
-Mean ``clk_core`` flop insertion at ss, ns     3.542           3.555
-Memory pins over 0.2 ns off release 1.1's      0               1 (0.440 ns)
-Spare groups over 0.3 ns off the mean at ss    0               1 (+0.312 ns)
+Setup slack at ss, hold slack at ff, ns        +2.041, +0.044  +1.096, +0.040
+``power_mw``, ``macro_power_mw``               62.69, 25.91    63.67, 25.91
+Mean ``clk_core`` flop insertion at ss, ns     3.542           3.549
+Memory pins over 0.2 ns off release 1.1's      0               0
+Spare groups over 0.3 ns off the mean at ss    0               0
 Payload read at ss, of 10.9 ns                 10.744          10.847
 Cells of the first synthesis                   39,958          39,346
 =============================================  ==============  ==============

@@ -45,6 +45,7 @@ release 3.1, clean clone    b5f848f  all six           +2.041  0.000  +0.044  n/
 3.2 run 8, flow figures     f47c957  GDS, ECO rounds   +0.768  0.000  +0.039  n/a        0      5.792
 3.2 run 11, flow figures    ef879e2  GDS, ECO rounds   +0.928  0.000  +0.015  n/a        0      5.799
 3.2 sign-off, record run    9a615d8  GDS, ECO rounds   +1.073  0.000  +0.020  n/a        0      5.799
+3.2 run 17, record run      81a7385  GDS, ECO rounds   +1.096  0.000  +0.040  n/a        0      5.799
 ==========================  =======  ================  ======  =====  ======  =========  =====  ==========
 
 The synthesis slack is before any repair, with a 64-way row-write fan-out
@@ -89,8 +90,9 @@ Records:
   row gates, the three insertion attempts, the spare clock gates, the spare
   arrival and memory skew through five layouts, and the released layout.
 * release_3_2.rst: release 3.2: the two RTL defects, their mends and
-  tests, the fold of the earlier releases' patches into the RTL, and the
-  eleven layouts with the clock branch changes that each one led to.
+  tests, the fold of the earlier releases' patches into the RTL, the
+  seventeen layouts with the clock branch changes that each one led to,
+  and the signed-off layout.
 * eco_1_1.rst: the release 1.1 ECO on release 1.0's database: the gate
   change, the nets routed again, the frozen check and its goals, timing
   before and after, and the sign-off of both releases with the new limits.

@@ -128,9 +128,21 @@ Run   Commit   Change                                            Result
 11    ef879e2  release 3.0's outline of 820 rows                 memory read ports 0.3 to 0.45 ns off, 9 spare groups late,
                                                                  21 pins at 0.855 ns of slew on a tree net with eight
                                                                  spare gates
-12    9a615d8  branch ECO: spare taps kept at clkbuf_8, no size  the layout below
-               over 0.5 ns of slew, a stronger driver for a
-               loaded start net, a slew repair in each round
+12    9a615d8  branch ECO: spare taps kept at clkbuf_8, no size  first record run: electrical failed on 11 pins of a
+               over 0.5 ns of slew, a stronger driver for a      ``scan_en`` branch (0.781 ns); bank 2's read port 0.440 ns
+               loaded start net, a slew repair in each round     off; spare_67 +0.312 ns
+13    (trial)  the ECO's slew repair with the case analysis      electrical passed; 7 memory pins over 0.2 ns (0.339 ns),
+               off; a delay cell ahead of a late memory tap;     all early, because four spare gates and a delay cell moved
+               a late spare gate's start up the tree             onto one buf_6 net made the read registers 0.56 ns later;
+                                                                 9 hold ends at ff, -0.031 ns; spare_67 +0.310 ns
+14    (trial)  a tap or gate moves only onto a net with a cell   electrical and slack passed (hold +0.030 ns), spare
+               within 40 um                                      groups within +0.259 ns; bank 2's read port 0.321 ns off
+15    (trial)  hold repair in each round; the delay cell ahead   bank 2 within 0.2 ns; banks 1 and 6's read ports 0.234 ns
+               of a tap beside the start's driver                off; hold +0.040 ns
+16    (trial)  a third round, for the branches near or over      bank 2's read port 0.227 ns off; spare groups within
+               their bounds                                      +0.247 ns
+17    f68e3ab  the delay cell ahead of a tap sized up to         the layout below
+               clkbuf_8
 ====  =======  ================================================  ===========================================================
 
 Runs 1 to 10 ran on an outline that the floorplan derived from each
@@ -149,58 +161,99 @@ period taken off (run 6) the stages repaired the read, but the memory
 branches, sized around the repaired paths, came out further off. The read
 is now repaired by the branch ECO alone, on the extracted wires.
 
-The layout
-----------
+The branch ECO's last changes
+-----------------------------
 
-The sign-off run that renewed the block's rows of ``runs/signoff.csv``
-(``signoff run signoff/lungfish_ura_64.toml --record`` on the layout of
-9a615d8) passed 28 checks and failed two::
+The first record run (run 12, at 9a615d8) passed 28 checks and failed two::
 
     FAIL  electrical   17 of 19 items passed, 412 s
             fail slew/func/ss_100C_1v60: 11 pins over; worst u_payload.g_bank[4].u_bank.u_write_gate.u_gate/SCE 0.7807 ns (at most 0.75), ANTENNA_156/DIODE 0.7807 ns (at most 0.75)
     ERROR faults       11 of 13 items passed, 160 s
             error clock_slew_limit: the command fails without the fault: Error: clock_report.tcl, 203 clock_report: 1 spare groups with a flop over 0.3 ns from the mean in mode func at ss_100C_1v60
             error reset_tied: the fault's build failed, which is no catch ...: no instance u_east.blk_first$_DFFE_PP0P_ in the netlist
-    figures: ... synth_cells=39356 ... power_mw=63.578 period_ns=13.333 setup_slack_ns=1.0731 hold_slack_ns=0.01963 ...
     SIGNOFF FAIL lungfish_ura_64 (not signed off): 28 passed; failed: electrical, faults; not applicable: frozen, rebuilt, levels, record
 
-The 11 pins lie on one branch of ``scan_en``, with two antenna diodes of
-the route stage on it. Case analysis holds ``scan_en`` constant in both
-modes, and the branch ECO's slew repair left the net as it was with
-``-case_ports`` and with a 10% margin. The reset fault's script named its
-flop as release 1.0's synthesis had; it now finds it by its register's
-name, and a run of the faults and electrical checks after that catches 12
-of 13 faults. The clock-slew fault cannot be told apart while the clock
-report fails on spare_67. Both items stand in ``tb/pending``, and that run
-reads OPEN for both checks.
+The reset fault's script named its flop as release 1.0's synthesis had, and
+now finds it by its register's name. Runs 13 to 17 ran the branch ECO and
+the final stage again on run 12's routed database. Each changed what the
+one before it showed:
+
+* The 11 pins lie on one branch of ``scan_en``: an inv_1 whose wire carries
+  two antenna diodes of the route stage. Case analysis holds ``scan_en``
+  constant in both modes, so the timer gave the net no slew (0.005 ns), and
+  the repair passed it by even with ``-case_ports``. With the case analysis
+  taken off, the ECO's own extraction reads 0.710 ns there, against the
+  sign-off's 0.781. The ECO's slew repair now takes the case analysis off,
+  as the tree and route stages' repairs do, with a margin of 20%.
+  Electrical passed on runs 13, 14, 15 and 17, the layouts on which it was
+  run.
+* Bank 2's read port stood 0.440 ns late. Its clkbuf_16 tap drives 860 um
+  to the read gate. A trial of the ECO's second round, on run 12's
+  database after its first round, found three things. A smaller tap broke
+  the ECO's 0.5 ns slew bound. The tap one level up, at 0.345 ns, broke it
+  too. Two levels up, the tap came 0.477 ns early. A delay cell may now go ahead of the tap, sized up to
+  clkbuf_8. It goes beside the start's driver, so it takes the long wire
+  (runs 15 and 17).
+* spare_67's gate hung on a buf_1 with five loads, which took 0.45 ns, and
+  no size of its branch brought it nearer. A late spare gate may now move
+  its clock input up to three levels up the tree.
+* Run 13 showed what the ECO's timer does not see. Once a net's pins
+  change, its extracted values are dropped, so the wire to a moved load is
+  not timed. Four spare gates and a delay cell went onto one buf_6 net, and
+  once extracted the payload's read registers under it were 0.56 ns later.
+  Seven memory pins came out early, and 9 ends missed hold at ff by up to
+  31 ps. A moved load now goes only onto a net that has a cell within
+  40 um of it (run 14). Each round now repairs hold on its extracted
+  wires (run 15).
+* The rounds still misjudge their own moves by up to 0.15 ns. Bank 1's
+  read port was judged 0.170 ns off at the end of round 2 and read 0.322 ns
+  at the start of round 3. A third round now mends only the branches near
+  or over their bounds (memory pins over 0.18 ns, spare groups over
+  0.25 ns). In run 17 it brought every memory pin within 0.2 ns.
+
+The layout
+----------
+
+``make signoff SIGNOFF_ARGS="--record -j 8"`` at 81a7385, on the layout that
+f68e3ab's scripts build, ran the sign-off run that renewed the block's rows
+of ``runs/signoff.csv``::
+
+    PASS  electrical   19 of 19 items passed, 1362 s
+    PASS  slack        45 of 45 items passed, 1364 s
+    PASS  clocks       16 of 16 items passed, 1705 s
+    PASS  drc          3 of 3 items passed, 2936 s
+    PASS  faults       13 of 13 items passed, 90 s
+    figures: ... synth_cells=39356 ... power_mw=63.666 period_ns=13.333 setup_slack_ns=1.0957 hold_slack_ns=0.040061 ...
+    SIGNOFF PASS lungfish_ura_64: 30 passed; not applicable: frozen, rebuilt, levels, record
 
 =============================================  ==============  ==============
 Figure                                         Release 3.1     Release 3.2
 =============================================  ==============  ==============
 Cells of the first synthesis                   39,958          39,346
-Setup slack at ss, hold slack at ff, ns        +2.041, +0.044  +1.073, +0.020
-``power_mw``, ``macro_power_mw``               62.69, 25.91    63.58, 25.91
+Setup slack at ss, hold slack at ff, ns        +2.041, +0.044  +1.096, +0.040
+``power_mw``, ``macro_power_mw``               62.69, 25.91    63.67, 25.91
 IR drop at the strap ends                      0.165%          0.173%
-Mean ``clk_core`` flop insertion at ss, ns     3.542           3.555
-Memory pins over 0.2 ns off release 1.1's      0               1 (0.440 ns)
-Spare groups over 0.3 ns off the mean at ss    0               1 (+0.312 ns)
+Mean ``clk_core`` flop insertion at ss, ns     3.542           3.549
+Memory pins over 0.2 ns off release 1.1's      0               0 (0.184 ns at worst)
+Spare groups over 0.3 ns off the mean at ss    0               0 (+0.256 ns at worst)
 Payload read at ss, of 10.9 ns                 10.744          10.847
 Spare groups                                   103             99
 Mutants caught, all and control                29/30, 18/20    29/30, 19/20
 =============================================  ==============  ==============
 
-The project's own checks on the same layout: worst paths, port clocks, pin
-table, floorplan and scan (8 chains of 1,686 and 1,687, 3,438 shifts
-clean), the withdrawn-memory check, the reset check, the hand-off views and
-the spare reach pass. The clock report fails on spare_67, and the memory
-skew report on bank 2's read port (0.440 ns at ss) routed and on 10 pins and
-the payload read (11.258 ns) on the global routes, before the branch ECO.
-``make ir-edge`` reads 0.312% on VPWR and 0.306% on VGND with 5 mW a
-memory. Each open item stands in ``tb/pending`` with its figure.
+The same make then ran the project's own checks on the same layout, and all
+passed but one. They are worst paths, port clocks, pin table, floorplan,
+the withdrawn-memory check, scan (8 chains of 1,686 and 1,687, 3,438 shifts
+clean), the reset check, the hand-off views and their checks, ``make
+ir-edge`` (0.312% on VPWR and 0.306% on VGND with 5 mW a memory), the
+routed memory skew report at ss, tt and ff, and the spare reach. The clock
+report passed too, with spare groups from -0.123 to +0.256 ns at ss. The
+memory skew report on the global routes, before the branch ECO, fails as
+before: 10 pins over 0.2 ns (0.443 ns) and the payload read at 11.258 ns.
+That item stands in ``tb/pending``, and so does the mean insertion (3.549
+ns against 3.2).
 
-Runs 1 to 10 left open what run 8 had nearly closed on the lower outline,
-so the closure of release 3.2's clock branches on release 3.0's outline is
-the next work: the spare gates' share of upper tree nets, whose drivers the
-tree builder sizes before the gates hang on them, and the payload read
-ports' launch registers, whose clock arrivals spread over 0.62 ns on the
-layout of run 11.
+A run of the slack, electrical and faults checks on the same layout,
+before ``make views`` had rebuilt the views, errored on the two faults of
+the views. Those checks failed without their faults, on the stale views.
+After ``make views`` the record run caught 13 of 13.

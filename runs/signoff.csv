@@ -22,19 +22,19 @@ lungfish_ura_64,bench_cycles,6622
 lungfish_ura_64,bench_input_words_per_kcycle,1000
 lungfish_ura_64,bench_short_segment_latency_max_cycles,10
 lungfish_ura_64,bench_short_segment_words_per_kcycle,1000
-lungfish_ura_64,cell_area_um2,715869
+lungfish_ura_64,cell_area_um2,716269
 lungfish_ura_64,core_area_um2,5.79886e+06
 lungfish_ura_64,die_area_um2,5.90102e+06
 lungfish_ura_64,excepted_endpoints,2408
 lungfish_ura_64,exceptions,13
-lungfish_ura_64,hold_slack_ns,0.01963
+lungfish_ura_64,hold_slack_ns,0.040061
 lungfish_ura_64,max_delays_ns,33.333
 lungfish_ura_64,period_ns,13.333
-lungfish_ura_64,power_mw,63.5782
-lungfish_ura_64,setup_slack_ns,1.07307
+lungfish_ura_64,power_mw,63.6659
+lungfish_ura_64,setup_slack_ns,1.09566
 lungfish_ura_64,synth_cells,39356
 lungfish_ura_64,timed_endpoints,66620
-lungfish_ura_64,wire_length_um,3.38912e+06
+lungfish_ura_64,wire_length_um,3.39056e+06
 lungfish_ura_64_eco,bench_block_latency_max_cycles,9
 lungfish_ura_64_eco,bench_cycles,6622
 lungfish_ura_64_eco,bench_input_words_per_kcycle,1000

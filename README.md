@@ -12,11 +12,11 @@ plan is withdrawn from the kit and is not used.
 
 This repository builds release 3.2: release 3.1's function with two RTL
 defects mended, laid out afresh on release 3.0's outline, pins and plan of
-spare groups. It is not signed off: its sign-off run passed 28 checks and failed
-two, electrical (11 pins of one branch of `scan_en` at 0.781 ns of slew
-against 0.75) and faults (the clock-slew fault cannot be told apart while
-the clock report fails on one spare group), and four targets of the
-project are open, each in `tb/pending` with its figure (Open items).
+spare groups. It is signed off: its sign-off run at 81a7385 reads SIGNOFF
+PASS (30 checks). The project's own checks pass except two of the
+project's targets, which are open in `tb/pending` with their figures (Open
+items): the mean `clk_core` flop insertion, and the memory skews on the
+global routes.
 
 Six earlier releases were signed off, and they are built at commit 1b61b1e.
 Release 1.0 tracks 48 flows and sends beats against 8 credits. Release 1.1
@@ -71,15 +71,17 @@ releases 1.1, 1.2, 3.0 and 3.1 made it from release 1.0's sources, with the
 mends. `make` builds it in `build/flow` with release 3.0's layout settings
 (`LOW_POWER=1` and `FLOWS=64` in `flow/config.mk`), and
 `signoff/lungfish_ura_64.toml` signs it off against the locked 64-flow
-limits, with release 1.0's faults of the project's own checks. The changes
-to the clock branch scripts that the new layout needed, each from a miss
-on it, are in the run record.
+limits, with release 1.0's faults of the project's own checks. The run
+record gives the changes to the clock branch scripts that the new layout
+needed, each from a miss on it. The last of them went into the branch
+ECO on the routed database, which runs in three rounds.
 
 ### Targets and results
 
-Figures come from the sign-off run that renewed the block's rows of
-`runs/signoff.csv` (`signoff run signoff/lungfish_ura_64.toml --record`, whose figures the table gives) and the project's own checks on the same
-layout, at commit 9a615d8, unless the row names another run.
+Figures come from `make signoff SIGNOFF_ARGS="--record -j 8"` at commit
+81a7385, unless the row names another run. That make ran the sign-off run
+that renewed the block's rows of `runs/signoff.csv` (SIGNOFF PASS) and
+then the project's own checks on the same layout.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -90,22 +92,22 @@ layout, at commit 9a615d8, unless the row names another run.
 | First synthesis | under the locked ceiling of 81,400 cells | 39,346 cells, 13,297 registers | sign-off size | met |
 | Outline and pins | release 3.0's die, core and pins; die at most 5,901,100 um2 (locked) | 5,901,020 um2, aspect 1.17; die, core and all 297 pin shapes equal to release 3.1's final DEF | sign-off goals and placement; floorplan check; DEF compared as text | met |
 | Placed utilization | at most 46% | 45.5% placed | floorplan check | met |
-| Setup and hold, every mode and corner | no negative slack | +1.073 ns setup at ss, +0.020 ns hold at ff | sign-off slack | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 11 pins over the slew limit on one branch of `scan_en` (0.781 ns against 0.75 at ss); all else passes | sign-off electrical | open (`tb/pending`) |
+| Setup and hold, every mode and corner | no negative slack | +1.096 ns setup at ss, +0.040 ns hold at ff | sign-off slack | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | all pass (the branch ECO's slew repair now covers the `scan_en` nets, which case analysis holds constant) | sign-off electrical | met |
 | Payload read | within 10.9 ns at ss | 10.847 ns routed (11.258 on the global routes, before the branch ECO's repair) | `make memory-skew` | met |
-| Memory skew, 20 pins, every corner | within 0.2 ns of release 1.1's skews | routed: bank 2's read port 0.440 ns at ss, the other 19 within 0.2; none over at tt or ff; on the global routes 10 pins over at ss (0.443) | `make memory-skew memory-skew-global` | open (`tb/pending`) |
-| Spare flop arrival | within 0.3 ns of the clock's mean at ss and ff | spare_67 +0.312 ns at ss, the other 86 gated groups within 0.3; within 0.16 ns at tt and 0.09 at ff | `make clock-report` | open (`tb/pending`) |
+| Memory skew, 20 pins, every corner | within 0.2 ns of release 1.1's skews | routed: every pin within 0.2 ns at ss, tt and ff (0.184 at worst, bank 7's read port at ss); on the global routes, before the branch ECO, 10 pins over at ss (0.443) | `make memory-skew memory-skew-global` | routed met; global routes open (`tb/pending`) |
+| Spare flop arrival | within 0.3 ns of the clock's mean at ss and ff | every gated group from -0.123 to +0.256 ns at ss, -0.057 to +0.046 at ff and -0.074 to +0.112 at tt | `make clock-report` | met |
 | Spare groups and gates | every placed cell within about 150 um; one clkbuf_8 tap behind each spare gate | 99 groups on the grid over the placed area (87 on `clk_core`, 12 on `pclk`; release 3.0 had 103), 1,287 cells (2.51%), every placed cell within 141.8 um; 84 spare clock gates, each behind one clkbuf_8 tap | `make spare-reach` | met |
-| Mean clk_core flop insertion at ss | at most 3.2 ns | 3.555 ns | `make clock-report` | open (`tb/pending`) |
-| Clock slew | at most 150 ps at tt at every clock pin | 131 ps at tt at a clock pin (bank 2's read port) | sign-off clocks; `make clock-report` | met |
-| `power_mw`, `macro_power_mw` | at most 66.0 and 27.0 mW | 63.58 and 25.91 mW (release 3.1: 62.69 and 25.91) | sign-off power and goals | met |
+| Mean clk_core flop insertion at ss | at most 3.2 ns | 3.549 ns | `make clock-report` | open (`tb/pending`) |
+| Clock slew | at most 150 ps at tt at every clock pin | 119 ps by the sign-off clocks check; 136 ps at bank 1's write port by the clock report | sign-off clocks; `make clock-report` | met |
+| `power_mw`, `macro_power_mw` | at most 66.0 and 27.0 mW | 63.67 and 25.91 mW (release 3.1: 62.69 and 25.91) | sign-off power and goals | met |
 | IR, strap-end | within 3% | 0.173% (3.1 mV) by the sign-off ir check, fed at the 164 strap ends of each rail; 0.312% by `make ir-edge` with 5 mW a memory | sign-off ir; `make ir-edge` | met |
 | Rate and latency | 1,000 words a kcycle; at most 11 cycles (workload on 48 flows) | 1,000; 9 cycles, the worst over the blocks that the bench counts as contention-free: cipher blocks of in-sequence segments, leaving out a block whose beat follows another beat in the cycle before, one whose word came before the credit count last stood at zero, and every block of a segment that a beat of an earlier segment left 8 or more cycles after its first word | sign-off bench and goals | met |
 | Scan, reset | 8 chains within 10%, shift clean; no X after reset | 8 chains of 1,686 and 1,687, 3,438 shifts clean; reset check clean | `make scan-shift reset-check` | met |
 | DRC and LVS | clean | no DRC marker (236 rules and the density rules), LVS clean (memories not checked inside) | sign-off drc, lvs | met |
 | Hand-off views | GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, each checked | all built and checked | `make views` | met |
-| Own checks seen to fail | each project check fails on a bad input | 12 of 13 in a faults run after the reset fault's script was mended (it named its flop as release 1.0's synthesis had); `clock_slew_limit` open, since the clock report already fails on the spare arrival (`tb/pending`) | sign-off faults | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, electrical and faults failed; with both items in `tb/pending` a run of those two checks reads OPEN | the sign-off run above; `signoff run ... --only faults,electrical` after the mend | open |
+| Own checks seen to fail | each project check fails on a bad input | 13 of 13 faults caught, `clock_slew_limit` among them | sign-off faults | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, rebuilt, levels and record not applicable) | the sign-off run above | met |
 | CI | about 20 minutes | passed in 9.6 minutes at ee3e93d | `.ci/run` on a clean clone, empty HOME | met |
 
 ## Releases 1.0 to 3.1
@@ -630,21 +632,18 @@ which one runs each step are listed in [tools/README.rst](tools/README.rst).
 
 Release 3.2:
 
-- The sign-off command's electrical check fails on 11 pins of one branch
-  of `scan_en`, 0.781 ns of slew at ss against 0.75, which carries two
-  antenna diodes of the route stage. Case analysis holds `scan_en` constant
-  in both modes, so the layout's slew repair leaves that net as it is. The
-  item stands in `tb/pending`; a layout of the same RTL on an outline
-  one row lower passed electrical.
-- Four targets of the project are open, each in `tb/pending` with its
-  figure: the mean `clk_core` flop insertion at ss (3.555 ns against 3.2),
-  the routed memory skews against release 1.1's (bank 2's read port at
-  0.440 ns, the other 19 pins within 0.2), the memory skews and the payload
-  read on the global routes before the branch ECO, and the spare flops'
-  arrival (spare_67 at +0.312 ns against 0.3). A layout of the same RTL on an
-  outline one row lower met the memory skews and left one spare group 5 ps
-  over; the outline is fixed at release 3.0's, so that layout is not kept
-  (run record).
+- Two targets of the project are open, each in `tb/pending` with its
+  figure. The mean `clk_core` flop insertion at ss is 3.549 ns against
+  3.2, as in release 3.0 (3.541). On the global routes, before the branch
+  ECO, 10 memory clock pins lie over 0.2 ns from release 1.1's skews (0.443
+  at worst) and the payload read takes 11.258 ns of its 10.9. The ECO's
+  three rounds, on the extracted wires, bring every pin within 0.2 ns at
+  every corner and the read to 10.847 ns.
+- The branch ECO's timer drops a net's extracted values once its pins
+  change. A round therefore misjudges its own moves: bank 1's read port
+  was judged 0.170 ns off after round 2 and measured 0.322 ns in round 3.
+  The third round, and the 40 um bound on a moved load's new net, keep
+  this small on this layout. Neither is a proof for another placement.
 - The ID reads 0x55524104, as in release 3.1, so software cannot tell the
   two apart by the ID register. The two mends add no feature, and the
   version was left as it was.
