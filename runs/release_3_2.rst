@@ -253,6 +253,12 @@ before: 10 pins over 0.2 ns (0.443 ns) and the payload read at 11.258 ns.
 That item stands in ``tb/pending``, and so does the mean insertion (3.549
 ns against 3.2).
 
+A run with the release bars on the same layout (``signoff run
+signoff/lungfish_ura_64.toml --release -j 8``, after the record run had
+renewed the rows) read ``SIGNOFF PASS lungfish_ura_64: 31 passed; not
+applicable: frozen, rebuilt, levels``, with the record check's 20 figures
+equal to the rows.
+
 A run of the slack, electrical and faults checks on the same layout,
 before ``make views`` had rebuilt the views, errored on the two faults of
 the views. Those checks failed without their faults, on the stale views.

@@ -13,7 +13,8 @@ plan is withdrawn from the kit and is not used.
 This repository builds release 3.2: release 3.1's function with two RTL
 defects mended, laid out afresh on release 3.0's outline, pins and plan of
 spare groups. It is signed off: its sign-off run at 81a7385 reads SIGNOFF
-PASS (30 checks). The project's own checks pass except two of the
+PASS (30 checks), and so does a run with the release bars on the same
+layout (31 checks). The project's own checks pass except two of the
 project's targets, which are open in `tb/pending` with their figures (Open
 items): the mean `clk_core` flop insertion, and the memory skews on the
 global routes.
@@ -107,7 +108,7 @@ then the project's own checks on the same layout.
 | DRC and LVS | clean | no DRC marker (236 rules and the density rules), LVS clean (memories not checked inside) | sign-off drc, lvs | met |
 | Hand-off views | GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, each checked | all built and checked | `make views` | met |
 | Own checks seen to fail | each project check fails on a bad input | 13 of 13 faults caught, `clock_slew_limit` among them | sign-off faults | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, rebuilt, levels and record not applicable) | the sign-off run above | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, rebuilt, levels and record not applicable); with the release bars SIGNOFF PASS, 31 checks, the record check's 20 figures equal to `runs/signoff.csv` | the sign-off run above; `signoff run signoff/lungfish_ura_64.toml --release -j 8` on the same layout | met |
 | CI | about 20 minutes | passed in 9.6 minutes at ee3e93d | `.ci/run` on a clean clone, empty HOME | met |
 
 ## Releases 1.0 to 3.1
