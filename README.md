@@ -109,7 +109,7 @@ then the project's own checks on the same layout.
 | Hand-off views | GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, each checked | all built and checked | `make views` | met |
 | Own checks seen to fail | each project check fails on a bad input | 13 of 13 faults caught, `clock_slew_limit` among them | sign-off faults | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, rebuilt, levels and record not applicable); with the release bars SIGNOFF PASS, 31 checks, the record check's 20 figures equal to `runs/signoff.csv` | the sign-off run above; `signoff run signoff/lungfish_ura_64.toml --release -j 8` on the same layout | met |
-| CI | about 20 minutes | passed in 9.6 minutes at ee3e93d | `.ci/run` on a clean clone, empty HOME | met |
+| CI | about 20 minutes | passed in 12.7 minutes at 2a52d3e | `.ci/run` on a clean clone, empty HOME | met |
 
 ## Releases 1.0 to 3.1
 
