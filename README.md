@@ -82,7 +82,9 @@ ECO on the routed database, which runs in three rounds.
 Figures come from `make signoff SIGNOFF_ARGS="--record -j 8"` at commit
 81a7385, unless the row names another run. That make ran the sign-off run
 that renewed the block's rows of `runs/signoff.csv` (SIGNOFF PASS) and
-then the project's own checks on the same layout.
+then the project's own checks on the same layout. The make exited with
+status 2, on `FAILED build/flow/checks/memory_skew_global.ok`, the open
+item of the global routes.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
